@@ -1,0 +1,229 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  plan of Tomur-TAC: structure, floorplan, clocks, power
+.. ---------------------------------------------------------------------------
+
+==========================
+Tomur-TAC specification
+==========================
+
+1. Design
+=========
+
+Tomur-TAC is the scan test access hub of a 64-core server processor, built in
+ASAP7 for 1.125 GHz. It accepts one 64-bit test beat a cycle, drives the
+compressed scan-in channels of all 64 cores with its stimulus, and compares the
+scan-out channels of every core with the expected and mask bits of the same
+beat. What is seen at the ports and registers is given in the interface
+document. This document gives the structure, the floorplan, the clocks, the
+power plan and the budgets behind them.
+
+The hub has two levels. Eight copies of the hardened tile ``tac_tile`` sit in a
+row on the switchable rail VDD_TST, one for each cluster of eight cores. The top
+``tomur_tac`` is the spine strip above them on VDD.
+
+2. Structure
+============
+
+2.1 Tile
+--------
+
+The tile's units and their planned sizes are given in the next table. The
+sizes are the estimates from which the floorplan was first drawn. Measured
+counts are kept in the runs table.
+
+===========================================================  ===========
+Unit                                                         Cells
+===========================================================  ===========
+Stream input register, stimulus fan-out, channel registers,    3,300
+wrapper-instruction pipelines
+Response input registers, balance delays, response queues      5,500
+Masked compare, sticky bits, counters                          6,500
+Record stage and fail FIFO (16 records)                        8,000
+1687 segment, crossings, clock gates, buffers                  2,700
+===========================================================  ===========
+
+The stimulus side has no back-pressure. A beat passes the tile input register
+and the channel output registers and reaches every enabled core. The response
+side samples ``ch_so`` every cycle, delays each core's words by its balance
+setting, and writes them into the response queues when the delayed copy of the
+shift lane marks them fresh. The expected, mask and control bits of each shift
+beat enter the tile's own queue when the beat leaves the tile input register.
+The compare pops a beat when the record stage can take it, and the record stage
+writes all of that beat's records into the fail FIFO in one cycle.
+
+2.2 Top
+-------
+
+The top's units and their planned sizes are given in the next table.
+
+===========================================================  ===========
+Unit                                                         Cells
+===========================================================  ===========
+TAP, 1687 network, APB slave, sequencer                        2,200
+Ingress, spine, drain with occupancy copies, log               4,500
+Clamps and channel port buffers                                4,200
+Clock tree and buffers                                         2,600
+===========================================================  ===========
+
+The ingress register sits at the centre of the strip's north edge. Spine stage
+A, one for each half, lies a quarter of the die's width from the centre, and
+spine stage B, one for each tile, lies above the tile's pin gap. The returns
+(``st_room``, ``rec_added``, ``rec_idle`` and the records) come back through two
+stages of their own, and the pops go out through two.
+
+2.3 Sizing parameter
+--------------------
+
+``FAIL_FIFO_DEPTH`` moves the tile's size most, and may be set from 8 to 24.
+It must be at least eight plus the drain loop's latency, so that a burst of
+eight records can be written while the previous eight are being drained. The
+loop from a FIFO write to the first pop that reaches the tile takes six cycles,
+so the depth is 16 at least, and the cell count may only raise it.
+
+3. Clocks and resets
+====================
+
+The three clocks are mutually asynchronous and are listed in the next table.
+
+======  ==========  =========  ===========================================
+Clock   Period      Source     Reaches
+======  ==========  =========  ===========================================
+clk     889 ps      north      spine, drain, log, SRAMs, controller, tiles
+pclk    4 ns        west       APB slave, sequencer, read buffer read side
+tck     20 ns       west       TAP, SIBs, tile segments
+======  ==========  =========  ===========================================
+
+``clk`` enters at the centre of the north edge. The top builds a trunk along
+the strip with one tap for each tile's ``clk`` pin and its spine registers, and
+the trunk allows for the tile's own insertion delay, which is read from the
+tile's timing view. The SRAM clock pins hang on the register tree, not on a
+macro tree. ``tck`` and ``pclk`` enter on the west edge with small trees.
+
+Every flop resets synchronously, because the kit's scan flops have no
+asynchronous reset. The exceptions are the reset synchronizers, the TAP
+controller, instruction register, SELECT register, SIB update bits and the
+POWER_LOST flop. Each reset port is asserted asynchronously and released through
+a two-stage reset synchronizer behind a wrapper, except ``trst_n``, which
+resets the TAP directly so that the TAP stays in step with the tester.
+
+The crossings are listed in the next table.
+
+==============================================  ==================================================
+Crossing                                        Scheme
+==============================================  ==================================================
+Log read buffer, clk to pclk                    four-record dual-clock FIFO with Gray pointers
+Power request, pclk to clk                      one level through a two-stage synchronizer
+Controller state, clk to pclk                   two-bit Gray code through two-stage synchronizers
+Tiles usable, clk to tck                        two-stage synchronizer, sampled at Capture-DR and
+                                                Update-DR
+Segment update, tck to clk                      toggle through a synchronizer, data held
+Segment snapshot, clk to tck                    acknowledge toggle through a synchronizer, data held
+Segment reset, tck to clk                       two-stage synchronizer, holds the clk side busy
+Log full, clk to pclk                           two-stage synchronizer
+``tst_pwr_good``                                two-stage synchronizer on pclk, and the
+                                                asynchronous POWER_LOST flop
+==============================================  ==================================================
+
+4. Floorplan
+============
+
+4.1 Tile
+--------
+
+The tile's core is sized from the area of its scan-swapped netlist and the
+growth measured on the first full pass, so that every standard cell of the
+final layout (scan flops, clock tree, repair buffers and taps) fills 56% of
+the core. At the estimate this gives a core of about 117 by 59 um, with its
+long edge north. All ports lie on the north edge in the order of the interface
+document, on M5, with the pin gap at the centre. The balance delays, queues and
+the FIFO are kept away from the edge by region, so that the fan-out and the
+channel registers have the rows behind the pins. The tile routes on M1 to M5.
+
+4.2 Top
+-------
+
+The tiles sit in a row along the south edge, with channels of 6 um between them
+that hold no rows, so that the VDD_TST rails never meet the top's VDD rows. The
+spine strip above them is at least 44 um tall, so that one bump row lies over
+it. The die is then about 982 by 107 um. The two SRAMs sit either side of the
+ingress at the centre of the strip, turned so that their long side lies along
+the strip, which leaves rows between them and the tiles for the clamps and port
+buffers of the bundles that cross there. The bundles cross over the SRAMs on
+M5, since the SRAMs block only M1 to M4. The clamps and channel port buffers of
+each bundle are placed in the strip rows directly above its tile's pins. The
+stream ports and ``clk`` sit at the centre of the north edge, and APB, TAP,
+resets, power-good and scan ports on the west edge. The top routes on M1 to
+M7, and M8 and M9 carry power.
+
+5. Power
+========
+
+The UPF has two domains. PD_TOP is on VDD and always on. PD_TILE holds the
+eight tiles on VDD_TST, which the board switches. The kit has no power switch
+cell. Every tile output passes one clamp in the top, an AND gate behind the
+wrapper ``tac_iso_clamp``.
+
+Bump sites lie on a 40 um array. Sites with an even index sum are VSS. The
+others are VDD_TST over the tile row and VDD over the strip and the SRAMs. Each
+site is a 16 um pad on M9, and its sources are points on the M9 straps under
+it. The tile's grid has M1 and M2 followpins and straps on M5 and M6, and its M6
+straps are its supply pins. The top has followpins in the strip rows, straps on
+M5 to M7, and M8 and M9 meshes with separate VDD and VDD_TST straps and one
+joined VSS.
+
+The static drop must stay within 3% at 1.25 times the workload's power, so
+within 2.4% at the workload's power. The drops of the two levels add on VDD_TST,
+so the tile is held to 0.5% and the top to 1.9%. One limit covers every net of
+a level, so VDD is held to 1.9% as well. Each SRAM counts 3 mW.
+
+6. Timing
+=========
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation on cells and nets, 10% on the SRAMs, whose view is typical only, and
+uncertainty of 25 ps for setup and 8 ps for hold. Port budgets count from the
+mean clock arrival at the registers, with a BUFx4_ASAP7_75t_R driver and 4 fF
+loads. RVT gives flops and clock buffers, and LVT and SLVT serve repair, with
+SLVT held to 35% of cells at most.
+
+The top's budgets are fixed by the chip: 490 ps on the stream, 320 ps on the
+channels, 1.6 ns on APB and 8 ns on the TAP. The tile's budgets are derived from
+them in the next table. A channel pin of the tile reaches its top port through
+one clamp, one port buffer and about 50 um of M5, about 80 ps at SS, so the tile
+is given 400 ps outside. The stream and record pins face spine stage B, which is
+placed above the tile's pin gap, so the tile's share of those paths is set at
+450 ps outside. The segment runs at 20 ns and is given 5 ns either way.
+
+==================================================  ===========  ============
+Tile ports                                          Input        Output
+==================================================  ===========  ============
+ch_so, ch_si, ch_wrp                                400 ps       400 ps
+st_valid, st_data, rec_pop, rst_n, tile_id          450 ps
+st_room, rec_added, rec_valid, rec_data, rec_idle                450 ps
+seg_*, seg_rst_n                                    5 ns         5 ns
+scan ports, shift mode                              2.5 ns       2.5 ns
+==================================================  ===========  ============
+
+In shift mode every clock runs at 5 ns and the top's scan ports have 2 ns
+budgets.
+
+7. Test structures
+==================
+
+Scan is full. Flops are swapped to SDFH cells after the floorplan and stitched
+by location after the first global placement. Each chain holds flops of one
+clock and one level only, at most 500 of them, and no chain ends on the first
+stage of a synchronizer. The tile has 20 chains and the top 8. Clock gates are
+ICG cells behind the wrapper ``tac_clock_gate``, with ``scan_en`` on their test
+enable. The scan ports stand in the RTL with their outputs tied low. The TAP's
+asynchronously reset flops have no scan twin in the kit and are tested through
+the TAP.
+
+8. Open conflict
+================
+
+APB4 at 250 MHz removes at most one 64-bit record in 18 ``clk`` cycles. A
+sustained fail rate above that, but below one a cycle, fills the 512-entry log,
+and the stream then stalls although the requirements allow no stall there. No
+fix is possible within APB4 and 512 entries without losing records, so the
+stall stands and no record is lost.
