@@ -268,8 +268,8 @@ the FIFO at edge *n*. If ``rec_pop`` is 1 at edge *n*, the tile presents the
 head record on ``rec_data`` with ``rec_valid`` = 1 after edge *n*\ +1 for one
 cycle, and removes it. A pop of an empty FIFO is never issued by the top and
 gives ``rec_valid`` = 0. ``rec_idle`` is 1 when the tile holds no beat in flight,
-no queued response, no record in its record stage and an empty FIFO. All four
-outputs are registered.
+no queued response, no record in its record stage and an empty FIFO, and is 0
+while the tile is in reset. All four outputs are registered.
 
 8. Drain and log
 ================
@@ -340,6 +340,7 @@ Offset   Name            Type  Contents
                                bit 8 POWER_LOST, bit 9 POWER_GOOD
 0x008    POWER_CTRL      RW    bit 0 ON, reset 0
 0x00C    POWER_CLEAR     WO    writing 1 to bit 0 clears POWER_LOST while POWER_GOOD is 1
+                               and POWER_STATE is OFF, and reads return 0
 0x010    LOG_LO          RO    bits 31:0 of the oldest record
 0x014    LOG_HI          RO    bits 63:32 of the oldest record, and the read removes it
 =======  ==============  ====  =============================================================
@@ -470,7 +471,10 @@ holds until software clears it. The controller then goes to OFF and clears the
 drain's occupancy copies, pops in flight and their reserved log entries, and
 records that return after the loss are discarded. The records still in the
 tile FIFOs, and the beats in flight in the tiles, are lost with the tile. To
-restart, software waits for POWER_GOOD, clears POWER_LOST and sets POWER_CTRL.ON.
+restart, software waits for POWER_GOOD and for POWER_STATE to read OFF, clears
+POWER_LOST and sets POWER_CTRL.ON. POWER_LOST survives ``rst_n`` or ``presetn``
+alone, and is cleared when both are asserted together while ``tst_pwr_good`` is
+1.
 
 11. Resets
 ==========
@@ -491,7 +495,8 @@ rst_n       The ``clk`` domain of the top and the tiles returns to reset: beats 
             assertion on. The read buffer is emptied on the ``pclk`` side, and
             RECORD_READY is 0.
 presetn     The APB registers and the ``pclk`` side of the read buffer are reset.
-            Records in the read buffer stay in the log and are read again.
+            Neither read-buffer pointer moves, so records in the read buffer
+            stay in the log and are read again.
             POWER_CTRL.ON reloads from the controller's state, so the tiles are
             not disturbed. POWER_LOST is kept.
 trst_n      The TAP, SELECT and the SIBs reset as in section 9.1, and the tile
@@ -504,10 +509,12 @@ tile reset  The sequencer's reset of the tiles clears what ``rst_n`` clears in t
 ==========  =====================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The first
-transfer after a reset ends may come in the first cycle after the release: a
-beat is accepted when ``st_ready`` is 1, an APB transfer in the first ``pclk``
-cycle after ``presetn`` is released, and a TAP operation on the first ``tck``
-edge with ``trst_n`` high.
+transfer after a reset ends may come in the first cycle after the release. A
+beat is accepted when ``st_ready`` is 1. The ``pclk`` domain leaves reset at the
+second ``pclk`` edge after ``presetn`` rises, and an APB transfer whose setup
+phase begins from that edge on is served. One that begins earlier ends with
+``apb_pslverr`` and has no effect. A TAP operation may start on the first
+``tck`` edge with ``trst_n`` high.
 
 12. Requests that meet
 ======================

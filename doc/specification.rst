@@ -43,13 +43,26 @@ Record stage and fail FIFO (16 records)                        8,000
 ===========================================================  ===========
 
 The stimulus side has no back-pressure. A beat passes the tile input register
-and the channel output registers and reaches every enabled core. The response
-side samples ``ch_so`` every cycle, delays each core's words by its balance
-setting, and writes them into the response queues when the delayed copy of the
-shift lane marks them fresh. The expected, mask and control bits of each shift
-beat enter the tile's own queue when the beat leaves the tile input register.
+and the channel output registers and reaches every enabled core. When a shift
+beat enters the channel output registers it is given a queue slot, and its
+expected, mask and control bits are written into the tile's queue at that slot.
+The slot number then travels down a delayed copy of the shift lane, one stage a
+cycle. The response side samples ``ch_so`` every cycle, and the balance setting
+of each core picks the stage of the lane whose slot receives the word just
+sampled. A word is therefore filed with the beat whose shift came 9 - *B*
+cycles before it was sampled, exactly as a delay of *B* cycles in front of the
+queue would file it, but without a delay line of 1,024 flops that would toggle
+every cycle. The balance counts cycles, not beats, so stream gaps do not move
+it. Every slot is complete a fixed, tile-wide number of cycles after its shift.
 The compare pops a beat when the record stage can take it, and the record stage
 writes all of that beat's records into the fail FIFO in one cycle.
+
+The response queues are 18 slots deep. A beat accepted at edge *X* was allowed
+by the ``st_room`` flag loaded at *X* - 4, which counted the slots given out up
+to *X* - 4, that is to beats accepted up to *X* - 8. Eight beats can therefore
+still arrive once the flag falls, and it falls when fewer than eight slots
+would be free. With no fails a slot is held from its shift to its compare, ten
+cycles, so ten slots are in use at full rate and the stream never stalls.
 
 2.2 Top
 -------

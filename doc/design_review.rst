@@ -1,0 +1,217 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  failing cases found against the plan
+.. ---------------------------------------------------------------------------
+
+=========================
+Tomur-TAC design review
+=========================
+
+1. Findings
+===========
+
+The plan was read against ordinary operation, against limits, errors and mode
+changes, and against its budgets. Each case below was worked through the plan
+step by step. The table gives the failing case, its severity, the fix taken or
+the reason for none, and the bench run (``+test=NAME``) or flow run that covers
+it. Bench runs are those of the top-level testbench, and the runs table gives
+their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - One core failing every cycle. If the drain can see only ``rec_valid``, it
+       pops a tile again only after the head returns, so one tile drains at a
+       third of the rate and the stream stalls at one fail a cycle.
+     - high
+     - Tiles report ``rec_added``. The drain keeps occupancy copies less its
+       pops in flight, may pop one tile on consecutive cycles, and reserves a
+       log entry for every pop in flight. Pops are answered at a fixed latency.
+     - ``single_core``: 500 cycles, ``st_ready`` never low, every record logged
+       once
+   * - R2
+     - Round trips of 10 and 12 cycles with balance counted in beats. One stream
+       bubble pairs a response with the wrong beat's expected bits.
+     - high
+     - Balance delays count cycles on the response word, ahead of the queues,
+       and only the queues and compare work in beats.
+     - ``balance``: random gaps, a different round trip on every core, every
+       setting 1 to 8
+   * - R3
+     - One stuck channel gives one fail a cycle, but APB4 at 250 MHz removes one
+       record in 18 cycles, so the log fills in about 680 cycles and the stream
+       stalls.
+     - high
+     - None within APB4 and 512 entries. The read buffer hides the SRAM and
+       crossing latency, so a record takes two transfers with no wait state. A
+       full log stalls the stream and loses nothing. Kept as an open conflict in
+       the specification and the README.
+     - ``log_full``: stall at 512, no record lost, readout rate printed
+   * - R4
+     - A tile reset drops ``st_room``, but the return stages keep ``st_ready``
+       high for three more edges, and a synchronously reset ``st_ready`` still
+       reads 1 at the first edge of ``rst_n``.
+     - high
+     - ``st_ready`` is forced low at once by the ``clk`` reset, the tile reset
+       and POWER_LOST, and the controller holds it low while it empties the
+       spine before any tile reset. An RTL assertion watches it.
+     - ``resets``, ``reset_min``: each reset in mid-traffic and the first cycle
+       after it
+   * - R5
+     - ``tst_pwr_good`` falls with VDD_TST, and a synchronized enable clamps 9 to
+       14 cycles late, so unknown records can reach the log. A short low pulse
+       is missed.
+     - high
+     - A raw low sets POWER_LOST without a clock, which clamps the tiles and
+       holds them in reset until software restarts the sequence.
+     - ``power``: drop in mid-traffic and as a short pulse, no unknown record
+       read, STATUS shows the loss
+   * - R6
+     - ``presetn`` alone changes the clamps on a ``pclk`` edge while tiles still
+       drive records, and at power-up ``st_room`` rises through a clamp on a
+       ``pclk`` edge.
+     - high
+     - Clamp enable and tile reset are ``clk`` registers of the controller. The
+       ``pclk`` side sends one synchronized request level. Clamps change only
+       while the tile reset holds. ``presetn`` reloads POWER_CTRL.ON from the
+       controller state. An RTL assertion checks that tile outputs are 0 when
+       the clamp enable changes.
+     - ``power``, ``resets``: ``presetn`` alone in mid-traffic
+   * - R7
+     - Tiles power up with ``tck`` stopped and a random update toggle, and the
+       clk side loads random settings. An APB read whose ``clk`` side is reset
+       alone returns stale data.
+     - high
+     - The clk side reloads its last-seen copy from the synchronized toggle
+       while in reset and ignores the segment while ``seg_rst_n`` holds. Each
+       side sees the other's reset as a synchronized level. The read buffer is
+       emptied on the ``pclk`` side when ``rst_n`` is seen.
+     - ``handshakes``: power-up with ``tck`` stopped, ``rst_n`` during a log
+       read, ``trst_n`` after an odd number of updates
+   * - R8
+     - In shift mode a scanned clamp enable holds 1 on some cycles, so tile
+       chains read 0 at the top's scan outputs.
+     - high
+     - ``test_mode`` opens every clamp and releases the tile reset. It is a
+       case-analysis constant in shift mode and an inserted hold.
+     - Scan shift simulation through every chain at the top
+   * - R9
+     - With SIB 3 open and the TAP shifting, a clamp change moves ``seg_tdo``
+       and the SIB on an edge unrelated to ``tck``.
+     - medium
+     - One tiles-usable bit reaches ``tck`` through a two-stage synchronizer,
+       and the SIBs sample it only at Capture-DR and Update-DR.
+     - ``tap``: tiles powered down with a SIB open, and with tiles off
+   * - R10
+     - With synchronous resets, a board that stops ``tck`` and pulses
+       ``trst_n`` leaves the TAP in Shift-DR.
+     - medium
+     - TAP controller, instruction register, SELECT and SIB update bits are
+       flops with an asynchronous reset behind a wrapper. They are not scanned,
+       since the kit has no scan flop with an asynchronous reset, and are
+       tested through the TAP.
+     - ``tap``: ``trst_n`` pulsed with ``tck`` stopped, then IDCODE
+   * - R11
+     - A tile input buffer with a backlog after a stall delivers later beats
+       past the 7-cycle bound.
+     - medium
+     - Back-pressure acts only at the stream port, and an accepted beat reaches
+       every core after exactly five registers.
+     - ``workload``, ``fails``: ``stream_latency_cycles`` over every beat
+   * - R12
+     - About 4,900 flops swapped to scan cells add 6.4 points to a core sized at
+       56% from the first netlist.
+     - high
+     - 56% counts every standard cell of the final layout. The core is derived
+       from the scan-swapped area and the growth of the first full pass.
+     - Floorplan check in CI, and the utilization of the final tile
+   * - R13
+     - The locked cell ceilings are twice the estimates, so a tile of up to
+       78,000 cells passes the size check.
+     - medium
+     - None, the ceiling allows for synthesis settings. The planned size is
+       held by the counts by unit against 26,000 and 13,500 at each synthesis.
+     - Cell counts in the runs table
+   * - R14
+     - A 42 um SRAM with halos in a 44 um strip leaves no rows above about
+       20 um of tiles 3 and 4, so about 140 bundle pins lose their clamp and
+       port buffer.
+     - medium
+     - The SRAMs are turned with their long side along the strip.
+     - Floorplan check in CI (macro orientation, rows under every bundle)
+   * - R15
+     - The top's 1.9% covers VDD as well, which may have 2.4%, so a VDD drop of
+       2.2% meets the requirement but fails sign-off.
+     - low
+     - None, one limit covers every net of a level. A VDD figure between 1.9%
+       and 2.4% would be listed as pending with this reason.
+     - IR drop of both rails in the top's sign-off run
+
+2. Second review
+================
+
+A second reading of the plan gave the cases below. The table gives each one
+with its status in the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - A planned power-down with a full log, records in a tile FIFO and beats in
+       the queues resets the tiles once the spine is empty, and the records and
+       uncompared beats are lost.
+     - high
+     - Tiles report ``rec_idle``. POWERING_DOWN waits for an empty spine, every
+       tile idle, no record in the spine and no pop in flight, and so waits for
+       software to read a full log.
+     - ``power_log``
+   * - S2
+     - A release synchronizer on ``trst_n`` swallows the first two ``tck``
+       edges, so TMS 0, 1, 0, 0 leaves the TAP in Run-Test/Idle while the
+       board's other devices shift.
+     - high
+     - The TAP's asynchronous resets come straight from ``trst_n``, and ``tms``
+       is specified at 1 around its rising edge.
+     - ``tap``
+   * - S3
+     - A sequencer command pending during ``rst_n`` is lost, because the clk
+       side reloads its last-seen toggle at release.
+     - high
+     - The power request is a level, not an event, so the controller follows it
+       after any reset. A segment update pending during a tile reset is
+       discarded together with the configuration, which returns to its
+       defaults, as the interface document states, and the capture shows it.
+     - ``handshakes``
+   * - S4
+     - The drain's occupancy copies survive a tile reset after a power loss, so
+       the drain pops empty FIFOs and leaks log reservations.
+     - high
+     - While the tile reset holds, the copies, pops in flight and their
+       reservations are cleared and returning records are discarded.
+     - ``power``: repeated losses with records in the FIFOs
+   * - S5
+     - A FIFO depth chosen by cell count alone can fall to 8, and a tile whose
+       eight cores fail together every 10 cycles then stalls the stream.
+     - medium
+     - The depth is at least eight plus the drain loop's latency, 16, and the
+       cell count may only raise it.
+     - ``fails``
+   * - S6
+     - An open SIB keeps an unpowered or deselected cluster's segment in the
+       path, so the tester's scan is misaligned.
+     - high
+     - At Capture-DR each SIB samples selected and usable, and a segment that
+       fails either is left out of that scan and closed at Update-DR.
+     - ``tap``
