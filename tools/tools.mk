@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# tools.mk  commands and options of the team's tools
+# ---------------------------------------------------------------------------
+
+THREADS ?= 8
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ---------------------------------------------------------------- synthesis
+# SYNTHESIS RECORD, then the words of synth.tcl; the run fails on a
+# constraint that names nothing.
+SYNTHESIS           = gatesyn --run-record $(1).record tools/synth.tcl
+
+# SYNTHESIS_REFERENCE TOP DROPPED_PORT LIBERTY FILE, then the sources
+SYNTHESIS_REFERENCE = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(3),--lib $(lib)) \
+                      --remove-port $(2) -o $(4)
+
+# ---------------------------------------------------------------- layout
+LAYOUT              = laypnr -exit
+
+# Messages of the layout tool on constraints that match no object.
+LAYOUT_UNMATCHED    = STA-03[4-6][0-9]|STA-047[0-9]
+
+# ---------------------------------------------------------------- simulation
+SIMULATOR           = poppy sim
+
+# ---------------------------------------------------------------- equivalence
+EQUIVALENCE         = eqcheck --config
+
+# equivalence_job FILE TOP CLOCKS LIBERTY: the job for a netlist against
+# its reference, with scan shift held off and the synthesis stages as hints.
+# The two designs sit in in/ below the job's folder.
+define equivalence_job
+	@printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: '$(2)'" \
+	    "verilog_design2_top: '$(2)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 3600" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" > $(1)
+endef
