@@ -47,6 +47,7 @@
       "rtl/tac_async_flop.sv",
       "rtl/tac_reset_sync.sv",
       "rtl/tac_iso_clamp.sv",
+      "rtl/tac_test_select.sv",
       "rtl/tac_apb.sv",
       "rtl/tac_drain.sv",
       "rtl/tac_ingress.sv",

@@ -28,6 +28,11 @@ module tac_reset_sync (
   );
 
   // The port drives the reset directly in scan test, so capture cycles can reset.
-  assign rst_n_out = test_mode ? rst_n_in : stage2_n;
+  tac_test_select u_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n_in),
+    .func_value (stage2_n),
+    .q          (rst_n_out)
+  );
 
 endmodule

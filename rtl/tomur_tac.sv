@@ -96,6 +96,7 @@ module tomur_tac (
   logic [TILES-1:0]                  tile_reset_local;
   logic [TILES-1:0]                  clamp_off_local;
   logic [TILES-1:0]                  clamp_pass;
+  logic [TILES-1:0]                  tile_run;
   logic [TILES-1:0]                  tile_pop;
 
   // returns
@@ -416,7 +417,14 @@ module tomur_tac (
 
     // Scan test opens the clamps and lets the tile reset follow rst_n.
     assign clamp_pass[t] = test_mode | (clamp_off_local[t] & ~power_lost);
-    assign tile_rst_n[t] = test_mode ? clk_rst_n : ~tile_reset_local[t] & ~power_lost;
+    assign tile_run[t]   = ~tile_reset_local[t] & ~power_lost;
+
+    tac_test_select u_tile_reset (
+      .test_mode  (test_mode),
+      .test_value (clk_rst_n),
+      .func_value (tile_run[t]),
+      .q          (tile_rst_n[t])
+    );
 
     // reserved beat bits
     assign tile_beat[t]  = {{(64 - STREAM_BITS){1'b0}}, tile_data[t]};

@@ -1,0 +1,175 @@
+# ---------------------------------------------------------------------------
+# Makefile  synthesis and layout of tac_tile and tomur_tac
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+BUILD    ?= build/flow
+RTL      ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD ?= openroad
+PYTHON   ?= python3
+
+TILE := $(BUILD)/tac_tile
+TOP  := $(BUILD)/tomur_tac
+
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                   $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+               $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+FLOW_SCRIPTS := flow/lib.tcl flow/run.tcl flow/scan.tcl flow/report.tcl
+
+.PHONY: all synth-tile place-tile abstract-tile synth-top place-top ci-flow equivalence-tile \
+        check-floorplan cell-counts clean FORCE
+.DELETE_ON_ERROR:
+
+all: place-tile place-top
+
+# ---------------------------------------------------------------- content stamps
+# A stage depends on the stamp of its inputs, and a stamp is rewritten only
+# when the contents it lists change, so new dates alone redo nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/sources.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ---------------------------------------------------------------- stages of a level
+# level NAME FOLDER SETTINGS ABSTRACTS: synthesis, floorplan, power grid,
+# scan swap and placement, each leaving a database and a DEF, and a picture.
+define level
+$(2)/synth.sha: $(BUILD)/sources.f $(RTL) constraints/$(1).func.sdc tools/synth.tcl FORCE
+	$$(stamp)
+$(2)/synth/netlist.v: $(2)/synth.sha
+	@mkdir -p $(2)/synth $(2)/logs
+	FLOW_THREADS=$(THREADS) $$(call SYNTHESIS,$(2)/synth/run) $(1) $(2)/synth constraints/$(1).func.sdc $(BUILD)/sources.f \
+	    > $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
+
+$(2)/2_floorplan.sha: $(2)/synth/netlist.v flow/$(1)/floorplan.tcl $(3) FORCE
+	$$(stamp)
+$(2)/2_floorplan.odb: $(2)/2_floorplan.sha
+	$$(call run_stage,$(1),floorplan)
+
+$(2)/3_power.sha: $(2)/2_floorplan.odb flow/$(1)/power.tcl $(3) FORCE
+	$$(stamp)
+$(2)/3_power.odb: $(2)/3_power.sha
+	$$(call run_stage,$(1),power)
+
+$(2)/4_scan.sha: $(2)/3_power.odb flow/swap.tcl $(3) FORCE
+	$$(stamp)
+$(2)/4_scan.odb: $(2)/4_scan.sha
+	$$(call run_stage,$(1),swap)
+
+$(2)/5_place.sha: $(2)/4_scan.odb flow/place.tcl $(3) FORCE
+	$$(stamp)
+$(2)/5_place.odb: $(2)/5_place.sha
+	$$(call run_stage,$(1),place)
+
+$(2)/picture.sha: $(2)/5_place.odb flow/picture.tcl FORCE
+	$$(stamp)
+$(2)/$(1).png: $(2)/picture.sha
+	FLOW_DEF=$(2)/5_place.def FLOW_IMAGE=$$@ FLOW_ABSTRACTS="$(4)" QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(2)/logs/picture.log 2>&1
+endef
+
+# run_stage LEVEL STAGE
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(BUILD)/$(1) FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) \
+	FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v \
+	$(LAYOUT) flow/run.tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+TILE_COMMON := flow/tac_tile/setup.tcl constraints/tac_tile.func.sdc $(FLOW_SCRIPTS)
+TOP_COMMON  := flow/tomur_tac/setup.tcl constraints/tomur_tac.func.sdc $(FLOW_SCRIPTS) \
+               $(TILE)/tac_tile.lef $(TILE)/tac_tile_ss.lib
+
+$(eval $(call level,tac_tile,$(TILE),$(TILE_COMMON),))
+$(eval $(call level,tomur_tac,$(TOP),$(TOP_COMMON),$(TILE)/tac_tile.lef))
+
+# ---------------------------------------------------------------- tile
+synth-tile: $(TILE)/synth/netlist.v
+place-tile: $(TILE)/5_place.odb $(TILE)/tac_tile.png
+abstract-tile: $(TILE)/tac_tile.lef
+
+$(TILE)/abstract.sha: $(TILE)/5_place.odb flow/abstract.tcl $(TILE_COMMON) FORCE
+	$(stamp)
+$(TILE)/tac_tile.lef $(TILE)/tac_tile_ss.lib &: $(TILE)/abstract.sha
+	$(call run_stage,tac_tile,abstract)
+
+# The flow through placement of the tile, held to its constraints, macros
+# and supplies. A constraint that names nothing fails it too.
+ci-flow: $(TILE)/check.txt
+
+$(TILE)/check.sha: $(TILE)/5_place.odb flow/check.tcl $(TILE_COMMON) FORCE
+	$(stamp)
+$(TILE)/check.txt: $(TILE)/check.sha
+	$(call run_stage,tac_tile,check)
+	@if grep -E -q '$(LAYOUT_UNMATCHED)' $(TILE)/logs/place.log $(TILE)/logs/check.log; then \
+	    grep -E '$(LAYOUT_UNMATCHED)' $(TILE)/logs/place.log $(TILE)/logs/check.log; \
+	    echo "ci-flow: constraints name objects that do not exist"; exit 1; fi
+	@cp $(TILE)/checks.txt $@
+
+# The placed tile netlist against the RTL, with scan shift held off. The
+# scan outputs, which the RTL ties low, leave both designs. The check runs
+# in the real build folder, with its inputs one folder below.
+EQUIVALENCE_DIR = $(TILE)/equivalence
+
+equivalence-tile: $(EQUIVALENCE_DIR)/passed
+
+$(EQUIVALENCE_DIR)/reference.sha: $(BUILD)/sources.f $(RTL) FORCE
+	$(stamp)
+$(EQUIVALENCE_DIR)/in/reference.v: $(EQUIVALENCE_DIR)/reference.sha
+	@mkdir -p $(@D)
+	$(call SYNTHESIS_REFERENCE,tac_tile,scan_out,$(KIT_LIBS),$@) $(RTL) > $(TILE)/logs/reference.log 2>&1 \
+	    || { tail -20 $(TILE)/logs/reference.log; exit 1; }
+
+$(EQUIVALENCE_DIR)/netlist.sha: $(TILE)/5_place.odb scripts/drop_port.py FORCE
+	$(stamp)
+$(EQUIVALENCE_DIR)/in/netlist.v: $(EQUIVALENCE_DIR)/netlist.sha
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/drop_port.py scan_out < $(TILE)/5_place.v > $@
+	rm -rf $(@D)/stages && cp -r $(TILE)/synth/stages $(@D)/stages
+
+$(EQUIVALENCE_DIR)/job.sha: $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_DIR)/in/netlist.v tools/tools.mk FORCE
+	$(stamp)
+$(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/job.sha
+	$(call equivalence_job,$(EQUIVALENCE_DIR)/job.yaml,tac_tile,clk tck,$(KIT_LIBS))
+	cd $(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	@touch $@
+
+# Cells of each unit of the tile, from a synthesis that keeps every module.
+cell-counts: $(TILE)/counts/cells.rpt
+
+$(TILE)/counts/cells.rpt: $(TILE)/synth.sha
+	@mkdir -p $(TILE)/counts
+	FLOW_THREADS=$(THREADS) $(call SYNTHESIS,$(TILE)/counts/run) tac_tile $(TILE)/counts constraints/tac_tile.func.sdc $(BUILD)/sources.f \
+	    hierarchical > $(TILE)/logs/counts.log 2>&1 || { tail -20 $(TILE)/logs/counts.log; exit 1; }
+	@grep ' ($$' $(TILE)/counts/netlist_paths.v | tr -d '\\' \
+	    | awk '{ n = split($$2, part, "."); unit = n > 1 ? part[1] : "tile"; sub(/\[[0-9]+\]$$/, "[*]", unit); \
+	             count[unit]++; total++ } \
+	           END { for (unit in count) printf "%-20s %7d\n", unit, count[unit]; printf "%-20s %7d\n", "total", total }' \
+	    | sort -k2 -rn | tee $(TILE)/counts/units.txt
+
+# ---------------------------------------------------------------- top
+synth-top: $(TOP)/synth/netlist.v
+place-top: $(TOP)/5_place.odb $(TOP)/tomur_tac.png
+
+# ---------------------------------------------------------------- floorplan checks
+check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
+	@for level in tac_tile tomur_tac; do \
+	    FLOW_LEVEL=$$level FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) CHECK_DB=$(BUILD)/$$level/5_place.odb \
+	    $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/$$level/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep '^check_floorplan' $(BUILD)/$$level/logs/check_floorplan.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+clean:
+	rm -rf $(BUILD)

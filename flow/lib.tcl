@@ -1,0 +1,97 @@
+# ---------------------------------------------------------------------------
+# lib.tcl  kit loading and stage files of the layout flow
+# ---------------------------------------------------------------------------
+
+set ::kit_dir $::env(FLOW_HOME)/platforms/asap7
+set ::lef_dir $::kit_dir/lef
+set ::lib_dir $::kit_dir/lib/NLDM
+
+# ---------------------------------------------------------------- kit
+proc read_kit_views {} {
+    read_lef $::lef_dir/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $::lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $::lef_dir/fakeram_256x64.lef
+    foreach abstract $::abstracts {
+        read_lef $abstract
+    }
+
+    foreach vt {RVT LVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            foreach file [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
+                read_liberty $file
+            }
+        }
+    }
+    read_liberty $::lib_dir/fakeram_256x64.lib
+    foreach view $::timing_views {
+        read_liberty $view
+    }
+    suppress_message STA 1212
+}
+
+# The same cells are barred as in synthesis, and scan flops come in only by swap.
+proc bar_cells {} {
+    set_dont_use {
+        DFFHQx4_ASAP7_75t_*
+        SDF*_ASAP7_75t_*
+        ICG*_ASAP7_75t_*
+        *x1p*_ASAP7_75t_*
+        *xp*_ASAP7_75t_*
+        DFF*_ASAP7_75t_L  DFF*_ASAP7_75t_SL
+        DHL*_ASAP7_75t_L  DHL*_ASAP7_75t_SL
+        DLL*_ASAP7_75t_L  DLL*_ASAP7_75t_SL
+    }
+}
+
+proc wire_values {} {
+    source $::kit_dir/setRC.tcl
+}
+
+# ---------------------------------------------------------------- stages
+proc stage_file {stage suffix} {
+    return $::env(FLOW_OUT)/$stage.$suffix
+}
+
+proc open_stage {stage} {
+    read_kit_views
+    read_db [stage_file $stage odb]
+    read_sdc $::sdc_file
+    wire_values
+    bar_cells
+}
+
+proc save_stage {stage} {
+    write_db  [stage_file $stage odb]
+    write_def [stage_file $stage def]
+}
+
+# Area of the standard cells in um2, with every DFFHQN counted as its scan twin.
+proc scan_cell_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set total 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_R$} [$master getName] -> size]} {
+            set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_R]
+        }
+        set total [expr {$total + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $total
+}
+
+proc snap {value grid} {
+    return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
+}
+
+# {width 1 pitch 2} as -width 1 -pitch 2
+proc dict_options {values} {
+    set options {}
+    dict for {key value} $values {
+        lappend options -$key $value
+    }
+    return $options
+}

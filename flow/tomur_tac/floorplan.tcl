@@ -1,0 +1,179 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl  tomur_tac tile row, spine strip, SRAMs and pins
+# ---------------------------------------------------------------------------
+
+read_kit_views
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+read_sdc $sdc_file
+wire_values
+bar_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_index $found]
+}
+
+# Instances in the order of the last number in their names (u_tile0 .. u_tile7).
+proc compare_index {a b} {
+    regexp {(\d+)\D*$} [$a getName] -> first
+    regexp {(\d+)\D*$} [$b getName] -> second
+    return [expr {$first - $second}]
+}
+
+# ---------------------------------------------------------------- die
+set tiles [instances_of tac_tile]
+if {[llength $tiles] != $tile_count} {
+    error "floorplan: found [llength $tiles] tiles, expected $tile_count"
+}
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width  [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+
+set row_width   [expr {$tile_count * $tile_width + ($tile_count - 1) * $channel_width}]
+set die_width   [snap [expr {$row_width + 2 * $edge_margin}] 0.432]
+set strip_y0    [snap [expr {$south_margin + $tile_height + $strip_gap}] 0.54]
+set strip_y1    [expr {$strip_y0 + $strip_height}]
+set die_height  [expr {$strip_y1 + $north_margin}]
+set row_x0      [expr {($die_width - $row_width) / 2}]
+puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, strip from %.2f um" \
+    $tile_width $tile_height $die_width $die_height $strip_y0]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $edge_margin $south_margin [expr {$die_width - $edge_margin}] $strip_y1]
+source $::kit_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---------------------------------------------------------------- rows
+# Rows stay in the strip alone, so the channels between the tiles hold none
+# and the VDD rails never meet the tiles' VDD_TST.
+foreach row [$block getRows] {
+    if {[um [lindex [$row getOrigin] 1]] < $strip_y0 - 1e-3} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# ---------------------------------------------------------------- tiles
+set index 0
+foreach tile $tiles {
+    set x [expr {$row_x0 + $index * ($tile_width + $channel_width)}]
+    place_macro -macro_name [$tile getName] -location [list $x $south_margin] -orientation R0 -exact
+    $tile setPlacementStatus FIRM
+    incr index
+}
+
+# ---------------------------------------------------------------- SRAMs
+# The banks lie either side of the ingress at the strip's centre, long side
+# along the strip and pins facing the tiles, with rows below them for the
+# clamps, port buffers and hold buffers.
+set srams [instances_of fakeram_256x64]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_length [um [$sram_master getHeight]]
+set sram_depth  [um [$sram_master getWidth]]
+set centre      [expr {$die_width / 2}]
+set sram_y      [snap [expr {$strip_y1 - $sram_depth - $sram_halo}] 0.27]
+set sram_x      [list [expr {$centre - $sram_gap / 2 - $sram_length}] [expr {$centre + $sram_gap / 2}]]
+foreach sram $srams x $sram_x {
+    place_macro -macro_name [$sram getName] -location [list [snap $x 0.054] $sram_y] \
+        -orientation $sram_orientation
+    $sram setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- keep-outs
+# Placement stays in the strip: the tile row with its channels and a halo
+# round each SRAM are blocked, as they hold no rows.
+proc dbu_of {value} {
+    return [expr {round($value * $::dbu)}]
+}
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [dbu_of $strip_y0]
+foreach sram $srams {
+    set box [$sram getBBox]
+    set halo [dbu_of $sram_halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# ---------------------------------------------------------------- local control
+# Each tile's clamp enable and reset registers drive all of its clamps and
+# its reset pin, so they are held to the strip rows right above the tile.
+foreach tile $tiles {
+    regexp {(\d+)\D*$} [$tile getName] -> t
+    set box [$tile getBBox]
+    set region [odb::dbRegion_create $block local_$t]
+    odb::dbBox_create $region [$box xMin] [dbu_of $strip_y0] [$box xMax] [dbu_of [expr {$strip_y0 + $local_band}]]
+    $region setRegionType INCLUSIVE
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $local_registers {
+            if {[string first [format $pattern $t] $name] == 0} {
+                $region addInst $inst
+            }
+        }
+    }
+    puts "floorplan: [llength [$region getRegionInsts]] control registers of tile $t in [$region getName]"
+}
+
+# ---------------------------------------------------------------- taps
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master  TAPCELL_ASAP7_75t_R \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# ---------------------------------------------------------------- channel pins
+# Each cluster channel pin lies directly above the matching pin of its tile,
+# so the bundles cross the strip straight on M5.
+set pin_y [expr {$die_height - $pin_length / 2}]
+foreach tile $tiles {
+    regexp {(\d+)\D*$} [$tile getName] -> t
+    set origin [um [lindex [$tile getOrigin] 0]]
+    foreach mterm [$tile_master getMTerms] {
+        if {![regexp {^(ch_si|ch_so|ch_wrp)\[(\d+)\]$} [$mterm getName] -> bus bit]} continue
+        set width [expr {$bus eq "ch_wrp" ? 32 : 128}]
+        set box [$mterm getBBox]
+        set x [expr {$origin + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        place_pin -pin_name "$bus\[[expr {$width * $t + $bit}]\]" -layer $channel_pin_layer \
+            -location [list $x $pin_y] -pin_size [list 0.024 $pin_length]
+    }
+}
+
+# ---------------------------------------------------------------- stream pins
+# The stream and clk enter at the north-edge centre on M7, above the bundles.
+set stream_pins {clk st_valid st_ready}
+for {set i 0} {$i < 64} {incr i} {
+    lappend stream_pins "st_data\[$i\]"
+}
+set m7_pitch 0.256
+set x [expr {$centre - [llength $stream_pins] * $m7_pitch / 2}]
+foreach pin $stream_pins {
+    set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
+    place_pin -pin_name $pin -layer $stream_pin_layer -location [list $x $pin_y] -pin_size [list 0.064 $pin_length]
+    set x [expr {$x + $m7_pitch}]
+}
+
+# ---------------------------------------------------------------- side pins
+# APB, TAP, resets, power-good and scan enter on the strip's west edge.
+set side_pins {}
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+        lappend side_pins $name
+    }
+}
+set_io_pin_constraint -pin_names $side_pins -region left:[expr {$strip_y0 + 1}]-[expr {$strip_y1 - 1}]
+place_pins -hor_layers $side_pin_layers -ver_layers $channel_pin_layer -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_floorplan

@@ -1,0 +1,77 @@
+# ---------------------------------------------------------------------------
+# power.tcl  tomur_tac VDD strip grid, VDD_TST tile grid, joined VSS
+# ---------------------------------------------------------------------------
+
+open_stage 2_floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- supplies
+add_global_connection -net VDD     -inst_pattern .*         -pin_pattern {^VDD$}     -power
+add_global_connection -net VSS     -inst_pattern .*         -pin_pattern {^VSS$}     -ground
+add_global_connection -net VDD_TST -inst_pattern .*         -pin_pattern {^VDD_TST$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_TST
+
+# ---------------------------------------------------------------- core grid
+# Horizontal straps are counted so that they stay over their own row: VDD
+# over the strip, VDD_TST over the tiles. M9 runs the full height with
+# separate VDD and VDD_TST straps and VSS between them, and joins each M8
+# strap of its own net, so VSS is one net over the whole die.
+set core_y0    [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_y1    [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set strip_y0   [tcl::mathfunc::min {*}[lmap row [$block getRows] { expr {[lindex [$row getOrigin] 1] / double($dbu)} }]]
+
+proc band_straps {values y0 y1} {
+    global core_y0
+    set pitch [dict get $values pitch]
+    set count [expr {int(($y1 - $y0 - [dict get $values offset]) / $pitch)}]
+    dict set values offset [expr {$y0 - $core_y0 + [dict get $values offset]}]
+    dict unset values pitch
+    return [concat [dict_options $values] -pitch $pitch -number_of_straps $count]
+}
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core_grid -layer M5 {*}[dict_options $strap_m5] -nets {VDD VSS}
+add_pdn_stripe -grid core_grid -layer M6 {*}[band_straps $strap_m6 $strip_y0 $core_y1] -nets {VDD VSS}
+add_pdn_stripe -grid core_grid -layer M7 {*}[dict_options $strap_m7] -nets {VDD VSS}
+add_pdn_stripe -grid core_grid -layer M8 {*}[band_straps $strap_m8 $strip_y0 $core_y1] -nets {VDD VSS}
+add_pdn_stripe -grid core_grid -layer M8 {*}[band_straps $strap_m8 $core_y0 $strip_y0] -nets {VDD_TST VSS}
+add_pdn_stripe -grid core_grid -layer M9 {*}[dict_options $strap_m9] -nets {VDD VSS VDD_TST VSS}
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+# The default via arrays between M6 and M7 and between M8 and M9 break the
+# kit's cut spacing, so their cuts are spread.
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core_grid -layers {M7 M8}
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------- tiles
+# Each tile's M6 straps are its supply pins, reached from VDD_TST and VSS
+# straps on M7 under the row's M8 straps.
+define_pdn_grid -name tile_grid -voltage_domains CORE -macro -cells tac_tile \
+    -halo [list [expr {$channel_width / 2}] $south_margin [expr {$channel_width / 2}] [expr {$strip_gap - 1.08}]]
+add_pdn_stripe -grid tile_grid -layer M7 {*}[dict_options $strap_m7] -nets {VDD_TST VSS}
+add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile_grid -layers {M7 M8}
+
+# ---------------------------------------------------------------- SRAMs
+# Turned along the strip, the banks' M4 rails run north to south, so M6
+# straps cross them, and M5 stays free for the bundles that pass over.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeram_256x64 \
+    -halo [lrepeat 4 $sram_halo]
+add_pdn_stripe -grid sram_grid -layer M6 {*}[dict_options $strap_m6] -nets {VDD VSS}
+add_pdn_connect -grid sram_grid -layers {M4 M6}
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+foreach net {VDD VDD_TST VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 3_power
