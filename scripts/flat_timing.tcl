@@ -1,0 +1,123 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl  flat timing of the top with its eight tiles
+# ---------------------------------------------------------------------------
+
+proc fail {message} {
+    puts "flat_timing: error: $message"
+    exit 1
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc existing {path} {
+    if {![file isfile $path]} {
+        fail "no file $path"
+    }
+    return $path
+}
+
+# ---------------------------------------------------------------- inputs
+set mode [setting FLAT_MODE]
+if {$mode ni {func tiles_off shift}} {
+    fail "unknown mode $mode"
+}
+set sdc          [existing [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/tomur_tac.$mode.sdc"}]]
+set top_netlist  [existing [setting FLAT_TOP_NETLIST]]
+set tile_netlist [existing [setting FLAT_TILE_NETLIST]]
+# One extraction serves both corners; sta drops a block's parasitics read with -corner and -path.
+set top_spef     [existing [setting FLAT_TOP_SPEF]]
+set tile_spef    [existing [setting FLAT_TILE_SPEF]]
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
+
+# ---------------------------------------------------------------- libraries
+set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            # A later release of some FF views stands beside the first, which the platform uses.
+            set files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*]]
+            if {[llength $files] == 0} {
+                fail "no $group $vt $suffix library in $lib_dir"
+            }
+            read_liberty -corner $corner [lindex $files 0]
+        }
+    }
+    # The SRAM has a typical view only; the SDC derates it.
+    read_liberty -corner $corner [existing $lib_dir/fakeram_256x64.lib]
+}
+
+# ---------------------------------------------------------------- design
+# OpenROAD keeps the netlist in its database, which needs the LEF views; sta does not.
+if {[info commands read_lef] ne ""} {
+    set lef_dir [setting FLOW_HOME]/platforms/asap7/lef
+    foreach pattern {asap7_tech_1x_*.lef asap7sc7p5t_28_R_1x_*.lef asap7sc7p5t_28_L_1x_*.lef
+                     asap7sc7p5t_28_SL_1x_*.lef fakeram_256x64.lef} {
+        set files [glob -nocomplain $lef_dir/$pattern]
+        if {[llength $files] != 1} {
+            fail "[llength $files] LEF files $lef_dir/$pattern"
+        }
+        read_lef [lindex $files 0]
+    }
+}
+read_verilog $tile_netlist
+read_verilog $top_netlist
+if {[info commands read_lef] ne ""} {
+    link_design -hier tomur_tac
+} else {
+    link_design tomur_tac
+}
+
+# Each tile must be its netlist, not a timing view.
+foreach tile $tiles {
+    if {[llength [get_cells -quiet $tile/*]] == 0} {
+        fail "$tile holds no cells of the tile's netlist"
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+
+read_spef $top_spef
+foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+}
+
+# Every driver of the design must take its wires from the parasitics.
+set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/scripts/flat_timing"}]
+file mkdir $work
+set annotation [file join $work annotation_$mode.txt]
+report_parasitic_annotation > $annotation
+set stream [open $annotation]
+set text [read $stream]
+close $stream
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    fail "no count of unannotated drivers in $annotation"
+}
+# Tie cells and open outputs have no wires, so a few drivers stay bare.
+set cells [llength [get_cells -hierarchical *]]
+set allowed [expr {[info exists ::env(FLAT_UNANNOTATED_MAX)] ? $::env(FLAT_UNANNOTATED_MAX) : $cells / 200}]
+puts "flat_timing: $unannotated drivers without parasitics"
+if {$unannotated > $allowed} {
+    fail "$unannotated drivers have no parasitics, more than $allowed; see $annotation"
+}
+
+# ---------------------------------------------------------------- results
+# Setup is closed at the slow corner, hold at both.
+set failed 0
+foreach {corner check} {slow max fast max slow min fast min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $check]]
+    set name [expr {$check eq "max" ? "setup" : "hold"}]
+    puts [format "FIGURE flat_%s_%s_%s_ps %.1f" $name $mode $corner $slack]
+    if {$slack < 0 && !($name eq "setup" && $corner eq "fast")} {
+        puts "flat_timing: $name slack at $corner in $mode is negative"
+        report_checks -scenes $corner -path_delay $check -group_path_count 3 -fields {slew cap} -digits 1
+        set failed 1
+    }
+}
+exit $failed

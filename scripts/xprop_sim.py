@@ -1,0 +1,39 @@
+# ---------------------------------------------------------------------------
+# xprop_sim.py  top netlist with unknown tiles behind its clamps
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+
+from simulation import ROOT, SimulationError, NETLIST_OPTIONS, kit_models, main_guard, rtl_sources, run
+
+BENCH = os.path.join(ROOT, "tests/xprop_tb.sv")
+STAND_IN = os.path.join(ROOT, "tests/cases/xprop_sim/tac_tile_unknown.sv")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Four-state run of the top with every tile output unknown.")
+    parser.add_argument("netlist", nargs="?", help="top netlist; the RTL when left out")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build/scripts/xprop_sim"))
+    parser.add_argument("--bench", default=BENCH)
+    parser.add_argument("--replace", action="append", default=[], help="file that stands in for the RTL file defining the same modules")
+    parser.add_argument("--timeout", type=float, default=1800, help="seconds")
+    arguments = parser.parse_args()
+
+    work = os.path.join(arguments.work, "netlist" if arguments.netlist else "rtl")
+    models = kit_models(work)
+    if arguments.netlist:
+        if not os.path.isfile(arguments.netlist):
+            raise SimulationError(f"no netlist {arguments.netlist}")
+        design = [arguments.netlist]
+        options = NETLIST_OPTIONS.split()
+    else:
+        design = rtl_sources(exclude={"tac_tile.sv"}, replace=arguments.replace)
+        options = []
+    files = models + design + [STAND_IN, arguments.bench]
+    return 0 if run("xprop_sim", work, files, "xprop_tb", options, "xprop_sim: pass",
+                    arguments.timeout) else 1
+
+
+if __name__ == "__main__":
+    main_guard("xprop_sim", main)
