@@ -71,9 +71,9 @@
     "top": "tomur_tac_tb",
     "files": [
       "model/tac_model_pkg.sv",
+      "tb/tac_core_bank.sv",
       "tb/tac_apb_master.sv",
       "tb/tac_tap_driver.sv",
-      "tb/tac_core_bank.sv",
       "tb/tomur_tac_tb.sv"
     ],
     "inc": [],
@@ -89,8 +89,9 @@
       "+test=power",
       "+test=power_log",
       "+test=resets",
-      "+test=handshakes",
-      "+test=reset_min"
+      "+test=handshakes +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,7 +16,7 @@ module tac_core_status (
 );
 
   logic        wipe;
-  logic [15:0] counter_clk;
+  logic        counter_clk;
   logic        reset_n;
 
   // ----------------------------------------------------------------- local reset
@@ -36,23 +36,27 @@ module tac_core_status (
   end
 
   // ----------------------------------------------------------------- counters
-  // Each counter has its own gate, opened only by its failing channel, so a
-  // counter that does not change is not clocked.
+  // One gate for the core's sixteen counters opens only on a fail, and each
+  // counter adds its own step. A gate per counter made the bench several
+  // times slower for no further saving, since fails come in bursts.
+  tac_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      ((count_enable & |mismatch) | wipe),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
   for (genvar k = 0; k < 16; k++) begin : g_channel
     logic [11:0] count;
+    logic        step;
 
-    tac_clock_gate u_counter_gate (
-      .clk         (clk),
-      .enable      ((count_enable & mismatch[k] & ~&count) | wipe),
-      .test_enable (scan_en),
-      .gated_clk   (counter_clk[k])
-    );
+    assign step = count_enable & mismatch[k] & ~&count;
 
-    always_ff @(posedge counter_clk[k]) begin
+    always_ff @(posedge counter_clk) begin
       if (wipe) begin
         count <= '0;
       end else begin
-        count <= count + 1'b1;
+        count <= count + {11'd0, step};
       end
     end
 

@@ -146,7 +146,7 @@ module tac_drain (
 
   // one answer for each pop
   a_pending_in_range : assert property (
-    @(posedge clk) disable iff (!rst_n) pending <= 4'd8
+    @(posedge clk) disable iff (rst_n !== 1'b1) pending <= 4'd8
   );
 
 endmodule

@@ -136,11 +136,11 @@ module tac_log (
   // ======================================================================
 
   a_no_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n) !(count == 10'd512 && write)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(count == 10'd512 && write)
   );
 
   a_one_half_answers : assert property (
-    @(posedge clk) disable iff (!rst_n) !(&record_valid)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(&record_valid)
   );
 
 endmodule

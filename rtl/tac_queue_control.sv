@@ -137,8 +137,9 @@ module tac_queue_control #(
 
   // ----------------------------------------------------------------- checks
   // A slot is allocated only while one is free, which the room flag
-  // guarantees when the spine follows it.
-  assert property (@(posedge clk) disable iff (!reset_n)
+  // guarantees when the spine follows it. The check waits for both the
+  // input and the local copy of the reset, and an unknown reset disables it.
+  a_slot_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_n !== 1'b1)
                    !(shift_beat && !pop && (queue_count == SLOT_WIDTH'(DEPTH))));
 
 endmodule

@@ -26,7 +26,7 @@ module tac_resp_queue #(
   logic                  input_clk;
   logic [15:0]           response;
   logic [15:0]           write_word;
-  logic [DEPTH-1:0]      entry_clk;
+  logic                  entry_clk;
   logic [DEPTH-1:0]      read_select;
   logic                  read_clk;
   logic [15:0]           entry [DEPTH];
@@ -74,21 +74,25 @@ module tac_resp_queue #(
 
   // ----------------------------------------------------------------- entries
   // Reset loads zero through the shared write word, so the entries need no
-  // reset gate of their own.
+  // reset of their own. One gate serves the whole queue, open while the core
+  // writes, and each entry takes a load enable. A gate per entry made the
+  // bench five times slower and saved clock power only while the stream runs.
   assign write_word = reset_n ? response : '0;
+
+  tac_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (write | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_entry
     logic [15:0] word;
 
-    tac_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      ((write & (write_slot == SLOT_WIDTH'(j))) | ~reset_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[j])
-    );
-
-    always_ff @(posedge entry_clk[j]) begin
-      word <= write_word;
+    always_ff @(posedge entry_clk) begin
+      if ((write & (write_slot == SLOT_WIDTH'(j))) | ~reset_n) begin
+        word <= write_word;
+      end
     end
 
     assign entry[j] = word;

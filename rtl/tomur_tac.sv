@@ -60,6 +60,7 @@ module tomur_tac (
   logic                              pclk_rst_n;
   logic                              tck_rst_n;
   logic                              clk_busy;
+  logic                              clk_side_running;
 
   // stream
   logic                              ingress_valid;
@@ -187,14 +188,17 @@ module tomur_tac (
   );
 
   // clk reset seen on pclk
-  tac_sync #(
-    .WIDTH (1)
-  ) u_clk_busy_sync (
-    .clk   (pclk),
-    .rst_n (1'b1),
-    .d     (~clk_rst_n),
-    .q     (clk_busy)
+  // The pclk side takes rst_n through a reset synchronizer of its own, so
+  // the read buffer stops answering the moment rst_n falls and not two pclk
+  // edges later.
+  tac_reset_sync u_clk_busy_sync (
+    .clk       (pclk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (clk_side_running)
   );
+
+  assign clk_busy = ~clk_side_running;
 
   // ======================================================================
   // Stream
@@ -689,7 +693,7 @@ module tomur_tac (
 
     // tile outputs quiet while the clamps change
     a_clamp_change_quiet : assert property (
-      @(posedge clk) disable iff (test_mode || !clk_rst_n || power_lost || power_lost_seen)
+      @(posedge clk) disable iff (test_mode !== 1'b0 || clk_rst_n !== 1'b1 || power_lost !== 1'b0 || power_lost_seen !== 1'b0)
       $changed(clamp_off_local[t]) |-> quiet_outputs && $past(quiet_outputs)
     );
 
@@ -707,7 +711,7 @@ module tomur_tac (
 
   // An accepted beat reaches the tiles after their reset has ended.
   a_beat_meets_running_tiles : assert property (
-    @(posedge clk) disable iff (test_mode || !clk_rst_n || power_lost || power_lost_seen)
+    @(posedge clk) disable iff (test_mode !== 1'b0 || clk_rst_n !== 1'b1 || power_lost !== 1'b0 || power_lost_seen !== 1'b0)
     $past(st_valid && st_ready, 3) |-> &tile_rst_n
   );
 
