@@ -680,7 +680,9 @@ module tomur_tac (
     );
 
     // A segment in the middle of a scan may drive seg_tdo, so it is left out
-    // of the check while its tile is selected.
+    // of the check while its tile is selected. The scan outputs are left out
+    // too, since stitched chains drive them from functional flops and they
+    // reach only the scan_out ports, never top logic.
     assign quiet_outputs = (raw_ch_si[t] == '0)
                          & (raw_ch_wrp[t] == '0)
                          & ~raw_st_room[t]
@@ -688,8 +690,7 @@ module tomur_tac (
                          & ~raw_rec_valid[t]
                          & (raw_rec_data[t] == '0)
                          & ~raw_rec_idle[t]
-                         & (~raw_seg_tdo[t] | seg_select[t])
-                         & (raw_scan_out[t] == '0);
+                         & (~raw_seg_tdo[t] | seg_select[t]);
 
     // tile outputs quiet while the clamps change
     a_clamp_change_quiet : assert property (
