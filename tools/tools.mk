@@ -20,6 +20,9 @@ SYNTHESIS_REFERENCE = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,
 # ---------------------------------------------------------------- layout
 LAYOUT              = laypnr -exit
 
+# The layout tool's own commands, behind the procs that the flow calls.
+LAYOUT_HOOKS        = tools/layout_hooks.tcl
+
 # Messages of the layout tool on constraints that match no object.
 LAYOUT_UNMATCHED    = STA-03[4-6][0-9]|STA-047[0-9]
 
