@@ -7,6 +7,7 @@ include tools/tools.mk
 BUILD    ?= build/flow
 RTL      ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 PYTHON   ?= python3
 
 TILE := $(BUILD)/tac_tile
@@ -17,9 +18,10 @@ KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA
                    $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                $(KIT_LIB_DIR)/fakeram_256x64.lib
 
-FLOW_SCRIPTS := flow/lib.tcl flow/run.tcl flow/scan.tcl flow/report.tcl
+FLOW_SCRIPTS := flow/lib.tcl flow/run.tcl flow/scan.tcl flow/report.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth-tile place-tile abstract-tile synth-top place-top ci-flow equivalence-tile \
+.PHONY: all synth-tile place-tile route-tile layout-tile abstract-tile signoff-tile \
+        tac_tile-layout tomur_tac-layout signoff-tac_tile signoff-tomur_tac synth-top place-top ci-flow equivalence-tile \
         check-floorplan cell-counts clean FORCE
 .DELETE_ON_ERROR:
 
@@ -40,8 +42,10 @@ $(BUILD)/sources.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ---------------------------------------------------------------- stages of a level
-# level NAME FOLDER SETTINGS ABSTRACTS: synthesis, floorplan, power grid,
-# scan swap and placement, each leaving a database and a DEF, and a picture.
+# level NAME FOLDER SETTINGS ABSTRACTS BLOCK_GDS: synthesis, floorplan, power
+# grid, scan swap, placement, clock tree, global and detailed routing,
+# routed repair and fill, each leaving a database and a DEF, then the GDS,
+# pictures and the block's own views.
 define level
 $(2)/synth.sha: $(BUILD)/sources.f $(RTL) constraints/$(1).func.sdc tools/synth.tcl FORCE
 	$$(stamp)
@@ -70,38 +74,93 @@ $(2)/5_place.sha: $(2)/4_scan.odb flow/place.tcl $(3) FORCE
 $(2)/5_place.odb: $(2)/5_place.sha
 	$$(call run_stage,$(1),place)
 
+$(2)/6_cts.sha: $(2)/5_place.odb flow/cts.tcl $(3) FORCE
+	$$(stamp)
+$(2)/6_cts.odb: $(2)/6_cts.sha
+	$$(call run_stage,$(1),cts)
+
+$(2)/7_groute.sha: $(2)/6_cts.odb flow/global_route.tcl $(3) FORCE
+	$$(stamp)
+$(2)/7_groute.odb: $(2)/7_groute.sha
+	$$(call run_stage,$(1),global_route)
+
+$(2)/8_route.sha: $(2)/7_groute.odb flow/route.tcl $(3) FORCE
+	$$(stamp)
+$(2)/8_route.odb: $(2)/8_route.sha
+	$$(call run_stage,$(1),route)
+
+$(2)/9_eco.sha: $(2)/8_route.odb flow/eco.tcl $(3) FORCE
+	$$(stamp)
+$(2)/9_eco.odb: $(2)/9_eco.sha
+	$$(call run_stage,$(1),eco)
+
+$(2)/final.sha: $(2)/9_eco.odb flow/fill.tcl $(3) FORCE
+	$$(stamp)
+$(2)/final.odb: $(2)/final.sha
+	$$(call run_stage,$(1),fill)
+
+$(2)/gds.sha: $(2)/final.odb flow/merge_gds.py $(5) FORCE
+	$$(stamp)
+$(2)/final.gds: $(2)/gds.sha
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(2)/final.def -rd output=$$@ \
+	    -rd blocks="$(4)" -rd block_gds="$(5)" > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; exit 1; }
+
 $(2)/picture.sha: $(2)/5_place.odb flow/picture.tcl FORCE
 	$$(stamp)
 $(2)/$(1).png: $(2)/picture.sha
 	FLOW_DEF=$(2)/5_place.def FLOW_IMAGE=$$@ FLOW_ABSTRACTS="$(4)" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(2)/logs/picture.log 2>&1
+
+$(2)/final_picture.sha: $(2)/final.odb flow/picture.tcl FORCE
+	$$(stamp)
+$(2)/$(1)_final.png: $(2)/final_picture.sha
+	FLOW_DEF=$(2)/final.def FLOW_IMAGE=$$@ FLOW_ABSTRACTS="$(4)" QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(2)/logs/final_picture.log 2>&1
+
+# Abstract and timing views of the routed block, each in a session of its
+# own, so that no corner's clock-to-output leaks into another's view.
+$(2)/abstract.sha: $(2)/final.odb flow/abstract.tcl $(3) FORCE
+	$$(stamp)
+$(2)/$(1).lef: $(2)/abstract.sha
+	$$(call run_stage,$(1),abstract)
+
+$(2)/views.sha: $(2)/final.odb flow/timing_view.tcl $(3) FORCE
+	$$(stamp)
+$(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib &: $(2)/views.sha
+	$$(call run_stage,$(1),timing_view,ss)
+	$$(call run_stage,$(1),timing_view,tt)
+	$$(call run_stage,$(1),timing_view,ff)
+
+$(1)-layout: $(2)/final.gds $(2)/$(1)_final.png $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib
+
+# One whole sign-off run of the level, which empties its own report folder.
+signoff-$(1): $(1)-layout
+	signoff run signoff/$(1).toml
 endef
 
-# run_stage LEVEL STAGE
+# run_stage LEVEL STAGE [CORNER]
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(BUILD)/$(1) FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) \
-	FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v \
-	$(LAYOUT) flow/run.tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v FLOW_CORNER=$(3) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	$(LAYOUT) flow/run.tcl > $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
 endef
 
 TILE_COMMON := flow/tac_tile/setup.tcl constraints/tac_tile.func.sdc $(FLOW_SCRIPTS)
 TOP_COMMON  := flow/tomur_tac/setup.tcl constraints/tomur_tac.func.sdc $(FLOW_SCRIPTS) \
-               $(TILE)/tac_tile.lef $(TILE)/tac_tile_ss.lib
+               $(TILE)/tac_tile.lef $(TILE)/tac_tile_ss.lib $(TILE)/tac_tile_tt.lib $(TILE)/tac_tile_ff.lib
 
 $(eval $(call level,tac_tile,$(TILE),$(TILE_COMMON),))
-$(eval $(call level,tomur_tac,$(TOP),$(TOP_COMMON),$(TILE)/tac_tile.lef))
+$(eval $(call level,tomur_tac,$(TOP),$(TOP_COMMON),$(TILE)/tac_tile.lef,$(TILE)/final.gds))
 
 # ---------------------------------------------------------------- tile
 synth-tile: $(TILE)/synth/netlist.v
 place-tile: $(TILE)/5_place.odb $(TILE)/tac_tile.png
-abstract-tile: $(TILE)/tac_tile.lef
-
-$(TILE)/abstract.sha: $(TILE)/5_place.odb flow/abstract.tcl $(TILE_COMMON) FORCE
-	$(stamp)
-$(TILE)/tac_tile.lef $(TILE)/tac_tile_ss.lib &: $(TILE)/abstract.sha
-	$(call run_stage,tac_tile,abstract)
+route-tile: $(TILE)/final.odb
+layout-tile: tac_tile-layout
+abstract-tile: $(TILE)/tac_tile.lef $(TILE)/tac_tile_ss.lib $(TILE)/tac_tile_tt.lib $(TILE)/tac_tile_ff.lib
+signoff-tile: signoff-tac_tile
 
 # The flow through placement of the tile, held to its constraints, macros
 # and supplies. A constraint that names nothing fails it too.
@@ -161,6 +220,25 @@ $(TILE)/counts/cells.rpt: $(TILE)/synth.sha
 # ---------------------------------------------------------------- top
 synth-top: $(TOP)/synth/netlist.v
 place-top: $(TOP)/5_place.odb $(TOP)/tomur_tac.png
+
+# The top has stage scripts of its own. Its scan swap and placement run the
+# shared ones, then put the new flops back in their regions and repair
+# setup. Its clock tree stage replaces the shared one with the clk trunk.
+$(TOP)/2_floorplan.sha: flow/tomur_tac/regions.tcl
+$(TOP)/4_scan.sha: flow/tomur_tac/swap.tcl flow/tomur_tac/regions.tcl
+$(TOP)/5_place.sha: flow/tomur_tac/place.tcl
+$(TOP)/6_cts.sha: flow/tomur_tac/cts.tcl
+
+# The sign-off feed points lie on the M9 straps under each bump: after a
+# change of the power grid, this writes them into the top's configuration.
+.PHONY: top-bumps
+top-bumps: $(TOP)/3_power.odb flow/tomur_tac/bumps.tcl
+	FLOW_OUT=$(TOP) FLOW_TILE=$(TILE) $(LAYOUT) flow/tomur_tac/bumps.tcl > $(TOP)/logs/bumps.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/bumps.log; exit 1; }
+	@grep '^bumps:' $(TOP)/logs/bumps.log
+
+# The die follows the tile's size, so sign-off never starts on old points.
+signoff-tomur_tac: top-bumps
 
 # ---------------------------------------------------------------- floorplan checks
 check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb

@@ -65,10 +65,13 @@ set_output_delay {*}$clk_edge -min 0    $clk_scan_out
 set tck_edge [at_mean_arrival tck]
 
 # segment
+# tck runs at the shift period here, so the segment ports take the top's
+# 2 ns shift budget each way, and a path straight through the tile from
+# seg_select to seg_tdo still fits in one period.
 set tck_inputs [get_ports {seg_select seg_capture seg_shift seg_update seg_tdi seg_rst_n}]
-set_input_delay  {*}$tck_edge -max 5000 $tck_inputs
+set_input_delay  {*}$tck_edge -max 2000 $tck_inputs
 set_input_delay  {*}$tck_edge -min 0    $tck_inputs
-set_output_delay {*}$tck_edge -max 5000 [get_ports seg_tdo]
+set_output_delay {*}$tck_edge -max 2000 [get_ports seg_tdo]
 set_output_delay {*}$tck_edge -min 0    [get_ports seg_tdo]
 
 # scan chain 19
@@ -91,7 +94,7 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks t
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # seg_rst_n also enters the clk domain through a synchronizer, so that path
-# is bounded by the port's tck budget and one clk period after it.
-set_max_delay 5889 -ignore_clock_latency -from [get_ports seg_rst_n] -to [get_clocks clk]
+# is bounded by the port's tck budget and one functional clk period after it.
+set_max_delay 2889 -ignore_clock_latency -from [get_ports seg_rst_n] -to [get_clocks clk]
 # The synchronized reset has no hold requirement against clk.
 set_false_path -hold -from [get_ports seg_rst_n] -to [get_clocks clk]

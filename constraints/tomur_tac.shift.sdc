@@ -115,9 +115,12 @@ set_input_delay  {*}$tck_edge  -min 0    [get_ports trst_n]
 # ---------------------------------------------------------------- asynchronous inputs
 set_input_delay 0 [get_ports tst_pwr_good]
 
-# Power-good is sampled on pclk and also sets the power-lost flop, whose
-# output reaches clk logic, so one functional clk period bounds it.
-set_max_delay 889   -ignore_clock_latency -from [get_ports tst_pwr_good]
+# A low power-good sets the power-lost flop without a clock, and the flop's
+# clocked paths into clk logic keep the crossing bounds below. This bound only
+# limits how late the flag is set. Within half a pclk period it is set before
+# the pclk synchronizer's copy of the port can fall, at least one pclk period
+# after the port.
+set_max_delay 2000  -ignore_clock_latency -from [get_ports tst_pwr_good]
 # Power-good changes at any time, so it has no hold requirement.
 set_false_path -hold -from [get_ports tst_pwr_good]
 

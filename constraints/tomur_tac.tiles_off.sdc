@@ -77,7 +77,7 @@ set_output_delay {*}$tck_edge -min 0    [get_ports tdo]
 # ---------------------------------------------------------------- scan ports
 # Tile t, chain k is scan bit 20t+k, where chain 19 shifts on tck and the
 # others on clk. The top's own chains 160 to 165 shift on clk, 166 on pclk
-# and 167 on tck. The ports keep their shift budgets in every mode.
+# and 167 on tck.
 set clk_scan_in {}
 set clk_scan_out {}
 set tck_scan_in {}
@@ -104,23 +104,13 @@ set_input_delay  {*}$tck_edge  -min 0    [get_ports $tck_scan_in]
 set_output_delay {*}$tck_edge  -max 2000 [get_ports $tck_scan_out]
 set_output_delay {*}$tck_edge  -min 0    [get_ports $tck_scan_out]
 
-# Nothing samples the scan ports outside shift mode, where every clock runs
-# at 5 ns, so six clk periods give the clk chains their shift timing here.
-set_multicycle_path 6 -setup -from [get_ports $clk_scan_in]
-# The hold check stays at the launch edge of the six-period window.
-set_multicycle_path 5 -hold  -from [get_ports $clk_scan_in]
-# The clk chains' outputs take the same six-period shift timing.
-set_multicycle_path 6 -setup -to   [get_ports $clk_scan_out]
-# The hold check stays at the launch edge of the six-period window.
-set_multicycle_path 5 -hold  -to   [get_ports $clk_scan_out]
-# The pclk chain takes two pclk periods, which cover the 5 ns shift clock.
-set_multicycle_path 2 -setup -from [get_ports {scan_in[166]}]
-# The hold check stays at the launch edge of the two-period window.
-set_multicycle_path 1 -hold  -from [get_ports {scan_in[166]}]
-# The pclk chain's output takes the same two-period shift timing.
-set_multicycle_path 2 -setup -to   [get_ports {scan_out[166]}]
-# The hold check stays at the launch edge of the two-period window.
-set_multicycle_path 1 -hold  -to   [get_ports {scan_out[166]}]
+# Scan data moves only while scan_en is 1. Here it is 0, so the first flop of
+# every chain, in the top and in the tiles, takes D and never SI. No register
+# therefore captures a clk chain's scan input in this mode, and the setup
+# checks, which a run from the west edge to the far tiles could not meet in
+# one clk period, are false. The hold checks stay. The scan outputs have no
+# path here, since the clamps hold the tiles' at 0 and scan_en gates the top's.
+set_false_path -setup -from [get_ports $clk_scan_in]
 
 # ---------------------------------------------------------------- asynchronous inputs
 # Each reset and power-good has a zero delay on the clock that samples it,
@@ -129,9 +119,12 @@ set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports {presetn tst_pwr_good}]
 set_input_delay 0 -clock tck  [get_ports trst_n]
 
-# The clk reset asserts at any time and leaves through its synchronizer, so
-# it only has to reach the synchronizer within one clk period.
-set_max_delay 889   -ignore_clock_latency -from [get_ports rst_n]
+# The clk reset asserts at any time and is released through its
+# synchronizer, so its delay moves the start and the end of the reset alike.
+# Within 2 ns, a tenth of the shortest assertion, a clk reset and a pclk reset
+# asserted together still overlap at their synchronizers for over three pclk
+# periods, which the clear of POWER_LOST by both resets needs.
+set_max_delay 2000  -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -145,9 +138,12 @@ set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports trst_n]
 
-# Power-good is sampled on pclk and also sets the power-lost flop, whose
-# output reaches clk logic, so one clk period bounds it.
-set_max_delay 889   -ignore_clock_latency -from [get_ports tst_pwr_good]
+# A low power-good sets the power-lost flop without a clock, and the flop's
+# clocked paths into clk logic keep the crossing bound below. This bound only
+# limits how late the flag is set. Within half a pclk period it is set before
+# the pclk synchronizer's copy of the port can fall, at least one pclk period
+# after the port.
+set_max_delay 2000  -ignore_clock_latency -from [get_ports tst_pwr_good]
 # Power-good changes at any time, so it has no hold requirement.
 set_false_path -hold -from [get_ports tst_pwr_good]
 

@@ -143,8 +143,13 @@ their results.
        20 um of tiles 3 and 4, so about 140 bundle pins lose their clamp and
        port buffer.
      - medium
-     - The SRAMs are turned with their long side along the strip.
-     - Floorplan check in CI (macro orientation, rows under every bundle)
+     - The plan turned the SRAMs with their long side along the strip. That
+       left all 278 pins without router access, since they lie on M4 along
+       the long edge under the macro's obstruction. The SRAMs now stand
+       upright with their pins facing the ingress, and the strip is made
+       taller so that rows remain between them and the tiles.
+     - Floorplan check in CI (macro orientation, rows under every bundle),
+       and the top's detailed route
    * - R15
      - The top's 1.9% covers VDD as well, which may have 2.4%, so a VDD drop of
        2.2% meets the requirement but fails sign-off.

@@ -157,12 +157,15 @@ channel registers have the rows behind the pins. The tile routes on M1 to M5.
 
 The tiles sit in a row along the south edge, with channels of 6 um between them
 that hold no rows, so that the VDD_TST rails never meet the top's VDD rows. The
-spine strip above them is at least 44 um tall, so that one bump row lies over
-it. The die is then about 982 by 107 um. The two SRAMs sit either side of the
-ingress at the centre of the strip, turned so that their long side lies along
-the strip, which leaves rows between them and the tiles for the clamps and port
-buffers of the bundles that cross there. The bundles cross over the SRAMs on
-M5, since the SRAMs block only M1 to M4. The clamps and channel port buffers of
+two SRAMs sit either side of the ingress at the centre of the strip, upright,
+with their pin edge facing the ingress. The kit's ``fakeram_256x64`` has all its
+pins on M4 along one long edge, under an obstruction of M1 to M4. Turned with
+that edge along the strip, none of its 278 pins could be reached, because M4
+runs horizontally. The strip is therefore made tall enough to hold an upright
+bank of 42 um with its halos and still leave rows between the banks and the
+tiles for the clamps and port buffers of the bundles that cross there. It also
+holds at least one bump row. The bundles cross over the SRAMs on M5, since the
+SRAMs block only M1 to M4. The clamps and channel port buffers of
 each bundle are placed in the strip rows directly above its tile's pins. The
 stream ports and ``clk`` sit at the centre of the north edge, and APB, TAP,
 resets, power-good and scan ports on the west edge. The top routes on M1 to

@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
-# abstract.tcl  LEF and slow-corner timing view of a placed block
+# abstract.tcl  LEF abstract of a routed block
 # ---------------------------------------------------------------------------
 
-open_stage 5_place
-estimate_parasitics -placement
+open_stage final
 
+# Signal pins stay on the north edge on M5, and the M6 straps are the
+# supply pins that the top reaches from M7.
 write_abstract_lef -bloat_occupied_layers [stage_file $design lef]
-write_timing_model -library_name ${design}_ss -cell_name $design [stage_file ${design}_ss lib]

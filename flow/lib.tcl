@@ -7,7 +7,26 @@ set ::lef_dir $::kit_dir/lef
 set ::lib_dir $::kit_dir/lib/NLDM
 
 # ---------------------------------------------------------------- kit
-proc read_kit_views {} {
+# Each group of the kit's Liberty comes in one release for every corner.
+set ::kit_releases {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
+
+proc kit_liberty {corner} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        dict for {group release} $::kit_releases {
+            lappend files {*}[glob $::lib_dir/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_${release}.lib*]
+        }
+    }
+    lappend files $::lib_dir/fakeram_256x64.lib
+    return $files
+}
+
+# A block's timing view is named for its corner, as in tac_tile_ss.lib.
+proc corner_view {view corner} {
+    return [regsub {_ss\.lib$} $view "_$corner.lib"]
+}
+
+proc read_kit_views {{corners ss}} {
     read_lef $::lef_dir/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
         read_lef $::lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -17,16 +36,17 @@ proc read_kit_views {} {
         read_lef $abstract
     }
 
-    foreach vt {RVT LVT SLVT} {
-        foreach group {SEQ INVBUF SIMPLE AO OA} {
-            foreach file [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
-                read_liberty $file
-            }
-        }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    read_liberty $::lib_dir/fakeram_256x64.lib
-    foreach view $::timing_views {
-        read_liberty $view
+    foreach corner $corners {
+        set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach file [kit_liberty $corner] {
+            read_liberty {*}$scope $file
+        }
+        foreach view $::timing_views {
+            read_liberty {*}$scope [corner_view $view $corner]
+        }
     }
     suppress_message STA 1212
 }
@@ -54,8 +74,8 @@ proc stage_file {stage suffix} {
     return $::env(FLOW_OUT)/$stage.$suffix
 }
 
-proc open_stage {stage} {
-    read_kit_views
+proc open_stage {stage {corners ss}} {
+    read_kit_views $corners
     read_db [stage_file $stage odb]
     read_sdc $::sdc_file
     wire_values

@@ -7,6 +7,7 @@ set stage $::env(FLOW_STAGE)
 
 source flow/lib.tcl
 source flow/scan.tcl
+source $::env(FLOW_HOOKS)
 source flow/$level/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 

@@ -207,6 +207,93 @@ if {$level eq "tomur_tac"} {
             fault "SRAM [$sram getName] does not lie along the strip"
         }
     }
+
+    # one SRAM either side of the die's centre, in the strip
+    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    set sides {}
+    foreach sram $srams {
+        set box [$sram getBBox]
+        if {[$box xMax] <= $centre} {
+            lappend sides west
+        } elseif {[$box xMin] >= $centre} {
+            lappend sides east
+        }
+        if {[$box xMin] > $centre + [$box dx] + [$box dy] || [$box xMax] < $centre - [$box dx] - [$box dy]} {
+            fault "SRAM [$sram getName] is not beside the centre"
+        }
+    }
+    if {[lsort $sides] ne {east west}} {
+        fault "the SRAMs do not lie one either side of the centre"
+    }
+
+    # tile row along the south edge with plain channels of the planned width
+    set by_x [lsort -integer -index 0 [lmap tile $tiles { list [[$tile getBBox] xMin] $tile }]]
+    set previous ""
+    foreach item $by_x {
+        set box [[lindex $item 1] getBBox]
+        if {[$box yMin] != [$core yMin]} {
+            fault "tile [[lindex $item 1] getName] does not stand on the core's south edge"
+        }
+        if {$previous ne ""} {
+            set gap [um [expr {[$box xMin] - [$previous xMax]}]]
+            if {abs($gap - $channel_width) > 0.01 || $gap > 10.0} {
+                fault [format "channel west of %s is %.3f um, planned %.3f" [[lindex $item 1] getName] $gap $channel_width]
+            }
+        }
+        set previous $box
+    }
+
+    # strip height
+    set row_y0 [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
+    set row_y1 [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] yMax }]]
+    note [format "strip rows span %.2f um" [um [expr {$row_y1 - $row_y0}]]]
+    if {[um [expr {$row_y1 - $row_y0}]] < 44.0} {
+        fault [format "the strip is %.2f um tall, under 44 um" [um [expr {$row_y1 - $row_y0}]]]
+    }
+
+    # Each channel clamp lies over its own tile, between its pin and port.
+    set far 0
+    foreach tile $tiles {
+        regexp {(\d+)\D*$} [$tile getName] -> t
+        set box [$tile getBBox]
+        set half [expr {round($channel_width * $dbu / 2)}]
+        for {set bit 0} {$bit < 160} {incr bit} {
+            set clamp [$block findInst "g_clamp\[$t\].u_clamp.g_bit\[$bit\].u_and"]
+            if {$clamp eq "NULL"} {
+                fault "clamp $bit of tile $t is missing"
+                continue
+            }
+            set x [lindex [flop_center $clamp] 0]
+            if {$x < [$box xMin] - $half || $x > [$box xMax] + $half} {
+                incr far
+            }
+        }
+    }
+    if {$far} {
+        fault "$far channel clamps lie outside their tile's columns"
+    }
+
+    # So does each cell on a channel port's net, the port buffer.
+    set far 0
+    foreach tile $tiles {
+        regexp {(\d+)\D*$} [$tile getName] -> t
+        set box [$tile getBBox]
+        set half [expr {round($channel_width * $dbu / 2)}]
+        foreach {bus width} {ch_si 128 ch_so 128 ch_wrp 32} {
+            for {set bit [expr {$width * $t}]} {$bit < $width * ($t + 1)} {incr bit} {
+                set net [[$block findBTerm "$bus\[$bit\]"] getNet]
+                foreach iterm [$net getITerms] {
+                    set x [lindex [flop_center [$iterm getInst]] 0]
+                    if {$x < [$box xMin] - $half || $x > [$box xMax] + $half} {
+                        incr far
+                    }
+                }
+            }
+        }
+    }
+    if {$far} {
+        fault "$far cells on channel ports lie outside their tile's columns"
+    }
 }
 
 # ---------------------------------------------------------------- pins
@@ -300,6 +387,8 @@ if {$level eq "tac_tile"} {
         if {$name in {clk st_valid st_ready} || [string match st_data* $name]} {
             if {![on_edge $bterm north] || [pin_layer $bterm] ne $stream_pin_layer} {
                 fault "pin $name is not on $stream_pin_layer at the north edge"
+            } elseif {abs([pin_x $bterm] - ([$die xMin] + [$die xMax]) / 2) > 20 * $dbu} {
+                fault "pin $name is not at the centre of the north edge"
             }
         } elseif {![on_edge $bterm west]} {
             fault "pin $name is not on the west edge"
@@ -334,8 +423,8 @@ if {$level eq "tac_tile"} {
 
 # ---------------------------------------------------------------- chains
 # Walk each chain from its scan input, through the buffers that repair put
-# on its links: one clock, at most the limit, and every scan flop in
-# exactly one chain.
+# on its links and the scan-enable gate at its end: one clock, at most the
+# limit, and every scan flop in exactly one chain.
 proc link_targets {net} {
     set flops {}
     set ports {}
@@ -358,6 +447,8 @@ proc link_targets {net} {
                 lappend nets [[$inst findITerm Y] getNet] $inverted
             } elseif {[string match INV* $master]} {
                 lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            } elseif {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend nets [[$inst findITerm Y] getNet] $inverted
             }
         }
     }

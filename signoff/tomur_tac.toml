@@ -30,9 +30,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "tac_tile"
-lef  = "build/flow/tac_tile/final/tac_tile.lef"
+lef  = "build/flow/tac_tile/tac_tile.lef"
 gds  = "build/flow/tac_tile/final.gds"
-lib  = { slow = "build/flow/tac_tile/final/tac_tile_ss.lib", typical = "build/flow/tac_tile/final/tac_tile_tt.lib", fast = "build/flow/tac_tile/final/tac_tile_ff.lib" }
+lib  = { slow = "build/flow/tac_tile/tac_tile_ss.lib", typical = "build/flow/tac_tile/tac_tile_tt.lib", fast = "build/flow/tac_tile/tac_tile_ff.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
@@ -40,3 +40,512 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan cells after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------- port budgets
+# Scan ports keep the shift budget in every mode. In shift mode the other
+# ports keep their functional budgets, and resets are test inputs.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "st_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.490]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name      = "ch_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name      = "tms"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = "tdi"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = "tdo"
+modes     = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = "*rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "presetn"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ---------------------------------------------------------------- power
+# bumps: written by flow/tomur_tac/bumps.tcl from the power grid
+# 29 columns at 9.808 + 40 i um, rows at 15.100, 55.100, 95.100 um, 16 um pads on M9
+[power]
+sources.VDD = [
+    ["M9", 50.048, 91.100],
+    ["M9", 50.048, 95.100],
+    ["M9", 50.048, 99.100],
+    ["M9", 134.048, 91.100],
+    ["M9", 134.048, 95.100],
+    ["M9", 134.048, 99.100],
+    ["M9", 125.648, 91.100],
+    ["M9", 125.648, 95.100],
+    ["M9", 125.648, 99.100],
+    ["M9", 209.648, 91.100],
+    ["M9", 209.648, 95.100],
+    ["M9", 209.648, 99.100],
+    ["M9", 293.648, 91.100],
+    ["M9", 293.648, 95.100],
+    ["M9", 293.648, 99.100],
+    ["M9", 285.248, 91.100],
+    ["M9", 285.248, 95.100],
+    ["M9", 285.248, 99.100],
+    ["M9", 369.248, 91.100],
+    ["M9", 369.248, 95.100],
+    ["M9", 369.248, 99.100],
+    ["M9", 453.248, 91.100],
+    ["M9", 453.248, 95.100],
+    ["M9", 453.248, 99.100],
+    ["M9", 444.848, 91.100],
+    ["M9", 444.848, 95.100],
+    ["M9", 444.848, 99.100],
+    ["M9", 528.848, 91.100],
+    ["M9", 528.848, 95.100],
+    ["M9", 528.848, 99.100],
+    ["M9", 612.848, 91.100],
+    ["M9", 612.848, 95.100],
+    ["M9", 612.848, 99.100],
+    ["M9", 604.448, 91.100],
+    ["M9", 604.448, 95.100],
+    ["M9", 604.448, 99.100],
+    ["M9", 696.848, 91.100],
+    ["M9", 696.848, 95.100],
+    ["M9", 696.848, 99.100],
+    ["M9", 688.448, 91.100],
+    ["M9", 688.448, 95.100],
+    ["M9", 688.448, 99.100],
+    ["M9", 772.448, 91.100],
+    ["M9", 772.448, 95.100],
+    ["M9", 772.448, 99.100],
+    ["M9", 764.048, 91.100],
+    ["M9", 764.048, 95.100],
+    ["M9", 764.048, 99.100],
+    ["M9", 856.448, 91.100],
+    ["M9", 856.448, 95.100],
+    ["M9", 856.448, 99.100],
+    ["M9", 848.048, 91.100],
+    ["M9", 848.048, 95.100],
+    ["M9", 848.048, 99.100],
+    ["M9", 932.048, 91.100],
+    ["M9", 932.048, 95.100],
+    ["M9", 932.048, 99.100],
+    ["M9", 923.648, 91.100],
+    ["M9", 923.648, 95.100],
+    ["M9", 923.648, 99.100],
+    ["M9", 1016.048, 91.100],
+    ["M9", 1016.048, 95.100],
+    ["M9", 1016.048, 99.100],
+    ["M9", 1007.648, 91.100],
+    ["M9", 1007.648, 95.100],
+    ["M9", 1007.648, 99.100],
+    ["M9", 1091.648, 91.100],
+    ["M9", 1091.648, 95.100],
+    ["M9", 1091.648, 99.100],
+    ["M9", 1083.248, 91.100],
+    ["M9", 1083.248, 95.100],
+    ["M9", 1083.248, 99.100],
+]
+sources.VDD_TST = [
+    ["M9", 52.848, 11.100],
+    ["M9", 52.848, 15.100],
+    ["M9", 52.848, 19.100],
+    ["M9", 44.448, 11.100],
+    ["M9", 44.448, 15.100],
+    ["M9", 44.448, 19.100],
+    ["M9", 136.848, 11.100],
+    ["M9", 136.848, 15.100],
+    ["M9", 136.848, 19.100],
+    ["M9", 128.448, 11.100],
+    ["M9", 128.448, 15.100],
+    ["M9", 128.448, 19.100],
+    ["M9", 212.448, 11.100],
+    ["M9", 212.448, 15.100],
+    ["M9", 212.448, 19.100],
+    ["M9", 204.048, 11.100],
+    ["M9", 204.048, 15.100],
+    ["M9", 204.048, 19.100],
+    ["M9", 296.448, 11.100],
+    ["M9", 296.448, 15.100],
+    ["M9", 296.448, 19.100],
+    ["M9", 288.048, 11.100],
+    ["M9", 288.048, 15.100],
+    ["M9", 288.048, 19.100],
+    ["M9", 372.048, 11.100],
+    ["M9", 372.048, 15.100],
+    ["M9", 372.048, 19.100],
+    ["M9", 363.648, 11.100],
+    ["M9", 363.648, 15.100],
+    ["M9", 363.648, 19.100],
+    ["M9", 456.048, 11.100],
+    ["M9", 456.048, 15.100],
+    ["M9", 456.048, 19.100],
+    ["M9", 447.648, 11.100],
+    ["M9", 447.648, 15.100],
+    ["M9", 447.648, 19.100],
+    ["M9", 531.648, 11.100],
+    ["M9", 531.648, 15.100],
+    ["M9", 531.648, 19.100],
+    ["M9", 523.248, 11.100],
+    ["M9", 523.248, 15.100],
+    ["M9", 523.248, 19.100],
+    ["M9", 615.648, 11.100],
+    ["M9", 615.648, 15.100],
+    ["M9", 615.648, 19.100],
+    ["M9", 607.248, 11.100],
+    ["M9", 607.248, 15.100],
+    ["M9", 607.248, 19.100],
+    ["M9", 691.248, 11.100],
+    ["M9", 691.248, 15.100],
+    ["M9", 691.248, 19.100],
+    ["M9", 682.848, 11.100],
+    ["M9", 682.848, 15.100],
+    ["M9", 682.848, 19.100],
+    ["M9", 775.248, 11.100],
+    ["M9", 775.248, 15.100],
+    ["M9", 775.248, 19.100],
+    ["M9", 766.848, 11.100],
+    ["M9", 766.848, 15.100],
+    ["M9", 766.848, 19.100],
+    ["M9", 850.848, 11.100],
+    ["M9", 850.848, 15.100],
+    ["M9", 850.848, 19.100],
+    ["M9", 934.848, 11.100],
+    ["M9", 934.848, 15.100],
+    ["M9", 934.848, 19.100],
+    ["M9", 926.448, 11.100],
+    ["M9", 926.448, 15.100],
+    ["M9", 926.448, 19.100],
+    ["M9", 1010.448, 11.100],
+    ["M9", 1010.448, 15.100],
+    ["M9", 1010.448, 19.100],
+    ["M9", 1094.448, 11.100],
+    ["M9", 1094.448, 15.100],
+    ["M9", 1094.448, 19.100],
+    ["M9", 1086.048, 11.100],
+    ["M9", 1086.048, 15.100],
+    ["M9", 1086.048, 19.100],
+    ["M9", 10.848, 51.100],
+    ["M9", 10.848, 55.100],
+    ["M9", 10.848, 59.100],
+    ["M9", 94.848, 51.100],
+    ["M9", 94.848, 55.100],
+    ["M9", 94.848, 59.100],
+    ["M9", 86.448, 51.100],
+    ["M9", 86.448, 55.100],
+    ["M9", 86.448, 59.100],
+    ["M9", 170.448, 51.100],
+    ["M9", 170.448, 55.100],
+    ["M9", 170.448, 59.100],
+    ["M9", 254.448, 51.100],
+    ["M9", 254.448, 55.100],
+    ["M9", 254.448, 59.100],
+    ["M9", 246.048, 51.100],
+    ["M9", 246.048, 55.100],
+    ["M9", 246.048, 59.100],
+    ["M9", 330.048, 51.100],
+    ["M9", 330.048, 55.100],
+    ["M9", 330.048, 59.100],
+    ["M9", 414.048, 51.100],
+    ["M9", 414.048, 55.100],
+    ["M9", 414.048, 59.100],
+    ["M9", 405.648, 51.100],
+    ["M9", 405.648, 55.100],
+    ["M9", 405.648, 59.100],
+    ["M9", 489.648, 51.100],
+    ["M9", 489.648, 55.100],
+    ["M9", 489.648, 59.100],
+    ["M9", 573.648, 51.100],
+    ["M9", 573.648, 55.100],
+    ["M9", 573.648, 59.100],
+    ["M9", 565.248, 51.100],
+    ["M9", 565.248, 55.100],
+    ["M9", 565.248, 59.100],
+    ["M9", 649.248, 51.100],
+    ["M9", 649.248, 55.100],
+    ["M9", 649.248, 59.100],
+    ["M9", 733.248, 51.100],
+    ["M9", 733.248, 55.100],
+    ["M9", 733.248, 59.100],
+    ["M9", 724.848, 51.100],
+    ["M9", 724.848, 55.100],
+    ["M9", 724.848, 59.100],
+    ["M9", 808.848, 51.100],
+    ["M9", 808.848, 55.100],
+    ["M9", 808.848, 59.100],
+    ["M9", 892.848, 51.100],
+    ["M9", 892.848, 55.100],
+    ["M9", 892.848, 59.100],
+    ["M9", 884.448, 51.100],
+    ["M9", 884.448, 55.100],
+    ["M9", 884.448, 59.100],
+    ["M9", 976.848, 51.100],
+    ["M9", 976.848, 55.100],
+    ["M9", 976.848, 59.100],
+    ["M9", 968.448, 51.100],
+    ["M9", 968.448, 55.100],
+    ["M9", 968.448, 59.100],
+    ["M9", 1052.448, 51.100],
+    ["M9", 1052.448, 55.100],
+    ["M9", 1052.448, 59.100],
+    ["M9", 1044.048, 51.100],
+    ["M9", 1044.048, 55.100],
+    ["M9", 1044.048, 59.100],
+    ["M9", 1128.048, 51.100],
+    ["M9", 1128.048, 55.100],
+    ["M9", 1128.048, 59.100],
+]
+sources.VSS = [
+    ["M9", 13.648, 11.100],
+    ["M9", 13.648, 15.100],
+    ["M9", 13.648, 19.100],
+    ["M9", 89.248, 11.100],
+    ["M9", 89.248, 15.100],
+    ["M9", 89.248, 19.100],
+    ["M9", 173.248, 11.100],
+    ["M9", 173.248, 15.100],
+    ["M9", 173.248, 19.100],
+    ["M9", 164.848, 11.100],
+    ["M9", 164.848, 15.100],
+    ["M9", 164.848, 19.100],
+    ["M9", 248.848, 11.100],
+    ["M9", 248.848, 15.100],
+    ["M9", 248.848, 19.100],
+    ["M9", 332.848, 11.100],
+    ["M9", 332.848, 15.100],
+    ["M9", 332.848, 19.100],
+    ["M9", 324.448, 11.100],
+    ["M9", 324.448, 15.100],
+    ["M9", 324.448, 19.100],
+    ["M9", 416.848, 11.100],
+    ["M9", 416.848, 15.100],
+    ["M9", 416.848, 19.100],
+    ["M9", 408.448, 11.100],
+    ["M9", 408.448, 15.100],
+    ["M9", 408.448, 19.100],
+    ["M9", 492.448, 11.100],
+    ["M9", 492.448, 15.100],
+    ["M9", 492.448, 19.100],
+    ["M9", 484.048, 11.100],
+    ["M9", 484.048, 15.100],
+    ["M9", 484.048, 19.100],
+    ["M9", 576.448, 11.100],
+    ["M9", 576.448, 15.100],
+    ["M9", 576.448, 19.100],
+    ["M9", 568.048, 11.100],
+    ["M9", 568.048, 15.100],
+    ["M9", 568.048, 19.100],
+    ["M9", 652.048, 11.100],
+    ["M9", 652.048, 15.100],
+    ["M9", 652.048, 19.100],
+    ["M9", 643.648, 11.100],
+    ["M9", 643.648, 15.100],
+    ["M9", 643.648, 19.100],
+    ["M9", 736.048, 11.100],
+    ["M9", 736.048, 15.100],
+    ["M9", 736.048, 19.100],
+    ["M9", 727.648, 11.100],
+    ["M9", 727.648, 15.100],
+    ["M9", 727.648, 19.100],
+    ["M9", 811.648, 11.100],
+    ["M9", 811.648, 15.100],
+    ["M9", 811.648, 19.100],
+    ["M9", 803.248, 11.100],
+    ["M9", 803.248, 15.100],
+    ["M9", 803.248, 19.100],
+    ["M9", 895.648, 11.100],
+    ["M9", 895.648, 15.100],
+    ["M9", 895.648, 19.100],
+    ["M9", 887.248, 11.100],
+    ["M9", 887.248, 15.100],
+    ["M9", 887.248, 19.100],
+    ["M9", 971.248, 11.100],
+    ["M9", 971.248, 15.100],
+    ["M9", 971.248, 19.100],
+    ["M9", 962.848, 11.100],
+    ["M9", 962.848, 15.100],
+    ["M9", 962.848, 19.100],
+    ["M9", 1055.248, 11.100],
+    ["M9", 1055.248, 15.100],
+    ["M9", 1055.248, 19.100],
+    ["M9", 1046.848, 11.100],
+    ["M9", 1046.848, 15.100],
+    ["M9", 1046.848, 19.100],
+    ["M9", 1130.848, 11.100],
+    ["M9", 1130.848, 15.100],
+    ["M9", 1130.848, 19.100],
+    ["M9", 55.648, 51.100],
+    ["M9", 55.648, 55.100],
+    ["M9", 55.648, 59.100],
+    ["M9", 47.248, 51.100],
+    ["M9", 47.248, 55.100],
+    ["M9", 47.248, 59.100],
+    ["M9", 131.248, 51.100],
+    ["M9", 131.248, 55.100],
+    ["M9", 131.248, 59.100],
+    ["M9", 122.848, 51.100],
+    ["M9", 122.848, 55.100],
+    ["M9", 122.848, 59.100],
+    ["M9", 215.248, 51.100],
+    ["M9", 215.248, 55.100],
+    ["M9", 215.248, 59.100],
+    ["M9", 206.848, 51.100],
+    ["M9", 206.848, 55.100],
+    ["M9", 206.848, 59.100],
+    ["M9", 290.848, 51.100],
+    ["M9", 290.848, 55.100],
+    ["M9", 290.848, 59.100],
+    ["M9", 374.848, 51.100],
+    ["M9", 374.848, 55.100],
+    ["M9", 374.848, 59.100],
+    ["M9", 366.448, 51.100],
+    ["M9", 366.448, 55.100],
+    ["M9", 366.448, 59.100],
+    ["M9", 450.448, 51.100],
+    ["M9", 450.448, 55.100],
+    ["M9", 450.448, 59.100],
+    ["M9", 534.448, 51.100],
+    ["M9", 534.448, 55.100],
+    ["M9", 534.448, 59.100],
+    ["M9", 526.048, 51.100],
+    ["M9", 526.048, 55.100],
+    ["M9", 526.048, 59.100],
+    ["M9", 610.048, 51.100],
+    ["M9", 610.048, 55.100],
+    ["M9", 610.048, 59.100],
+    ["M9", 694.048, 51.100],
+    ["M9", 694.048, 55.100],
+    ["M9", 694.048, 59.100],
+    ["M9", 685.648, 51.100],
+    ["M9", 685.648, 55.100],
+    ["M9", 685.648, 59.100],
+    ["M9", 769.648, 51.100],
+    ["M9", 769.648, 55.100],
+    ["M9", 769.648, 59.100],
+    ["M9", 853.648, 51.100],
+    ["M9", 853.648, 55.100],
+    ["M9", 853.648, 59.100],
+    ["M9", 845.248, 51.100],
+    ["M9", 845.248, 55.100],
+    ["M9", 845.248, 59.100],
+    ["M9", 929.248, 51.100],
+    ["M9", 929.248, 55.100],
+    ["M9", 929.248, 59.100],
+    ["M9", 1013.248, 51.100],
+    ["M9", 1013.248, 55.100],
+    ["M9", 1013.248, 59.100],
+    ["M9", 1004.848, 51.100],
+    ["M9", 1004.848, 55.100],
+    ["M9", 1004.848, 59.100],
+    ["M9", 1088.848, 51.100],
+    ["M9", 1088.848, 55.100],
+    ["M9", 1088.848, 59.100],
+    ["M9", 13.648, 91.100],
+    ["M9", 13.648, 95.100],
+    ["M9", 13.648, 99.100],
+    ["M9", 89.248, 91.100],
+    ["M9", 89.248, 95.100],
+    ["M9", 89.248, 99.100],
+    ["M9", 173.248, 91.100],
+    ["M9", 173.248, 95.100],
+    ["M9", 173.248, 99.100],
+    ["M9", 164.848, 91.100],
+    ["M9", 164.848, 95.100],
+    ["M9", 164.848, 99.100],
+    ["M9", 248.848, 91.100],
+    ["M9", 248.848, 95.100],
+    ["M9", 248.848, 99.100],
+    ["M9", 332.848, 91.100],
+    ["M9", 332.848, 95.100],
+    ["M9", 332.848, 99.100],
+    ["M9", 324.448, 91.100],
+    ["M9", 324.448, 95.100],
+    ["M9", 324.448, 99.100],
+    ["M9", 416.848, 91.100],
+    ["M9", 416.848, 95.100],
+    ["M9", 416.848, 99.100],
+    ["M9", 408.448, 91.100],
+    ["M9", 408.448, 95.100],
+    ["M9", 408.448, 99.100],
+    ["M9", 492.448, 91.100],
+    ["M9", 492.448, 95.100],
+    ["M9", 492.448, 99.100],
+    ["M9", 484.048, 91.100],
+    ["M9", 484.048, 95.100],
+    ["M9", 484.048, 99.100],
+    ["M9", 576.448, 91.100],
+    ["M9", 576.448, 95.100],
+    ["M9", 576.448, 99.100],
+    ["M9", 568.048, 91.100],
+    ["M9", 568.048, 95.100],
+    ["M9", 568.048, 99.100],
+    ["M9", 652.048, 91.100],
+    ["M9", 652.048, 95.100],
+    ["M9", 652.048, 99.100],
+    ["M9", 643.648, 91.100],
+    ["M9", 643.648, 95.100],
+    ["M9", 643.648, 99.100],
+    ["M9", 736.048, 91.100],
+    ["M9", 736.048, 95.100],
+    ["M9", 736.048, 99.100],
+    ["M9", 727.648, 91.100],
+    ["M9", 727.648, 95.100],
+    ["M9", 727.648, 99.100],
+    ["M9", 811.648, 91.100],
+    ["M9", 811.648, 95.100],
+    ["M9", 811.648, 99.100],
+    ["M9", 803.248, 91.100],
+    ["M9", 803.248, 95.100],
+    ["M9", 803.248, 99.100],
+    ["M9", 895.648, 91.100],
+    ["M9", 895.648, 95.100],
+    ["M9", 895.648, 99.100],
+    ["M9", 887.248, 91.100],
+    ["M9", 887.248, 95.100],
+    ["M9", 887.248, 99.100],
+    ["M9", 971.248, 91.100],
+    ["M9", 971.248, 95.100],
+    ["M9", 971.248, 99.100],
+    ["M9", 962.848, 91.100],
+    ["M9", 962.848, 95.100],
+    ["M9", 962.848, 99.100],
+    ["M9", 1055.248, 91.100],
+    ["M9", 1055.248, 95.100],
+    ["M9", 1055.248, 99.100],
+    ["M9", 1046.848, 91.100],
+    ["M9", 1046.848, 95.100],
+    ["M9", 1046.848, 99.100],
+    ["M9", 1130.848, 91.100],
+    ["M9", 1130.848, 95.100],
+    ["M9", 1130.848, 99.100],
+]
+# bumps: end

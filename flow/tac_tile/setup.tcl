@@ -25,7 +25,7 @@ set gap_pin_pitch      0.144
 set power_net          VDD_TST
 set ground_net         VSS
 set rail_width         0.018
-set strap_m5           {width 0.120 spacing 0.072 pitch 6.480 offset 0.324}
+set strap_m5           {width 0.120 spacing 0.072 pitch 3.240 offset 0.324}
 set strap_m6           {width 0.288 spacing 0.096 pitch 3.240 offset 0.810}
 
 # ---------------------------------------------------------------- routing
@@ -41,3 +41,36 @@ set scan_enable        scan_en
 
 # ---------------------------------------------------------------- placement
 set place_density      0.62
+
+# ---------------------------------------------------------------- clock tree
+# The sign-off limit is 60 ps at the clock pins at TT. The tree is built at
+# SS, where the same edges are slower, so the aim there is the limit itself.
+set timing_corners     {ss ff}
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer  BUFx12_ASAP7_75t_R
+set clock_max_slew     60
+set clock_max_skew     25
+
+# ---------------------------------------------------------------- repair after the tree
+set setup_margin       10
+set hold_margin        15
+set slew_margin        20
+
+# ---------------------------------------------------------------- global route
+# The pin edge is the densest place, so M2 and M3 keep room for pin access.
+set route_adjustments  {M2 0.45 M3 0.30 M4 0.20 M5 0.15}
+
+# ---------------------------------------------------------------- detailed route
+set route_bottom_layer M1
+set route_top_layer    M5
+
+# ---------------------------------------------------------------- routed repair
+set eco_rounds         3
+set eco_setup_margin   5
+set eco_hold_margin    20
+
+# ---------------------------------------------------------------- fill
+set fill_cells         {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                        FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -2,6 +2,7 @@
 # floorplan.tcl  tomur_tac tile row, spine strip, SRAMs and pins
 # ---------------------------------------------------------------------------
 
+source flow/tomur_tac/regions.tcl
 read_kit_views
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
@@ -78,17 +79,41 @@ foreach tile $tiles {
 # ---------------------------------------------------------------- SRAMs
 # The banks lie either side of the ingress at the strip's centre, long side
 # along the strip and pins facing the tiles, with rows below them for the
-# clamps, port buffers and hold buffers.
+# clamps and hold buffers. A few rows stay above them for the buffers of the
+# north-edge ports that the bundles reach over the banks.
 set srams [instances_of fakeram_256x64]
 set sram_master [[lindex $srams 0] getMaster]
 set sram_length [um [$sram_master getHeight]]
 set sram_depth  [um [$sram_master getWidth]]
 set centre      [expr {$die_width / 2}]
-set sram_y      [snap [expr {$strip_y1 - $sram_depth - $sram_halo}] 0.27]
+set sram_y      [snap [expr {$strip_y1 - $sram_depth - $sram_halo - $sram_port_rows}] 0.27]
 set sram_x      [list [expr {$centre - $sram_gap / 2 - $sram_length}] [expr {$centre + $sram_gap / 2}]]
 foreach sram $srams x $sram_x {
     place_macro -macro_name [$sram getName] -location [list [snap $x 0.054] $sram_y] \
         -orientation $sram_orientation
+    $sram setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- SRAM pins on tracks
+# place_macro cannot snap a turned macro to the tracks, and the router finds
+# no way into a pin off them, so each bank moves by less than a track pitch
+# until its pins sit on M4 tracks across the edge and on M5 tracks along it.
+proc track_shift {block layer axis value} {
+    set grid [$block findTrackGrid [[[$block getDataBase] getTech] findLayer $layer]]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set first [lindex $lines 0]
+    set pitch [expr {[lindex $lines 1] - $first}]
+    set rest  [expr {($value - $first) % $pitch}]
+    return [expr {$rest > $pitch / 2 ? $pitch - $rest : -$rest}]
+}
+
+foreach sram $srams {
+    set pin [[$sram findITerm $sram_clock_pin] getBBox]
+    set dx  [track_shift $block M5 x [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set dy  [track_shift $block M4 y [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    lassign [$sram getLocation] x y
+    $sram setPlacementStatus PLACED
+    $sram setLocation [expr {$x + $dx}] [expr {$y + $dy}]
     $sram setPlacementStatus FIRM
 }
 
@@ -107,25 +132,28 @@ foreach sram $srams {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# ---------------------------------------------------------------- local control
+# ---------------------------------------------------------------- regions
 # Each tile's clamp enable and reset registers drive all of its clamps and
 # its reset pin, so they are held to the strip rows right above the tile.
+# The TAP, the APB slave and the pclk reset synchronizer talk to the west
+# ports alone, so they sit at the strip's west end. The clk and tck reset
+# synchronizers and the power-lost flop reach every tile within one clk
+# period, so they sit at the centre, half the row from either end tile.
+proc region_box {name x0 y0 x1 y1} {
+    set region [odb::dbRegion_create $::block $name]
+    odb::dbBox_create $region [dbu_of $x0] [dbu_of $y0] [dbu_of $x1] [dbu_of $y1]
+    $region setRegionType INCLUSIVE
+}
+
 foreach tile $tiles {
     regexp {(\d+)\D*$} [$tile getName] -> t
     set box [$tile getBBox]
-    set region [odb::dbRegion_create $block local_$t]
-    odb::dbBox_create $region [$box xMin] [dbu_of $strip_y0] [$box xMax] [dbu_of [expr {$strip_y0 + $local_band}]]
-    $region setRegionType INCLUSIVE
-    foreach inst [$block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        foreach pattern $local_registers {
-            if {[string first [format $pattern $t] $name] == 0} {
-                $region addInst $inst
-            }
-        }
-    }
-    puts "floorplan: [llength [$region getRegionInsts]] control registers of tile $t in [$region getName]"
+    region_box local_$t [um [$box xMin]] $strip_y0 [um [$box xMax]] [expr {$strip_y0 + $local_band}]
 }
+region_box west $edge_margin $strip_y0 [expr {$edge_margin + $west_width}] $strip_y1
+region_box centre [expr {$centre - $centre_width / 2}] $strip_y0 [expr {$centre + $centre_width / 2}] \
+    [expr {$sram_y - $sram_halo}]
+hold_registers
 
 # ---------------------------------------------------------------- taps
 tapcell -distance $tap_distance \

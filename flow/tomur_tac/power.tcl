@@ -40,7 +40,7 @@ add_pdn_stripe -grid core_grid -layer M6 {*}[band_straps $strap_m6 $strip_y0 $co
 add_pdn_stripe -grid core_grid -layer M7 {*}[dict_options $strap_m7] -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M8 {*}[band_straps $strap_m8 $strip_y0 $core_y1] -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M8 {*}[band_straps $strap_m8 $core_y0 $strip_y0] -nets {VDD_TST VSS}
-add_pdn_stripe -grid core_grid -layer M9 {*}[dict_options $strap_m9] -nets {VDD VSS VDD_TST VSS}
+add_pdn_stripe -grid core_grid -layer M9 {*}[dict_options $strap_m9] -nets {VDD VDD_TST VSS}
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
@@ -69,6 +69,47 @@ add_pdn_connect -grid sram_grid -layers {M4 M6}
 add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# ---------------------------------------------------------------- M9 by region
+# The M9 straps run the full height. VDD keeps them over the strip and
+# VDD_TST over the tile row, each under its own bumps, while VSS keeps the
+# full height and joins the ground of the two.
+set tile_top  [expr {round(($strip_y0 - $strip_gap / 2) * $dbu)}]
+set die_box   [$block getDieArea]
+set m9        [[[$block getDataBase] getTech] findLayer M9]
+set keep      [dict create VDD [list $tile_top [$die_box yMax]] VDD_TST [list [$die_box yMin] $tile_top]]
+
+dict for {net span} $keep {
+    lassign $span low high
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+            set y0 [expr {max([$box yMin], $low)}]
+            set y1 [expr {min([$box yMax], $high)}]
+            if {$y0 == [$box yMin] && $y1 == [$box yMax]} continue
+            set shape [$box getWireShapeType]
+            lassign [list [$box xMin] [$box xMax]] x0 x1
+            odb::dbSBox_destroy $box
+            if {$y1 > $y0} {
+                odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 $shape
+            }
+        }
+    }
+    foreach bpin [[$block findBTerm $net] getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        if {[$box getTechLayer] ne $m9} continue
+        set y0 [expr {max([$box yMin], $low)}]
+        set y1 [expr {min([$box yMax], $high)}]
+        if {$y0 == [$box yMin] && $y1 == [$box yMax]} continue
+        lassign [list [$box xMin] [$box xMax] [$bpin getBTerm]] x0 x1 bterm
+        odb::dbBPin_destroy $bpin
+        if {$y1 > $y0} {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $m9 $x0 $y0 $x1 $y1
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
 
 foreach net {VDD VDD_TST VSS} {
     check_power_grid -net $net

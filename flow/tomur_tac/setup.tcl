@@ -21,9 +21,14 @@ set strip_gap          1.62
 set sram_orientation   R90
 set sram_gap           12.0
 set sram_halo          2.0
+set sram_port_rows     3.24
 set tap_distance       24
 set local_band         8.64
-set local_registers    {u_spine.clamp_off_local[%d] u_spine.tile_reset_local[%d]}
+set local_registers    {u_spine.clamp_off_local[%d] 1  u_spine.tile_reset_local[%d] 1}
+set west_width         60.0
+set west_logic         {u_tap. u_apb. u_pclk_reset.}
+set centre_width       12.0
+set centre_logic       {u_clk_reset. u_tck_reset. u_power_seq.u_lost.}
 
 # ---------------------------------------------------------------- pins
 set channel_pin_layer  M5
@@ -39,7 +44,9 @@ set strap_m5           {width 0.120 spacing 0.072 pitch 10.80 offset 2.70}
 set strap_m6           {width 0.288 spacing 0.096 pitch 3.240 offset 0.810}
 set strap_m7           {width 0.544 spacing 0.320 pitch 5.400 offset 1.000}
 set strap_m8           {width 1.600 spacing 3.400 pitch 10.00 offset 2.000}
-set strap_m9           {width 1.600 spacing 3.400 pitch 20.00 offset 2.000}
+# M9 carries VDD, VDD_TST and VSS in turn, a set every 8.4 um, so that each
+# 16 um bump covers at least one strap of its own rail.
+set strap_m9           {width 1.600 spacing 1.200 pitch 8.400 offset 2.000}
 
 # ---------------------------------------------------------------- routing
 set signal_layers      M2-M7
@@ -55,3 +62,46 @@ set scan_enable        scan_en
 
 # ---------------------------------------------------------------- placement
 set place_density      0.60
+set place_setup_margin 10
+
+# ---------------------------------------------------------------- clock tree
+# clk runs on a trunk of its own to one tap a tile, and each tile's clock
+# pin hangs where its tap's tree allows for the tile's insertion delay,
+# which the tile's timing views give.
+set timing_corners     {ss ff}
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer  BUFx12_ASAP7_75t_R
+set clock_max_slew     60
+set clock_max_skew     30
+set sram_clock_pin     clk
+set clock_trunk_buffer BUFx16f_ASAP7_75t_R
+set clock_trunk_reach  140.0
+set clock_trunk_height 1.08
+set clock_tile_reach   40.0
+
+# ---------------------------------------------------------------- repair after the tree
+# The ports and tile pins put thousands of ends within 15 ps of hold, so the
+# margin before routing is small, and the routed repair on extracted wires
+# keeps its own.
+set setup_margin       10
+set hold_margin        5
+set slew_margin        20
+
+# ---------------------------------------------------------------- global route
+# The bundles cross the strip on M5, so it keeps the most of its room.
+set route_adjustments  {M2 0.30 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+
+# ---------------------------------------------------------------- detailed route
+set route_bottom_layer M1
+set route_top_layer    M7
+
+# ---------------------------------------------------------------- routed repair
+set eco_rounds         3
+set eco_setup_margin   5
+set eco_hold_margin    10
+
+# ---------------------------------------------------------------- fill
+set fill_cells         {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                        FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

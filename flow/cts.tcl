@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  clock tree, then timing and hold repair at SS and FF
+# ---------------------------------------------------------------------------
+
+open_stage 5_place $timing_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_placement
+
+# ---------------------------------------------------------------- tree
+# Clock wires are priced on the layer that the router gives them, not at
+# the platform's mean, which is about three times too resistive for M5.
+set_wire_rc -clock -layer $clock_wire_layer
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew
+
+# ---------------------------------------------------------------- budgets after the tree
+# Port budgets now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair takes buffers off the nets that case analysis holds, so
+# their limits are repaired once more, with room left for routed wires.
+repair_held_nets $scan_enable -slew_margin $slew_margin
+detailed_placement
+check_placement
+
+save_stage 6_cts
+
+# ---------------------------------------------------------------- reports
+set report_stage 6_cts
+source flow/report.tcl

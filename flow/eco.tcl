@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# eco.tcl  timing and limit repair on the routed database
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+open_stage 8_route $timing_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set rules $::kit_dir/rcx_patterns.rules
+set_extraction_rules_file $rules
+
+# ---------------------------------------------------------------- before
+extract_for_timing $rules
+set report_stage 9_eco_before
+source flow/report.tcl
+
+# ---------------------------------------------------------------- repair rounds
+# The scan enable is left free meanwhile, so that the slew of its tree
+# counts, as it does at sign-off.
+unset_case_analysis [get_ports $scan_enable]
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rules $route_bottom_layer $route_top_layer
+read_sdc $sdc_file
+
+# ---------------------------------------------------------------- after
+set antenna_count [check_antennas -report_file $::env(FLOW_OUT)/reports/9_eco_antenna.rpt]
+puts "eco: $antenna_count antenna violations"
+check_placement
+
+save_stage 9_eco
+
+extract_for_timing $rules
+set report_stage 9_eco
+source flow/report.tcl

@@ -1,0 +1,41 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl  global routes, congestion and timing on routes
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+open_stage 6_cts $timing_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---------------------------------------------------------------- capacity
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# ---------------------------------------------------------------- routes
+set report_dir $::env(FLOW_OUT)/reports/7_groute
+file mkdir $report_dir
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+
+set report_stage 7_groute_before
+source flow/report.tcl
+
+# ---------------------------------------------------------------- repair on routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair takes buffers off the nets that case analysis holds, so
+# their limits are repaired once more, with room left for routed wires.
+repair_held_nets $scan_enable -slew_margin $slew_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+
+save_stage 7_groute
+
+# ---------------------------------------------------------------- reports
+set report_stage 7_groute
+source flow/report.tcl

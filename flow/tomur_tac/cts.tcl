@@ -1,0 +1,271 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  tomur_tac clk trunk, local trees and SRAM clock pins
+# ---------------------------------------------------------------------------
+
+open_stage 5_place $timing_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_placement
+
+# ---------------------------------------------------------------- SRAM clock pins off
+# The tree builder would give the banks a macro tree of their own, clocked
+# well before the registers around them, so their clock pins leave the net
+# while the tree is built.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set iterm [$inst findITerm $sram_clock_pin]
+        lappend sram_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ---------------------------------------------------------------- clk trunk
+# clk runs from the north-edge centre along the strip as a balanced binary
+# trunk: the centre, one branch a half row, one a pair of tiles, and one tap
+# over each tile's pin gap. Each register on clk and each tile's clock pin
+# hang on the tap of the tile column below them, and the tree builder grows
+# only the local trees under the taps, where it sets each tile's own
+# insertion delay against its neighbours.
+set dbu      [$block getDbUnitsPerMicron]
+set tiles    [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "tac_tile" ? [$inst getName] : [continue]}
+}]]
+set trunk_y  [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
+set trunk_y  [expr {$trunk_y + round($clock_trunk_height * $dbu)}]
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+
+proc tile_centre {name} {
+    set box [[$::block findInst $name] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc trunk_buffer {name x input} {
+    set inst [odb::dbInst_create $::block $::trunk_master $name]
+    $inst setLocation [expr {$x - [$::trunk_master getWidth] / 2}] $::trunk_y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# The branch over a group of tiles drives the two branches over its halves,
+# with a repeater where the way to them is longer than one tile.
+proc trunk_branch {name group input} {
+    set centres [lmap tile $group { tile_centre $tile }]
+    set x [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2}]
+    set net [trunk_buffer $name $x $input]
+    if {[llength $group] == 1} {
+        return [list [lindex $group 0] $net]
+    }
+    set half [expr {[llength $group] / 2}]
+    set taps {}
+    foreach side {west east} part [list [lrange $group 0 $half-1] [lrange $group $half end]] {
+        set child_centres [lmap tile $part { tile_centre $tile }]
+        set child_x [expr {([tcl::mathfunc::min {*}$child_centres] + [tcl::mathfunc::max {*}$child_centres]) / 2}]
+        set feed $net
+        if {abs($child_x - $x) > $::clock_trunk_reach * $::dbu} {
+            set feed [trunk_buffer ${name}_${side}_repeater [expr {($x + $child_x) / 2}] $net]
+        }
+        lappend taps {*}[trunk_branch ${name}_$side $part $feed]
+    }
+    return $taps
+}
+
+set clk_net  [[$block findBTerm clk] getNet]
+set sinks    {}
+foreach iterm [$clk_net getITerms] {
+    set cell   [$iterm getInst]
+    set master [[$cell getMaster] getName]
+    if {$master ne "tac_tile" && ![is_flop $cell] && ![string match ICG* $master]} {
+        error "cts: clk drives [$cell getName], which is no register, clock gate or tile"
+    }
+    lappend sinks $iterm
+    $iterm disconnect
+}
+set taps [trunk_branch clk_trunk $tiles $clk_net]
+
+# ---------------------------------------------------------------- sinks on the taps
+set columns {}
+foreach {tile net} $taps {
+    lappend columns [list [[$block findInst $tile] getBBox] $net]
+}
+foreach iterm $sinks {
+    set cell [$iterm getInst]
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set best_distance inf
+    foreach column $columns {
+        lassign $column box net
+        set distance [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+}
+
+# ---------------------------------------------------------------- trees
+# The trees behind the clock gates, and those of pclk and tck from their
+# ports, come first. The trees under the taps then see the time behind each
+# gate, as they see each tile's insertion delay, and balance against both.
+set tap_nets   [lmap {tile net} $taps { $net getName }]
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set input [[$inst findITerm CLK] getNet]
+        if {$input ne "NULL" && [$input getName] in $tap_nets} {
+            lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+}
+lappend gated_nets [[[$block findBTerm pclk] getNet] getName] [[[$block findBTerm tck] getNet] getName]
+
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+
+# ---------------------------------------------------------------- tile clock pins
+# A tile's registers come its own insertion delay after its clock pin, and
+# hanging on the tap they came well before the top's registers. Each tile's
+# pin moves to the net of its tap's tree, near the pin, that brings the
+# tile's registers nearest the top registers' mean, at SS and at FF alike,
+# since setup binds at the one and hold at the other.
+proc tile_insertion {view} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk")} $text]
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text $start]
+        if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> value]} {
+            error "cts: $view gives no $kind for clk"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+proc arrival_at {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+    if {![regexp {\(\S+ \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        error "cts: no clock arrival at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc tree_nets {net} {
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            set cell [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+                lappend nets [[$cell findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set aims  {}
+foreach corner $timing_corners {
+    set insertion [tile_insertion [corner_view [lindex $timing_views 0] $corner]]
+    dict set aims $corner [expr {[mean_clock_arrival clk $corner] - $insertion}]
+}
+set reach [expr {round($clock_tile_reach * $dbu)}]
+foreach {tile tap} $taps {
+    set pin [[$block findInst $tile] findITerm clk]
+    lassign [pin_centre $pin] x y
+    set best $tap
+    set best_gap inf
+    foreach net [tree_nets $tap] {
+        set driver [driver_of $net]
+        lassign [pin_centre $driver] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > $reach} continue
+        set output [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        set gap 0.0
+        dict for {corner aim} $aims {
+            set gap [expr {max($gap, abs([arrival_at $output $corner] - $aim))}]
+        }
+        if {$gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    $pin disconnect
+    $pin connect $best
+    puts [format "cts: %s clock pin on %s, at most %.1f ps from its aims" $tile [$best getName] $best_gap]
+}
+
+# ---------------------------------------------------------------- SRAM clock pins on
+# Each bank's clock pin joins the leaf net of the nearest register that the
+# tree reaches through buffers alone, so it comes at the registers' latency
+# and behind no clock gate.
+proc buffered_from {net root} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq $root} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+foreach {iterm root_name} $sram_pins {
+    set root [$block findNet $root_name]
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set best_distance inf
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        lassign [pin_centre [$inst findITerm CLK]] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance && [buffered_from $clock_net $root]} {
+            set best $clock_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register on $root_name near [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "cts: %s on %s, %.1f um from its register" [[$iterm getInst] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ---------------------------------------------------------------- budgets after the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+save_stage 6_cts
+
+# ---------------------------------------------------------------- reports
+set report_stage 6_cts
+source flow/report.tcl
+report_clock_skew > $::env(FLOW_OUT)/reports/6_cts/skew.rpt

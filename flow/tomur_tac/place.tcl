@@ -1,0 +1,15 @@
+# ---------------------------------------------------------------------------
+# place.tcl  tomur_tac placement with setup repair
+# ---------------------------------------------------------------------------
+
+source flow/place.tcl
+
+# ---------------------------------------------------------------- setup repair
+# Slew repair leaves long chains of small buffers on the runs along the strip,
+# which missed the clk period by up to 270 ps. One setup repair replaces them,
+# so the clock tree starts from placed timing that meets.
+repair_timing -setup -setup_margin $place_setup_margin
+
+save_stage 5_place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} [stage_file 5_place v]
+source flow/report.tcl
