@@ -249,5 +249,71 @@ check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 
+# ---------------------------------------------------------------- landing checks
+# The test command: the locked limits, the design and bench at both levels
+# with coverage and mutants, the tile through global placement held to its
+# constraints, equivalence of that netlist with the RTL, early sign-off of
+# both levels on their placed layouts, and the floorplan check.
+CHECKS := build/checks
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-function ci-early signoff own-checks handoff
+ci: ci-function ci-flow equivalence-tile ci-early check-floorplan
+
+ci-function:
+	signoff lock
+	signoff run signoff/tac_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.function
+	signoff run signoff/tomur_tac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.function
+
+ci-early: $(TILE)/5_place.def $(TOP)/5_place.def
+	signoff run signoff/tac_tile.toml --early $(TILE)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.early
+	signoff run signoff/tomur_tac.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.early
+
+# ---------------------------------------------------------------- sign-off
+# Both levels to GDS, a whole sign-off run of each, tile first, then the
+# project's own checks. Every check runs, and any failure fails the target.
+signoff: signoff-tac_tile signoff-tomur_tac own-checks
+
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TILE_NETLIST=$(TILE)/final.v \
+              FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_TILE_SPEF=$(TILE)/final.spef
+
+own-checks:
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run clamps     $(PYTHON) scripts/clamp_count.py $(TOP)/final.v --tile-view $(TILE)/tac_tile.lef; \
+	run slvt_tile  $(PYTHON) scripts/slvt_share.py $(TILE)/final.v; \
+	run slvt_top   $(PYTHON) scripts/slvt_share.py $(TOP)/final.v; \
+	run floorplan  $(PYTHON) scripts/utilization.py --tile-def $(TILE)/final.def --top-def $(TOP)/final.def --tile-lef $(TILE)/tac_tile.lef; \
+	run ir_total   $(PYTHON) scripts/ir_total.py; \
+	run xprop      env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py $(TOP)/final.v; \
+	run known      env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/reset_known_sim.py $(TOP)/final.v --tile-netlist $(TILE)/final.v; \
+	run scan_tile  env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TILE)/final.v \
+	                   --chains $(TILE)/scan_chains.txt --work $(CHECKS)/scan_tile; \
+	run scan_top   env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TOP)/final.v --tile-netlist $(TILE)/final.v \
+	                   --chains $(TOP)/scan_chains.txt --tile-chains $(TILE)/scan_chains.txt --work $(CHECKS)/scan_top; \
+	for mode in func tiles_off shift; do \
+	    run flat_$$mode env FLAT_MODE=$$mode FLAT_WORK=$(CHECKS)/flat_$$mode $(FLAT_INPUTS) sta -no_init -exit scripts/flat_timing.tcl; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# ---------------------------------------------------------------- hand-off views
+HANDOFF := build/handoff
+
+handoff: tac_tile-layout tomur_tac-layout
+	@mkdir -p $(HANDOFF)
+	for level in tac_tile tomur_tac; do \
+	    cp $(BUILD)/$$level/final.gds   $(HANDOFF)/$$level.gds; \
+	    cp $(BUILD)/$$level/final.v     $(HANDOFF)/$$level.v; \
+	    cp $(BUILD)/$$level/final.spef  $(HANDOFF)/$$level.spef; \
+	    cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
+	    for corner in ss tt ff; do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$${level}_$$corner.lib; done; \
+	    for mode in func tiles_off shift; do \
+	        [ -f constraints/$$level.$$mode.sdc ] && cp constraints/$$level.$$mode.sdc $(HANDOFF)/; \
+	    done; \
+	done; true
+	cp upf/tomur_tac.upf $(HANDOFF)/
+	@ls $(HANDOFF)
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(CHECKS)
