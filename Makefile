@@ -265,7 +265,7 @@ ci-function:
 	signoff run signoff/tac_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.function
 	signoff run signoff/tomur_tac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.function
 
-ci-early: $(TILE)/5_place.def $(TOP)/5_place.def
+ci-early: $(TILE)/5_place.odb $(TOP)/5_place.odb
 	signoff run signoff/tac_tile.toml --early $(TILE)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.early
 	signoff run signoff/tomur_tac.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.early
 
