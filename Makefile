@@ -221,11 +221,10 @@ $(TILE)/counts/cells.rpt: $(TILE)/synth.sha
 synth-top: $(TOP)/synth/netlist.v
 place-top: $(TOP)/5_place.odb $(TOP)/tomur_tac.png
 
-# The top has stage scripts of its own. Its scan swap and placement run the
-# shared ones, then put the new flops back in their regions and repair
-# setup. Its clock tree stage replaces the shared one with the clk trunk.
+# The top has stage scripts of its own. Its placement runs the shared one,
+# then repairs setup. Its clock tree stage replaces the shared one with the
+# clk trunk.
 $(TOP)/2_floorplan.sha: flow/tomur_tac/regions.tcl
-$(TOP)/4_scan.sha: flow/tomur_tac/swap.tcl flow/tomur_tac/regions.tcl
 $(TOP)/5_place.sha: flow/tomur_tac/place.tcl
 $(TOP)/6_cts.sha: flow/tomur_tac/cts.tcl
 
@@ -296,6 +295,17 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# IR drop maps of both rails from the last whole runs, red at each level's
+# limit, for the runs folder.
+.PHONY: ir-maps
+ir-maps:
+	$(PYTHON) scripts/ir_map.py build/signoff/tac_tile/ir/VDD_TST.voltage.csv runs/ir_tac_tile_VDD_TST.png \
+	    --supply 0.7 --limit 0.5 --bins 100
+	$(PYTHON) scripts/ir_map.py build/signoff/tomur_tac/ir/VDD.voltage.csv runs/ir_tomur_tac_VDD.png \
+	    --supply 0.7 --limit 1.9 --bins 240 --scale 3
+	$(PYTHON) scripts/ir_map.py build/signoff/tomur_tac/ir/VDD_TST.voltage.csv runs/ir_tomur_tac_VDD_TST.png \
+	    --supply 0.7 --limit 1.9 --bins 240 --scale 3
 
 # ---------------------------------------------------------------- hand-off views
 HANDOFF := build/handoff
