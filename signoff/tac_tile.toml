@@ -169,3 +169,10 @@ what   = "unread_input"
 names  = ["st_data[54]", "st_data[55]", "st_data[56]", "st_data[57]", "st_data[58]",
           "st_data[59]", "st_data[60]", "st_data[61]", "st_data[62]", "st_data[63]"]
 reason = "bits 63 to 54 of the stream word are reserved, and every tile receives them unread"
+
+# ---------------------------------------------------------------- power
+# The workload's steady full-rate stretch, every channel toggling each cycle
+# and no fails, as the bench reports it.
+[power]
+from_ns = "workload_from_ns"
+to_ns   = "workload_to_ns"

@@ -549,3 +549,8 @@ sources.VSS = [
     ["M9", 1130.848, 99.100],
 ]
 # bumps: end
+
+# The workload's steady full-rate stretch, every channel toggling each cycle
+# and no fails, as the bench reports it.
+from_ns = "workload_from_ns"
+to_ns   = "workload_to_ns"
