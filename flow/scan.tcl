@@ -66,25 +66,80 @@ proc is_flop {inst} {
     return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-# A flop whose data comes straight from a flop of another clock is the first
-# stage of a synchronizer.
-proc is_sync_first_stage {inst clock} {
+# The net behind a chain of buffers and inverters.
+proc buffered_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return $net
+        }
+        set input [[[$driver getInst] findITerm A] getNet]
+        if {$input eq "NULL"} {
+            return $net
+        }
+        set net $input
+    }
+    return $net
+}
+
+proc is_async_flop {inst} {
+    return [string match DFFASR* [[$inst getMaster] getName]]
+}
+
+# A flop is taken as the first stage of a synchronizer when its data comes,
+# through buffers and inverters alone, from a flop of another clock, from a
+# flop with an asynchronous set or clear, or from an input port that is no
+# clock. The netlist does not tell which inputs are asynchronous, so every
+# input register counts, which only keeps a few more flops off chain ends.
+proc is_sync_first_stage {inst clock clocks} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
         return 0
+    }
+    set net [buffered_source $net]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clocks} {
+            return 1
+        }
     }
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![is_flop [$driver getInst]]} {
         return 0
     }
+    if {[is_async_flop [$driver getInst]]} {
+        return 1
+    }
     set other [clock_source [[[$driver getInst] findITerm CLK] getNet]]
     return [expr {$other ne $clock}]
 }
 
+# A chain neither starts nor ends on a first stage: the flop nearest each
+# end that is none takes that place.
+proc clear_chain_ends {members clock clocks} {
+    if {[llength $members] < 2} {
+        return $members
+    }
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+        if {![is_sync_first_stage [lindex $members $i] $clock $clocks]} break
+    }
+    if {$i < 0} {
+        error "scan: every flop of a chain on $clock is a synchronizer's first stage"
+    }
+    set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+    for {set i 0} {$i < [llength $members] - 1} {incr i} {
+        if {![is_sync_first_stage [lindex $members $i] $clock $clocks]} break
+    }
+    return [concat [list [lindex $members $i]] [lreplace $members $i $i]]
+}
+
 # ---------------------------------------------------------------- swap
-# Every DFFHQN becomes the SDFH of its size, with the same name, place and
-# nets, and its scan enable on the enable port. The scan input stays open
-# until the chains are stitched.
+# Every DFFHQN becomes the SDFH of its size, with the same name, place,
+# nets and region, and its scan enable on the enable port. The scan input
+# stays open until the chains are stitched.
 proc scan_swap {enable_port} {
     set block [scan_block]
     set db [ord::get_db]
@@ -101,10 +156,14 @@ proc scan_swap {enable_port} {
             }
         }
         set name [$inst getName]
+        set region [$inst getRegion]
         odb::dbInst_destroy $inst
         set scan [odb::dbInst_create $block $master $name]
         foreach {pin net} $links {
             [$scan findITerm $pin] connect $net
+        }
+        if {$region ne "NULL"} {
+            $region addInst $scan
         }
         [$scan findITerm SE] connect $enable
         incr count
@@ -208,9 +267,7 @@ proc scan_stitch {chains limit first_port report} {
             set last  [expr {$total * ($chain + 1) / $count - 1}]
             set members [lmap item [lrange $by_x $first $last] { lindex $item 1 }]
             set members [snake_order $members [expr {round(5.4 * $dbu)}]]
-            if {[llength $members] > 1 && [is_sync_first_stage [lindex $members end] $clock]} {
-                set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-            }
+            set members [clear_chain_ends $members $clock [dict keys $chains]]
 
             set previous [port_net "scan_in\[$port\]"]
             foreach inst $members {

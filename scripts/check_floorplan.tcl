@@ -198,13 +198,21 @@ if {$level eq "tomur_tac"} {
             fault "tile [$tile getName] is [$tile getOrient], not R0"
         }
     }
+    # Banks upright, the pin edge facing the die's centre.
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
     foreach sram $srams {
-        if {[$sram getOrient] ne $sram_orientation} {
-            fault "SRAM [$sram getName] is [$sram getOrient], not $sram_orientation"
+        if {[$sram getOrient] ni {R0 MY}} {
+            fault "SRAM [$sram getName] is [$sram getOrient], not upright (R0 or MY)"
         }
         set box [$sram getBBox]
-        if {[$box dx] < [$box dy]} {
-            fault "SRAM [$sram getName] does not lie along the strip"
+        if {[$box dx] > [$box dy]} {
+            fault "SRAM [$sram getName] does not stand upright"
+        }
+        set pin [[$sram findITerm $sram_clock_pin] getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set near_edge [expr {abs([$box xMin] - $middle) < abs([$box xMax] - $middle) ? [$box xMin] : [$box xMax]}]
+        if {abs($pin_x - $near_edge) > [$box dx] / 4} {
+            fault "SRAM [$sram getName] has its pin edge away from the centre"
         }
     }
 
@@ -247,8 +255,8 @@ if {$level eq "tomur_tac"} {
     set row_y0 [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
     set row_y1 [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] yMax }]]
     note [format "strip rows span %.2f um" [um [expr {$row_y1 - $row_y0}]]]
-    if {[um [expr {$row_y1 - $row_y0}]] < 44.0} {
-        fault [format "the strip is %.2f um tall, under 44 um" [um [expr {$row_y1 - $row_y0}]]]
+    if {[um [expr {$row_y1 - $row_y0}]] < $strip_height - 0.01} {
+        fault [format "the strip is %.2f um tall, planned %.2f um" [um [expr {$row_y1 - $row_y0}]] $strip_height]
     }
 
     # Each channel clamp lies over its own tile, between its pin and port.
@@ -395,8 +403,10 @@ if {$level eq "tac_tile"} {
         }
     }
 
-    # Rows of the strip lie under every bundle, between the SRAMs and tiles too.
+    # Rows of the strip lie under every bundle, between the SRAMs and tiles
+    # too: at least 30 of them (8.1 um) below the banks' halos.
     set strip_rows [$block getRows]
+    set bank_floor [expr {[tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] yMin }]] - round($sram_halo * $dbu)}]
     foreach tile $tiles {
         regexp {(\d+)\D*$} [$tile getName] -> t
         for {set c 0} {$c < 8} {incr c} {
@@ -410,11 +420,11 @@ if {$level eq "tac_tile"} {
             set covered 0
             foreach row $strip_rows {
                 set box [$row getBBox]
-                if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] < [lindex [lsort -integer [lmap sram $srams { [$sram getBBox] yMin }]] 0]} {
+                if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMax] <= $bank_floor} {
                     incr covered
                 }
             }
-            if {$covered < 4} {
+            if {$covered < 30} {
                 fault "bundle of core [expr {8 * $t + $c}] has $covered rows under it"
             }
         }
@@ -424,7 +434,8 @@ if {$level eq "tac_tile"} {
 # ---------------------------------------------------------------- chains
 # Walk each chain from its scan input, through the buffers that repair put
 # on its links and the scan-enable gate at its end: one clock, at most the
-# limit, and every scan flop in exactly one chain.
+# limit, no synchronizer's first stage at either end, and every scan flop in
+# exactly one chain.
 proc link_targets {net} {
     set flops {}
     set ports {}
@@ -461,6 +472,7 @@ dict for {clock count} $scan_chains {
     for {set k 0} {$k < $count} {incr k} {
         set net [[$block findBTerm "scan_in\[$port\]"] getNet]
         set length 0
+        set last ""
         set clocks {}
         set ended 0
         while {$net ne "NULL" && $length <= $scan_chain_limit} {
@@ -481,11 +493,17 @@ dict for {clock count} $scan_chains {
             }
             dict set visited [$next getName] $port
             dict set clocks [clock_source [[$next findITerm CLK] getNet]] 1
+            if {$length == 0 && [is_sync_first_stage $next $clock [dict keys $scan_chains]]} {
+                fault "chain $port starts on [$next getName], a synchronizer's first stage"
+            }
+            set last $next
             incr length
             set net [[$next findITerm QN] getNet]
         }
         if {!$ended} {
             fault "chain $port does not end on scan_out\[$port\]"
+        } elseif {$last ne "" && [is_sync_first_stage $last $clock [dict keys $scan_chains]]} {
+            fault "chain $port ends on [$last getName], a synchronizer's first stage"
         }
         if {$length > $scan_chain_limit} {
             fault "chain $port holds over $scan_chain_limit flops"

@@ -33,3 +33,10 @@ proc repair_routed {rounds setup hold rules bottom top} {
         -design_args [list -case_ports] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
+
+# ---------------------------------------------------------------- noise cures
+# The repair also cures nets against switching neighbours, which no limit
+# asks for. The setting is kept in the database, for every later stage.
+proc skip_noise_cures {} {
+    set_signoff_parts -noise_cures 0
+}

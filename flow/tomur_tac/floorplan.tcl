@@ -77,27 +77,26 @@ foreach tile $tiles {
 }
 
 # ---------------------------------------------------------------- SRAMs
-# The banks lie either side of the ingress at the strip's centre, long side
-# along the strip and pins facing the tiles, with rows below them for the
-# clamps and hold buffers. A few rows stay above them for the buffers of the
-# north-edge ports that the bundles reach over the banks.
+# The banks stand upright either side of the ingress at the strip's centre,
+# against its north edge, with their pin edges facing each other. The kit's
+# bank has its pins on the west edge, so the west bank is mirrored.
 set srams [instances_of fakeram_256x64]
 set sram_master [[lindex $srams 0] getMaster]
-set sram_length [um [$sram_master getHeight]]
-set sram_depth  [um [$sram_master getWidth]]
+set sram_width  [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
 set centre      [expr {$die_width / 2}]
-set sram_y      [snap [expr {$strip_y1 - $sram_depth - $sram_halo - $sram_port_rows}] 0.27]
-set sram_x      [list [expr {$centre - $sram_gap / 2 - $sram_length}] [expr {$centre + $sram_gap / 2}]]
-foreach sram $srams x $sram_x {
+set sram_y      [snap [expr {$strip_y1 - $sram_height - $sram_halo - 0.27}] 0.27]
+set sram_x      [list [expr {$centre - $sram_gap / 2 - $sram_width}] [expr {$centre + $sram_gap / 2}]]
+foreach sram $srams x $sram_x orientation $sram_orientations {
     place_macro -macro_name [$sram getName] -location [list [snap $x 0.054] $sram_y] \
-        -orientation $sram_orientation
+        -orientation $orientation
     $sram setPlacementStatus FIRM
 }
 
 # ---------------------------------------------------------------- SRAM pins on tracks
-# place_macro cannot snap a turned macro to the tracks, and the router finds
-# no way into a pin off them, so each bank moves by less than a track pitch
-# until its pins sit on M4 tracks across the edge and on M5 tracks along it.
+# The pins leave the banks on M4, and the router finds no way into a pin
+# off its tracks, so each bank moves by less than a track pitch until its
+# pins sit on M4 tracks.
 proc track_shift {block layer axis value} {
     set grid [$block findTrackGrid [[[$block getDataBase] getTech] findLayer $layer]]
     set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
@@ -109,11 +108,10 @@ proc track_shift {block layer axis value} {
 
 foreach sram $srams {
     set pin [[$sram findITerm $sram_clock_pin] getBBox]
-    set dx  [track_shift $block M5 x [expr {([$pin xMin] + [$pin xMax]) / 2}]]
     set dy  [track_shift $block M4 y [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     lassign [$sram getLocation] x y
     $sram setPlacementStatus PLACED
-    $sram setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $sram setLocation $x [expr {$y + $dy}]
     $sram setPlacementStatus FIRM
 }
 
@@ -135,6 +133,9 @@ foreach sram $srams {
 # ---------------------------------------------------------------- regions
 # Each tile's clamp enable and reset registers drive all of its clamps and
 # its reset pin, so they are held to the strip rows right above the tile.
+# So are the clamps, whose inputs are tile output nets that repair may not
+# buffer: pulled toward the west-edge scan ports or the spine, they left
+# wires of several hundred um on the tiles' output drivers.
 # The TAP, the APB slave and the pclk reset synchronizer talk to the west
 # ports alone, so they sit at the strip's west end. The clk and tck reset
 # synchronizers and the power-lost flop reach every tile within one clk
@@ -179,7 +180,9 @@ foreach tile $tiles {
 }
 
 # ---------------------------------------------------------------- stream pins
-# The stream and clk enter at the north-edge centre on M7, above the bundles.
+# The stream and clk enter at the north-edge centre on M7, above the bundles,
+# as pins of the layer's least width: M7 takes only the widths of its table,
+# and pins 64 nm wide were markers that no route could mend.
 set stream_pins {clk st_valid st_ready}
 for {set i 0} {$i < 64} {incr i} {
     lappend stream_pins "st_data\[$i\]"
@@ -188,7 +191,7 @@ set m7_pitch 0.256
 set x [expr {$centre - [llength $stream_pins] * $m7_pitch / 2}]
 foreach pin $stream_pins {
     set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
-    place_pin -pin_name $pin -layer $stream_pin_layer -location [list $x $pin_y] -pin_size [list 0.064 $pin_length]
+    place_pin -pin_name $pin -layer $stream_pin_layer -location [list $x $pin_y] -pin_size [list 0.032 $pin_length]
     set x [expr {$x + $m7_pitch}]
 }
 
@@ -203,5 +206,17 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $side_pins -region left:[expr {$strip_y0 + 1}]-[expr {$strip_y1 - 1}]
 place_pins -hor_layers $side_pin_layers -ver_layers $channel_pin_layer -min_distance 2 -min_distance_in_tracks
+
+# ---------------------------------------------------------------- repair limits
+# Each tile output net reaches its clamps alone. A buffer there would sit on
+# VDD with its input floating while the tiles are off, which only the clamp
+# may, so repair keeps off these nets.
+set tile_outputs [get_pins -of_objects [get_cells -filter "ref_name == tac_tile" *] -filter "direction == output"]
+set_dont_touch [get_nets -of_objects $tile_outputs]
+puts "floorplan: [llength [get_nets -of_objects $tile_outputs]] tile output nets kept from repair"
+
+# Cures against switching neighbours put some 11,000 buffers over and into
+# the tiles at global route, for no limit.
+skip_noise_cures
 
 save_stage 2_floorplan

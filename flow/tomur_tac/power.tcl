@@ -60,12 +60,15 @@ add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tile_grid -layers {M7 M8}
 
 # ---------------------------------------------------------------- SRAMs
-# Turned along the strip, the banks' M4 rails run north to south, so M6
-# straps cross them, and M5 stays free for the bundles that pass over.
+# Upright, the banks' M4 rails run east to west. Sparse M5 straps cross
+# them and leave most M5 tracks to the bundles that pass over, and M6
+# straps join those to the strip's M7.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeram_256x64 \
     -halo [lrepeat 4 $sram_halo]
+add_pdn_stripe -grid sram_grid -layer M5 {*}[dict_options $strap_sram_m5] -nets {VDD VSS}
 add_pdn_stripe -grid sram_grid -layer M6 {*}[dict_options $strap_m6] -nets {VDD VSS}
-add_pdn_connect -grid sram_grid -layers {M4 M6}
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}
 add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

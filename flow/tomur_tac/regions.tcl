@@ -8,7 +8,7 @@ proc region_members {} {
     set members {}
     for {set t 0} {$t < $::tile_count} {incr t} {
         set prefixes {}
-        foreach {pattern width} $::local_registers {
+        foreach {pattern width} $::local_cells {
             for {set bit 0} {$bit < $width} {incr bit} {
                 lappend prefixes [format $pattern [expr {$t * $width + $bit}]]
             }
@@ -20,7 +20,6 @@ proc region_members {} {
     return $members
 }
 
-# The scan swap makes every flop anew, so this runs after it as well.
 proc hold_registers {} {
     set block [ord::get_db_block]
     dict for {name prefixes} [region_members] {

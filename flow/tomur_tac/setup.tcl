@@ -10,21 +10,24 @@ set timing_views [list $tile_views/tac_tile_ss.lib]
 
 # ---------------------------------------------------------------- floorplan
 # The tiles sit in a row along the south edge with plain channels between
-# them, under a spine strip tall enough for one bump row and the SRAMs.
+# them, under a spine strip that holds one bump row and the upright SRAMs.
+# The banks stand at the strip's north edge, the west one mirrored so that
+# both pin edges face the ingress. With their halos they take 46 um of the
+# strip's 56.7, which leaves 10.7 um (39 rows) below them for the clamps
+# and port buffers of the bundles that cross over them.
 set tile_count         8
 set channel_width      6.048
 set edge_margin        6.048
 set south_margin       1.08
 set north_margin       1.08
-set strip_height       44.28
+set strip_height       56.70
 set strip_gap          1.62
-set sram_orientation   R90
-set sram_gap           12.0
+set sram_orientations  {MY R0}
+set sram_gap           20.0
 set sram_halo          2.0
-set sram_port_rows     3.24
 set tap_distance       24
 set local_band         8.64
-set local_registers    {u_spine.clamp_off_local[%d] 1  u_spine.tile_reset_local[%d] 1}
+set local_cells        {u_spine.clamp_off_local[%d] 1  u_spine.tile_reset_local[%d] 1  g_clamp[%d].u_clamp. 1}
 set west_width         60.0
 set west_logic         {u_tap. u_apb. u_pclk_reset.}
 set centre_width       12.0
@@ -44,6 +47,8 @@ set strap_m5           {width 0.120 spacing 0.072 pitch 10.80 offset 2.70}
 set strap_m6           {width 0.288 spacing 0.096 pitch 3.240 offset 0.810}
 set strap_m7           {width 0.544 spacing 0.320 pitch 5.400 offset 1.000}
 set strap_m8           {width 1.600 spacing 3.400 pitch 10.00 offset 2.000}
+# Over the banks, M5 straps cross their M4 rails.
+set strap_sram_m5      {width 0.120 spacing 0.072 pitch 5.400 offset 1.350}
 # M9 carries VDD, VDD_TST and VSS in turn, a set every 8.4 um, so that each
 # 16 um bump covers at least one strap of its own rail.
 set strap_m9           {width 1.600 spacing 1.200 pitch 8.400 offset 2.000}
