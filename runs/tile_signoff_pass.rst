@@ -1,0 +1,63 @@
+.. ---------------------------------------------------------------------------
+.. tile_signoff_pass.rst  the tile's signed-off run
+.. ---------------------------------------------------------------------------
+
+=========================
+Tile sign-off, run S10
+=========================
+
+The whole run of signoff run signoff/tac_tile.toml at commit ad0462d, on
+layout run T6, gave SIGNOFF PASS. Run S9 before it had failed only the record
+check, because the windowed workload moved the power from 10.748 to
+11.743 mW and added two figures. Those checks were recorded again with
+``--record`` and the whole run repeated.
+
+::
+
+    fail power_mw: 11.743, recorded as 10.748 (within 0.215)             (S9)
+    fail listed: 2 figures are not in runs/signoff.csv                    (S9)
+
+The lines of S10 follow, shortened.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 21 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  design       14 of 14 items passed, 39 s
+    PASS  lvs          7 of 7 items passed, 91 s
+    PASS  equiv        5 of 5 items passed, 164 s
+    PASS  grid         7 of 7 items passed, 209 s
+    PASS  crossings    6 of 6 items passed, 232 s
+    PASS  rtl          5 of 5 items passed, 249 s
+    PASS  routing      5 of 5 items passed, 334 s
+    PASS  electrical   13 of 13 items passed, 336 s
+    PASS  parasitics   3 of 3 items passed, 337 s
+    PASS  slack        30 of 30 items passed, 337 s
+    PASS  corners      11 of 11 items passed, 337 s
+    PASS  bench        16 of 16 items passed, 533 s
+    PASS  clocks       16 of 16 items passed, 580 s
+    PASS  exceptions   3 of 3 items passed, 580 s
+    PASS  constrained  19 of 19 items passed, 580 s
+    PASS  sdc          21 of 21 items passed, 581 s
+    PASS  power        4 of 4 items passed, 590 s
+    PASS  coverage     3 of 3 items passed, 622 s
+    PASS  drc          3 of 3 items passed, 652 s
+    PASS  ir           2 of 2 items passed, 707 s
+    PASS  gatesim      24 of 24 items passed, 805 s
+    PASS  mutants      2 of 2 items passed, 941 s
+    PASS  record       20 of 20 items passed, 0 s
+    ir drop/VDD_TST 0.22414 % (at most 0.5), 1.57 mV at _25516_ (129.627, 67.77)
+    ir drop/VSS 0.19857 % (at most 0.5), 1.39 mV at rebuffer2598 (87.372, 67.5)
+    mutants all 90 % (at least 85), 27 of 30 caught
+    mutants control 90 % (at least 70), 18 of 20 caught
+    coverage lines 99.383 %, branches 99.091 %
+    SIGNOFF PASS tac_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Figures: setup +93.0 ps (func, SS), hold +17.6 ps (FF), shift setup +336 ps,
+clock skew 29 ps, clock-pin slew 38.1 ps at TT, utilization 56.5% of a
+133.5 by 67.0 um core, 32,155 placed cells, 25,732 synthesized, power
+11.743 mW on the windowed workload, no router or DRC marker beyond the stock
+rules. Not checked by this run: flat timing across the hierarchy, which the
+project's own script does at the top.
