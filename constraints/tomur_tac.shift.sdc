@@ -20,6 +20,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode opens the clamps, so tile chains reach the top's scan outputs,
 # and hands the resets to their ports.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset port inactive while it shifts, so in test
+# mode, where the ports drive the flops' resets directly, no reset moves.
+set_case_analysis 1 [get_ports {rst_n presetn trst_n}]
 
 # ---------------------------------------------------------------- derates
 set_timing_derate -early 0.95 -cell_delay
@@ -55,21 +58,21 @@ set_output_delay {*}$clk_edge -min 0   [get_ports {ch_si[*] ch_wrp[*]}]
 # ---------------------------------------------------------------- pclk interfaces
 set pclk_edge [at_mean_arrival pclk]
 
-# APB
+# APB, idle while shifting, keeps its functional share of the period
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay  {*}$pclk_edge -max 1600 $apb_inputs
+set_input_delay  {*}$pclk_edge -max 2000 $apb_inputs
 set_input_delay  {*}$pclk_edge -min 0    $apb_inputs
-set_output_delay {*}$pclk_edge -max 1600 $apb_outputs
+set_output_delay {*}$pclk_edge -max 2000 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0    $apb_outputs
 
 # ---------------------------------------------------------------- tck interfaces
 set tck_edge [at_mean_arrival tck]
 
-# TAP
-set_input_delay  {*}$tck_edge -max 8000 [get_ports {tms tdi}]
+# TAP, unused while shifting, keeps its functional share of the period
+set_input_delay  {*}$tck_edge -max 2000 [get_ports {tms tdi}]
 set_input_delay  {*}$tck_edge -min 0    [get_ports {tms tdi}]
-set_output_delay {*}$tck_edge -max 8000 [get_ports tdo]
+set_output_delay {*}$tck_edge -max 2000 [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0    [get_ports tdo]
 
 # ---------------------------------------------------------------- scan ports
@@ -102,16 +105,6 @@ set_input_delay  {*}$tck_edge  -min 0    [get_ports $tck_scan_in]
 set_output_delay {*}$tck_edge  -max 2000 [get_ports $tck_scan_out]
 set_output_delay {*}$tck_edge  -min 0    [get_ports $tck_scan_out]
 
-# ---------------------------------------------------------------- resets
-# In test mode the reset ports drive the flops' resets directly, so they are
-# timed as test inputs of their clocks with the scan budget.
-set_input_delay  {*}$clk_edge  -max 2000 [get_ports rst_n]
-set_input_delay  {*}$clk_edge  -min 0    [get_ports rst_n]
-set_input_delay  {*}$pclk_edge -max 2000 [get_ports presetn]
-set_input_delay  {*}$pclk_edge -min 0    [get_ports presetn]
-set_input_delay  {*}$tck_edge  -max 2000 [get_ports trst_n]
-set_input_delay  {*}$tck_edge  -min 0    [get_ports trst_n]
-
 # ---------------------------------------------------------------- asynchronous inputs
 set_input_delay 0 [get_ports tst_pwr_good]
 
@@ -135,11 +128,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 889  -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Held data has no hold requirement.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# Segment updates cross from tck to clk as a toggle with held data.
-set_max_delay 889  -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-# Held data has no hold requirement.
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # The tiles-usable status and the snapshots cross from clk to tck held.
 set_max_delay 889  -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

@@ -105,12 +105,14 @@ set_output_delay {*}$tck_edge  -max 2000 [get_ports $tck_scan_out]
 set_output_delay {*}$tck_edge  -min 0    [get_ports $tck_scan_out]
 
 # Scan data moves only while scan_en is 1. Here it is 0, so the first flop of
-# every chain, in the top and in the tiles, takes D and never SI. No register
-# therefore captures a clk chain's scan input in this mode, and the setup
-# checks, which a run from the west edge to the far tiles could not meet in
-# one clk period, are false. The hold checks stay. The scan outputs have no
-# path here, since the clamps hold the tiles' at 0 and scan_en gates the top's.
+# every chain, in the top and in the tiles, takes D and never SI, and the
+# tester reads scan_out only while shifting. No register therefore captures a
+# clk chain's scan input or output in this mode, and their setup checks, which
+# a run from the west edge to the far tiles could not meet in one clk period,
+# are false. The hold checks stay.
 set_false_path -setup -from [get_ports $clk_scan_in]
+# The same holds for the clk chains' outputs.
+set_false_path -setup -to   [get_ports $clk_scan_out]
 
 # ---------------------------------------------------------------- asynchronous inputs
 # Each reset and power-good has a zero delay on the clock that samples it,

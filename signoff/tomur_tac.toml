@@ -42,8 +42,9 @@ stage  = "layout"
 reason = "flops are swapped to scan cells after the floorplan and stitched after placement"
 
 # ---------------------------------------------------------------- port budgets
-# Scan ports keep the shift budget in every mode. In shift mode the other
-# ports keep their functional budgets, and resets are test inputs.
+# Scan ports keep the shift budget in every mode. In shift mode the stream
+# and channels keep their functional budgets, the idle APB and TAP keep their
+# share of the period, and the resets are held by case analysis.
 [[timing.port]]
 name      = "scan_*"
 input_ns  = [0.0, 2.0]
@@ -64,38 +65,157 @@ output_ns = [0.0, 0.320]
 [[timing.port]]
 name      = "apb_*"
 modes     = ["shift"]
-input_ns  = [0.0, 1.6]
-output_ns = [0.0, 1.6]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name      = "tms"
 modes     = ["shift"]
-input_ns  = [0.0, 8.0]
+input_ns  = [0.0, 2.0]
 
 [[timing.port]]
 name      = "tdi"
 modes     = ["shift"]
-input_ns  = [0.0, 8.0]
+input_ns  = [0.0, 2.0]
 
 [[timing.port]]
 name      = "tdo"
 modes     = ["shift"]
-output_ns = [0.0, 8.0]
-
-[[timing.port]]
-name      = "*rst_n"
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-
-[[timing.port]]
-name      = "presetn"
-modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["apb_pready"]
+reason = "the APB slave answers every access in its first cycle, so PREADY is tied high"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot", "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
+          "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]",
+          "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+          "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+          "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+          "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable register bit is bit 0 of byte 0, so the other write bytes and bits and the protection type are not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["st_data[54]", "st_data[55]", "st_data[56]", "st_data[57]", "st_data[58]",
+          "st_data[59]", "st_data[60]", "st_data[61]", "st_data[62]", "st_data[63]"]
+reason = "beat bits 63 to 54 are reserved and ignored"
+
+# ---------------------------------------------------------------- crossings
+# resets
+# The reset entries leave out shift, where test mode bypasses the
+# synchronizers and case analysis holds the resets inactive.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func", "tiles_off"]
+reason = "asserted at once and released through two-stage reset synchronizers, rst_n also into the pclk copy that tells the APB side the clk side is in reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_tck_reset.*"]
+modes  = ["func", "tiles_off"]
+reason = "released through a two-stage reset synchronizer for the tile segments"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+modes  = ["func", "tiles_off"]
+reason = "the TAP, SELECT and SIB flops are reset directly so that the TAP stays in step with the tester, and a TAP operation starts only on a tck edge after trst_n is high"
+
+# power good and power lost
+[[crossing]]
+scheme = "synchroniser"
+from   = ["tst_pwr_good"]
+to     = ["u_power_seq.u_good_sync.*"]
+reason = "POWER_GOOD is the rail's good signal through a two-stage pclk synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["tst_pwr_good"]
+to     = ["u_power_seq.u_lost.*"]
+reason = "a low power-good sets the POWER_LOST flop without a clock, and its pclk reads pass a synchronizer of their own"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clk_reset.u_stage2.*"]
+to     = ["u_power_seq.u_lost.*"]
+reason = "POWER_LOST clears only while rst_n and presetn are both asserted, and both are held for at least five pclk periods"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_power_seq.u_lost.*"]
+to     = ["u_power_ctrl.u_lost_sync.*"]
+reason = "the controller sees POWER_LOST through a two-stage synchronizer and goes to OFF"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_power_seq.u_lost.*"]
+reason = "POWER_LOST forces the clamps on, the tiles into reset and st_ready low at once, and the tiles' state and records in flight are lost with the rail. It falls only when software clears it with the controller in OFF, where the controller itself holds the clamps on and the tile reset asserted"
+
+# sequencer and controller
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_power_seq.request"]
+reason = "the power request is one level into a two-stage clk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_power_ctrl.state"]
+reason = "the controller state is a two-bit Gray code through two-stage pclk synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_log.full"]
+reason = "the log-full flag is one level through a two-stage pclk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_power_ctrl.stream_on"]
+reason = "the tiles-usable bit is one level through a two-stage tck synchronizer, sampled at Capture-DR and Update-DR"
+
+# read buffer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_read_buffer.write_gray", "u_read_buffer.read_gray"]
+reason = "the read buffer's pointers cross in Gray code through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_read_buffer.g_slot*.slot_q"]
+to     = ["u_apb.read_data_q"]
+reason = "a slot is read only once the synchronized write pointer shows it written, and it is not written again before the synchronized read pointer frees it"
+
+# tiles and clamps
+[[crossing]]
+scheme = "other"
+from   = ["u_tck_reset.u_stage2.*"]
+to     = ["u_tile*.seg_rst_n"]
+reason = "the tile passes the segment reset to its clk side through a two-stage synchronizer of its own, judged at the tile's sign-off"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_spine.clamp_off_local"]
+reason = "the controller moves a clamp only in POWERING_UP and POWERING_DOWN, with the tile held in reset and its outputs at 0, and the TAP inserts no segment then since the tiles-usable bit is 0. The bench asserts that the outputs are quiet across the change"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+reason = "scan_en is 0, so the tiles' first scan flops take their functional input, and scan data moves only in shift mode"
 
 # ---------------------------------------------------------------- power
 # bumps: written by flow/tomur_tac/bumps.tcl from the power grid
