@@ -211,9 +211,11 @@ foreach {tile tap} $taps {
 }
 
 # ---------------------------------------------------------------- SRAM clock pins on
-# Each bank's clock pin joins the leaf net of the nearest register that the
-# tree reaches through buffers alone, so it comes at the registers' latency
-# and behind no clock gate.
+# Each bank takes its clock from a buffer of its own beside the pin, fed
+# from the net that feeds the leaf of the nearest register that the tree
+# reaches through buffers alone, so it comes at the registers' latency and
+# behind no clock gate. Both banks on that leaf put 110 ps of slew on its
+# 29 pins, as the east bank's pin lay 15 um from it.
 proc buffered_from {net root} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq $root} {
@@ -228,6 +230,7 @@ proc buffered_from {net root} {
     return 0
 }
 
+set sram_buffer_count 0
 foreach {iterm root_name} $sram_pins {
     set root [$block findNet $root_name]
     lassign [pin_centre $iterm] x y
@@ -246,9 +249,33 @@ foreach {iterm root_name} $sram_pins {
     if {$best eq ""} {
         error "cts: no register on $root_name near [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its register" [[$iterm getInst] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    set feed $best
+    set master [$trunk_master getName]
+    set leaf_driver [driver_of $best]
+    if {$best ne $root && $leaf_driver ne "NULL"} {
+        set feed [[[$leaf_driver getInst] findITerm A] getNet]
+        set master [[[$leaf_driver getInst] getMaster] getName]
+    }
+    set bank [$iterm getInst]
+    set name sram_clock_buffer_[incr sram_buffer_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set bank_box [$bank getBBox]
+    set halo [expr {round($sram_halo * $dbu)}]
+    if {$x - [$bank_box xMin] > [$bank_box xMax] - $x} {
+        set buffer_x [expr {[$bank_box xMax] + $halo}]
+    } else {
+        set buffer_x [expr {[$bank_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    puts [format "cts: %s on %s (%s) from %s, beside the register %.1f um away" [$bank getName] $name $master \
+        [$feed getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # ---------------------------------------------------------------- budgets after the tree

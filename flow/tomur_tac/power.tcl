@@ -23,10 +23,14 @@ set core_y0    [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set core_y1    [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set strip_y0   [tcl::mathfunc::min {*}[lmap row [$block getRows] { expr {[lindex [$row getOrigin] 1] / double($dbu)} }]]
 
+# A band takes every pair of straps that fits in it. Counted by the first
+# strap alone, the strip lost the pair over its top rows, where the stream
+# port buffers then hung 4 um below the last M6 strap.
 proc band_straps {values y0 y1} {
     global core_y0
     set pitch [dict get $values pitch]
-    set count [expr {int(($y1 - $y0 - [dict get $values offset]) / $pitch)}]
+    set reach [expr {[dict get $values spacing] + 1.5 * [dict get $values width]}]
+    set count [expr {int(($y1 - $y0 - [dict get $values offset] - $reach) / $pitch) + 1}]
     dict set values offset [expr {$y0 - $core_y0 + [dict get $values offset]}]
     dict unset values pitch
     return [concat [dict_options $values] -pitch $pitch -number_of_straps $count]
@@ -36,6 +40,35 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M5 {*}[dict_options $strap_m5] -nets {VDD VSS}
+
+# ---------------------------------------------------------------- ingress gap
+# The stream port buffers crowd the rows between the banks, which the core
+# M5 pitch crosses only once, so their rails fed cells up to 8 um from a
+# strap and the gap dropped 32 mV. Straps halfway between the core ones
+# bring every cell there within 3 um of one.
+set bank_edges  [lsort -real -index 0 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] : [continue]}
+}]]
+set gap_x0      [expr {[lindex $bank_edges 0 1] / double($dbu) + $sram_halo}]
+set gap_x1      [expr {[lindex $bank_edges 1 0] / double($dbu) - $sram_halo}]
+set core_x0     [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m5_pitch    [dict get $strap_m5 pitch]
+set m5_pair     [expr {2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing]}]
+set gap_straps  {}
+for {set x [expr {$core_x0 + [dict get $strap_m5 offset] + $m5_pitch / 2}]} {$x + $m5_pair <= $gap_x1} \
+    {set x [expr {$x + $m5_pitch}]} {
+    if {$x >= $gap_x0} {
+        lappend gap_straps $x
+    }
+}
+if {[llength $gap_straps] == 0} {
+    error "power: no M5 strap fits the ingress gap from $gap_x0 to $gap_x1 um"
+}
+add_pdn_stripe -grid core_grid -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+    -pitch $m5_pitch -offset [expr {[lindex $gap_straps 0] - $core_x0}] -number_of_straps [llength $gap_straps] \
+    -nets {VDD VSS}
+puts [format "power: %d M5 pairs in the ingress gap from %.3f to %.3f um" [llength $gap_straps] $gap_x0 $gap_x1]
+
 add_pdn_stripe -grid core_grid -layer M6 {*}[band_straps $strap_m6 $strip_y0 $core_y1] -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M7 {*}[dict_options $strap_m7] -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M8 {*}[band_straps $strap_m8 $strip_y0 $core_y1] -nets {VDD VSS}

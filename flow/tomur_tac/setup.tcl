@@ -64,6 +64,10 @@ set scan_chains        {clk 6 pclk 1 tck 1}
 set scan_first_port    160
 set scan_chain_limit   500
 set scan_enable        scan_en
+# Registers that reset and end a chain before any other, in this order: the
+# tiles' clamp enables and resets, the APB decode flag and the second stages
+# of the synchronizers, whose resets synthesis folds into their data gates.
+set scan_end_registers {u_spine.clamp_off_local* u_spine.tile_reset_local* u_apb.decoded_q* *_sync.stage2*}
 
 # ---------------------------------------------------------------- placement
 set place_density      0.60
