@@ -70,7 +70,7 @@ without ``tck``, and ``tms`` must be 1 around its rising edge. The effect of
 each reset alone is given in the interface document.
 
 6. Open items
-============
+=============
 
 A sustained fail rate above one record in 18 ``clk`` cycles fills the log, and
 the stream then stalls, because APB4 at 250 MHz cannot read faster. The

@@ -173,13 +173,13 @@ all its ``ch_si`` and ``ch_wrp`` pins.
 Each core has four wrapper lanes, which carry the IEEE 1500 wrapper serial
 input, SelectWIR and a two-bit control code, as given in the table below.
 
-===============  ======================================================
-Lane             Meaning
-===============  ======================================================
-ch_wrp[4n+0]     WSI, from beat bit 51
-ch_wrp[4n+1]     SelectWIR, from beat bit 50
-ch_wrp[4n+3:4n+2]  code: 00 idle, 01 shift, 10 capture, 11 update
-===============  ======================================================
+===================  ======================================================
+Lane                 Meaning
+===================  ======================================================
+ch_wrp[4n+0]         WSI, from beat bit 51
+ch_wrp[4n+1]         SelectWIR, from beat bit 50
+ch_wrp[4n+3:4n+2]    code: 00 idle, 01 shift, 10 capture, 11 update
+===================  ======================================================
 
 The shift code shifts the wrapper register selected by SelectWIR and advances
 the core's compressed scan logic and channel pipeline by one cycle. A core

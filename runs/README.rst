@@ -1,0 +1,211 @@
+.. ---------------------------------------------------------------------------
+.. README.rst  runs of the Tomur-TAC flow and sign-off
+.. ---------------------------------------------------------------------------
+
+==========
+Runs
+==========
+
+1. Runs table
+=============
+
+Every layout run that decided something is listed below, with the stage it
+reached. WNS and TNS are setup at SS, hold is the worst of SS and FF, all in
+ps, from the layout tool at that stage (routed stages on extracted wires,
+sign-off rows from the sign-off command). Overflow counts global-route tracks
+over capacity after its last iteration, DRC the router's markers (sign-off
+rows: markers beyond those of a stock block). Area is the standard-cell area
+without fill, and cells leave out fill and taps. A dash marks a figure that
+the run did not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 20 12 7 8 7 8 6 8 7 8
+
+   * - Run
+     - Change
+     - Reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Cells
+     - Record
+   * - T1
+     - tile, first placement on the derived core
+     - placement
+     - 0
+     - 0
+     - -9.2
+     - \-
+     - \-
+     - 4,229
+     - 23,109
+     - ``tile_flow.rst``
+   * - T2
+     - tile, first pass to GDS
+     - GDS, views
+     - 0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 4,759
+     - 28,285
+     - ``tile_flow.rst``
+   * - S1
+     - tile sign-off on T2
+     - sign-off
+     - -5,193
+     - \-
+     - +4.3
+     - \-
+     - 0
+     - 4,728
+     - \-
+     - ``tile_signoff.rst``
+   * - T4
+     - tile, M5 straps every 3.24 um
+     - GDS, views
+     - 0
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 4,838
+     - 28,411
+     - ``tile_flow.rst``
+   * - T6
+     - tile, coarser clock gates in the RTL
+     - GDS, views
+     - 0
+     - 0
+     - +20.1
+     - 0
+     - 0
+     - 5,054
+     - 32,155
+     - ``tile_flow.rst``
+   * - S8
+     - tile sign-off on T6, OPEN
+     - sign-off
+     - +93.0
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 5,021
+     - 32,155
+     - ``tile_signoff.rst``
+   * - S10
+     - tile sign-off on T6 with the windowed power, PASS (commit ad0462d)
+     - sign-off
+     - +93.0
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 5,021
+     - 32,155
+     - ``tile_signoff_pass.rst``
+   * - P1
+     - top, first placement
+     - placement
+     - -220.8
+     - -1,961.5
+     - -6.6
+     - \-
+     - \-
+     - \-
+     - 25,176
+     - ``top_placement.rst``
+   * - P2
+     - top, pclk, tck and reset logic in a west region
+     - placement
+     - -416.7
+     - -42,469
+     - +9.1
+     - \-
+     - \-
+     - \-
+     - 22,018
+     - ``top_placement.rst``
+   * - P3
+     - top, centre and west regions, 2 ns asynchronous bounds, setup repair
+     - placement
+     - 0
+     - 0
+     - +20.3
+     - \-
+     - \-
+     - \-
+     - 21,689
+     - ``top_placement.rst``
+   * - G1
+     - top, stock tree, shared global route
+     - global route
+     - -91.9
+     - -37,974
+     - +8.5
+     - 2,899
+     - \-
+     - \-
+     - 38,589
+     - ``top_clock_route.rst``
+   * - R1
+     - top, turned SRAMs
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - stopped
+     - \-
+     - \-
+     - ``top_clock_route.rst``
+   * - E
+     - top, upright SRAMs, trunk, clamps over their tile
+     - GDS, views
+     - 0
+     - 0
+     - +17.4
+     - 2
+     - 0
+     - 2,569
+     - 21,249
+     - ``top_layout.rst``
+   * - TS1
+     - top sign-off on E (commit 37c1f69), FAIL
+     - sign-off
+     - -5,834
+     - \-
+     - -68.5
+     - \-
+     - 0
+     - 2,400
+     - \-
+     - ``top_signoff.rst``
+   * - E3
+     - top, SRAM clock buffers, gap straps, chains ending on reset flops
+       (commit 41f3d79)
+     - GDS, views
+     - 0
+     - 0
+     - +15.1
+     - 1
+     - 0
+     - \-
+     - 21,188
+     - ``top_layout.rst``
+
+2. Records
+==========
+
+Each record gives the failing paths or report lines, the cause, the fix that
+followed and the figures before and after. ``cell_counts.rst`` gives the
+tile's cells by unit at synthesis. The pictures are the routed top
+(``tomur_tac.png``) and the IR drop map of the tile's VDD_TST from run S10.
+TS1 failed only in shift mode for setup and hold; func setup was +12.3 ps
+and hold +17.3 ps.
