@@ -117,6 +117,12 @@ set_max_delay 2000  -ignore_clock_latency -from [get_ports tst_pwr_good]
 # Power-good changes at any time, so it has no hold requirement.
 set_false_path -hold -from [get_ports tst_pwr_good]
 
+# With test_mode holding the clamps open, the power-lost flop reaches a port
+# only through the ingress stall on st_ready. While shifting, the stream is
+# idle and the tester samples only the scan outputs, so no port samples a
+# change of the flag as data.
+set_false_path -from [get_cells {u_power_seq.u_lost.g_set.u_cell}] -to [all_outputs]
+
 # ---------------------------------------------------------------- crossings
 # Log reads and sequencer commands cross from pclk to clk as toggles through
 # synchronizers with their data held, so one functional clk period bounds them.

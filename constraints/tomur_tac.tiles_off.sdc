@@ -172,6 +172,17 @@ set_max_delay 889  -ignore_clock_latency -from [get_clocks tck] -to [get_clocks 
 # Held data has no hold requirement.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
+# The tiles take a power loss on rst_n, which each of their units registers.
+# The flag only asserts the reset there, while the clamps already hold the
+# outputs and the controller keeps the reset asserted until the flag is
+# cleared, so the assertion is bounded like the reset ports.
+set_max_delay 2000  -ignore_clock_latency -from [get_cells {u_power_seq.u_lost.g_set.u_cell}] -through [get_pins {u_tile*/rst_n}]
+
+# The segment reset enters each tile as a level through the tile's own
+# two-stage clk synchronizer. The tile allows its tck inputs 5 ns, and the
+# TAP holds the reset for longer than a tck period.
+set_max_delay 5000  -ignore_clock_latency -from [get_clocks tck] -through [get_pins {u_tile*/seg_rst_n}] -to [get_clocks clk]
+
 # The tiles-usable status and the snapshots cross from clk to tck held.
 set_max_delay 889  -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # Held data has no hold requirement.
