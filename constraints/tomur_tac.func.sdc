@@ -189,3 +189,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # the tiles are idle, and where it passes a clamp to a tck scan output it
 # has to settle within that port's tck budget.
 set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports $tck_scan_out]
+
+# The same holds where a clamp passes a tile's segment output into the SIB
+# network, since the TAP inserts no segment while a clamp moves. Hold buffers
+# for the segment path share that net with the clamp enable.
+set_max_delay 20000 -ignore_clock_latency -from [get_cells {u_spine.clamp_off_local*}] -to [get_clocks tck]

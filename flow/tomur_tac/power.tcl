@@ -71,7 +71,7 @@ puts [format "power: %d M5 pairs in the ingress gap from %.3f to %.3f um" [lleng
 
 add_pdn_stripe -grid core_grid -layer M6 {*}[band_straps $strap_m6 $strip_y0 $core_y1] -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M7 {*}[dict_options $strap_m7] -nets {VDD VSS}
-add_pdn_stripe -grid core_grid -layer M8 {*}[band_straps $strap_m8 $strip_y0 $core_y1] -nets {VDD VSS}
+add_pdn_stripe -grid core_grid -layer M8 {*}[band_straps $strap_m8_strip $strip_y0 $core_y1] -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M8 {*}[band_straps $strap_m8 $core_y0 $strip_y0] -nets {VDD_TST VSS}
 add_pdn_stripe -grid core_grid -layer M9 {*}[dict_options $strap_m9] -nets {VDD VDD_TST VSS}
 add_pdn_connect -grid core_grid -layers {M1 M2}

@@ -47,6 +47,10 @@ set strap_m5           {width 0.120 spacing 0.072 pitch 10.80 offset 2.70}
 set strap_m6           {width 0.288 spacing 0.096 pitch 3.240 offset 0.810}
 set strap_m7           {width 0.544 spacing 0.320 pitch 5.400 offset 1.000}
 set strap_m8           {width 1.600 spacing 3.400 pitch 10.00 offset 2.000}
+# Over the strip, M8 carries the banks' supply 40 um sideways from the bumps,
+# so its straps there are at the layer's 2 um maximum width and as close as
+# its wide-metal spacing allows.
+set strap_m8_strip     {width 2.000 spacing 1.000 pitch 6.000 offset 1.000}
 # Over the banks, M5 straps cross their M4 rails.
 set strap_sram_m5      {width 0.120 spacing 0.072 pitch 5.400 offset 1.350}
 # M9 carries VDD, VDD_TST and VSS in turn, a set every 8.4 um, so that each
@@ -106,8 +110,10 @@ set route_bottom_layer M1
 set route_top_layer    M7
 
 # ---------------------------------------------------------------- routed repair
+# The repair's working parasitics read a ch_si output 11 ps better than the
+# extraction that follows, so setup keeps a wider margin here.
 set eco_rounds         3
-set eco_setup_margin   5
+set eco_setup_margin   15
 set eco_hold_margin    10
 
 # ---------------------------------------------------------------- fill
