@@ -177,8 +177,9 @@ set_max_delay 2000  -ignore_clock_latency -from [get_cells {u_power_seq.u_lost.g
 
 # The segment reset enters each tile as a level through the tile's own
 # two-stage clk synchronizer. The tile allows its tck inputs 5 ns, and the
-# TAP holds the reset for longer than a tck period.
-set_max_delay 5000  -ignore_clock_latency -from [get_clocks tck] -through [get_pins {u_tile*/seg_rst_n}] -to [get_clocks clk]
+# TAP holds the reset for longer than a tck period. Outside test mode the
+# TAP reset synchronizer is its only source.
+set_max_delay 5000  -ignore_clock_latency -from [get_cells {u_tck_reset.u_stage2.g_clear.u_cell}] -through [get_pins {u_tile*/seg_rst_n}]
 
 # The tiles-usable status and the snapshots cross from clk to tck held.
 set_max_delay 889  -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

@@ -199,6 +199,51 @@ the run did not give.
      - \-
      - 21,188
      - ``top_layout.rst``
+   * - E3P
+     - top partial sign-off on E3 (slack, clocks, IR), OPEN
+     - sign-off
+     - +15.0
+     - \-
+     - +14.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top_closure.rst``
+   * - E4
+     - top, reset crossings bounded as levels, M8 straps over the strip at
+       2 um every 3 um (IR VDD 1.69%)
+     - GDS, views
+     - 0
+     - 0
+     - +13.3
+     - 1
+     - 0
+     - \-
+     - 20,898
+     - ``top_closure.rst``
+   * - E5
+     - top, clamp enable into the SIBs bounded by ``tck``
+     - GDS, views
+     - -1.6
+     - -1.6
+     - +9.1
+     - 1
+     - 0
+     - \-
+     - 21,052
+     - ``top_closure.rst``
+   * - E6
+     - top, routed repair at 15 ps setup margin (commit 83236c1)
+     - GDS, views
+     - 0
+     - 0
+     - +10.0
+     - 1
+     - 0
+     - \-
+     - 22,267
+     - ``top_closure.rst``
 
 2. Records
 ==========

@@ -1,0 +1,134 @@
+.. ---------------------------------------------------------------------------
+.. top_closure.rst  top timing exceptions, strip grid and routed margin
+.. ---------------------------------------------------------------------------
+
+=================
+Top closure, E3-E6
+=================
+
+The sections below hold the notes written at each run, with the lines that
+they quote from the layout tool's, the flat timing script's and the sign-off
+command's reports. Layouts are ``make tomur_tac-layout`` at 8 threads on the
+tile views of run T6, whose stamps did not change.
+
+Partial sign-off on layout E3 (e3_irclk)
+----------------------------------------
+
+::
+
+    signoff run signoff/tomur_tac.toml --only ir,clocks,slack -j 6 (commit e43653d, layout E3)
+
+    FAIL  slack        63 of 64 items passed, 1249 s
+            fail pending/output_setup/shift/*: nothing fails under the pending row ... remove the row
+    FAIL  clocks       33 of 34 items passed, 2408 s
+            fail pending/slew/*: nothing fails under the pending row ... remove the row
+    FAIL  ir           2 of 4 items passed, 3042 s
+            fail drop/VDD: 2.4541 % (at most 1.9), 17.2 mV at output7879 (562.113, 128.25)
+
+    Figure                         E3
+    -----------------------------  ---------------------------------------
+    setup, func SS                 +15.0 ps
+    hold, func FF                  +14.1 ps
+    setup, shift SS                +58.5 ps (with the shift false path below)
+    clock-pin slew, TT             32.8 ps on u_sib_network.sib_shift[4], 0 of 1994 pins over 60
+    port skew, clk SS              17.2 ps (at most 44.5)
+    IR VDD / VSS / VDD_TST         2.45 % / 1.67 % / 0.94 %
+
+The banks' own clock buffers (E3) ended the clock-pin slew misses of top
+run 1 (110 ps on 29 pins), and the gap straps brought VSS under its limit.
+
+Reset crossings into the tiles (flat timing on E3)
+--------------------------------------------------
+
+Flat timing read -105.7 ps at SS in func. The paths run from the power-lost
+flop to the registers behind each tile's ``rst_n``, and the worst took 949 ps
+against the 889 ps pclk-to-clk data bound:
+
+::
+
+    ^ u_power_seq.u_lost.g_set.u_cell/QN (DFFASRHQNx1_ASAP7_75t_R)         91.5
+    ^ g_control[0].u_tile_reset.u_join/Y (OR2x2_ASAP7_75t_L)              660.1
+    ^ u_tile0/input2116/Y (BUFx4_ASAP7_75t_R)                              841.2
+    ^ u_tile0/reset_n$_DFF_P_/D (SDFHx1_ASAP7_75t_R)                       949.2
+      889.0 max_delay, -45.5 library setup time                  -105.7 (VIOLATED)
+
+The top met the same bound at the tile pin, since the tile's Liberty view
+credits its internal clock insertion, which ``-ignore_clock_latency`` leaves
+out of the flat path. The flag only asserts the tile resets, and the
+controller holds them asserted until it is cleared, so the path now has the
+2 ns bound of the reset ports. The segment reset, which each tile passes
+through a two-stage synchronizer of its own, has the tile's 5 ns tck input
+budget. In shift mode the power-lost flop reaches a port only through the
+ingress stall on ``st_ready``, which no one samples while shifting, and it now
+has the same false path to the ports as in func (the row of -276 ps).
+
+::
+
+    FIGURE flat_setup_func_slow_ps 9.1        (E3, was -105.7)
+    FIGURE flat_setup_tiles_off_slow_ps 44.2
+    FIGURE flat_setup_shift_slow_ps 46.5
+    FIGURE flat_hold_func_fast_ps 11.7
+
+Strip grid (E4)
+---------------
+
+The VDD drop on E3 was highest in the 18 um gap between the banks, and the
+whole area of the banks sat 9 to 11 mV down even at the bump row (maximum
+drop in mV, 20 um by 6 um bins):
+
+::
+
+    y \ x   520   540   560   580   600
+    126     7.4   7.1  17.2   9.4   9.1
+    114     5.0   5.0  12.7   4.0   4.0
+    102     4.5  13.4  12.1  11.8   3.1
+     90     5.2   4.4  11.4   2.1   2.1
+
+The branch currents of the same run show where the banks' supply comes
+from. Across x = 545 um and x = 598 um, M8 carried 4.4 mA and 10.2 mA into
+the banks' area, against 2.3 mA on M9 and 2.6 mA on M6. The strip had five
+VDD straps on M8, 1.6 um wide, none above y = 113.8 um, and the nearest VDD
+bumps stand 32 um either side of the gap. E4 puts the strip's M8 straps at
+the layer's 2 um maximum width every 3 um (a pair every 6 um), nine of each
+rail, with the last pair over the top rows.
+
+::
+
+    signoff run signoff/tomur_tac.toml --only ir -j 4 (layout E4)
+    drop/VDD      pass 1.6881 % (at most 1.9), 11.8 mV at input6318 (562.113, 127.17)
+    drop/VDD_TST  pass 0.93586 % (at most 1.9), 6.55 mV at u_tile7 (1065.74, 35.754)
+    drop/VSS      pass 1.4339 % (at most 1.9), 10 mV at input6316 (562.113, 126.36)
+
+Clamp enable into the SIB network (E4, E5)
+------------------------------------------
+
+Flat timing on E4 read -10.8 ps at SS, from a clamp enable through the clamp
+of a tile's segment output into its SIB register, under the 889 ps
+clk-to-tck bound. Seven hold buffers behind the clamp, put there for the
+segment path from the tile, lie on it, and ten more on the enable's branch:
+
+::
+
+    ^ u_spine.clamp_off_local[4]$_SDFF_PP0_/QN                               94.2
+    v g_clamp[4].u_clamp.g_bit[231].u_and/Y (AND2x4_ASAP7_75t_L)            423.4
+    v hold13585/Y (BUFx2_ASAP7_75t_R)                                       707.8
+    v u_sib_network.sib_shift[4]$_DFFE_PP_/D                                877.7
+      889.0 max_delay, -22.1 library setup time                   -10.8 (VIOLATED)
+
+A clamp moves only while the TAP inserts no segment, which is why its path to
+the tck scan outputs already has a tck period. Its path into the SIBs now has
+the same bound (E5).
+
+Routed repair margin (E5, E6)
+-----------------------------
+
+E5 ended the routed repair with setup +9.7 ps on the repair's working
+parasitics and -1.6 ps on the extraction after it, at ``ch_si[903]``. The
+repair now keeps 15 ps of setup margin (E6):
+
+::
+
+    E5  [INFO RCX-0910] Routed: setup slack 9.705, total 0.000, hold slack 10.801
+    E5  9_eco timing: WNS -1.6 ps, TNS -1.6 ps, hold 9.1 ps, 21052 cells, 78959 um2
+    E6  [INFO RCX-0911] Round 1 kept: setup slack 15.851, total 0.000, hold slack 11.681, pins at or over limits 0.
+    E6  9_eco timing: WNS 0.0 ps, TNS 0.0 ps, hold 10.0 ps, 22267 cells, 79052 um2
