@@ -83,6 +83,12 @@ foreach tile $tiles {
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# Port budgets count from the mean clock arrival at the registers, which a
+# flat netlist moves by taking in the tiles' own registers. The top's sign-off
+# times the ports against the top's mean, so port paths are left out here.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
 read_spef $top_spef
 foreach tile $tiles {
     read_spef -path $tile $tile_spef
