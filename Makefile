@@ -135,7 +135,7 @@ $(1)-layout: $(2)/final.gds $(2)/$(1)_final.png $(2)/$(1).lef $(2)/$(1)_ss.lib $
 
 # One whole sign-off run of the level, which empties its own report folder.
 signoff-$(1): $(1)-layout
-	signoff run signoff/$(1).toml
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
 endef
 
 # run_stage LEVEL STAGE [CORNER]
