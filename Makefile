@@ -297,14 +297,13 @@ own-checks:
 	echo "own checks passed"
 
 # IR drop maps of both rails from the last whole runs, red at each level's
-# limit, for the runs folder.
+# limit, for the runs folder. At the top, VDD_TST reaches only the eight tile
+# pins, so its map is the tile's.
 .PHONY: ir-maps
 ir-maps:
 	$(PYTHON) scripts/ir_map.py build/signoff/tac_tile/ir/VDD_TST.voltage.csv runs/ir_tac_tile_VDD_TST.png \
 	    --supply 0.7 --limit 0.5 --bins 100
 	$(PYTHON) scripts/ir_map.py build/signoff/tomur_tac/ir/VDD.voltage.csv runs/ir_tomur_tac_VDD.png \
-	    --supply 0.7 --limit 1.9 --bins 240 --scale 3
-	$(PYTHON) scripts/ir_map.py build/signoff/tomur_tac/ir/VDD_TST.voltage.csv runs/ir_tomur_tac_VDD_TST.png \
 	    --supply 0.7 --limit 1.9 --bins 240 --scale 3
 
 # ---------------------------------------------------------------- hand-off views

@@ -244,13 +244,48 @@ the run did not give.
      - \-
      - 22,267
      - ``top_closure.rst``
+   * - TS2
+     - top sign-off on E6 (commit 83236c1), FAIL on two exceptions
+     - sign-off
+     - +24.6
+     - \-
+     - +12.5
+     - \-
+     - 0
+     - 2,470
+     - \-
+     - ``top_closure.rst``
+   * - E7
+     - top, segment-reset bound from its synchronizer (commit 97aad81)
+     - GDS, views
+     - 0
+     - 0
+     - +16.8
+     - 1
+     - 0
+     - \-
+     - 21,376
+     - ``top_closure.rst``
+   * - TS3
+     - top sign-off on E7 (commit 97aad81), OPEN on mutants only, recorded
+     - sign-off
+     - +21.0
+     - \-
+     - +15.7
+     - \-
+     - 0
+     - 2,360
+     - \-
+     - ``top_closure.rst``
 
 2. Records
 ==========
 
 Each record gives the failing paths or report lines, the cause, the fix that
 followed and the figures before and after. ``cell_counts.rst`` gives the
-tile's cells by unit at synthesis. The pictures are the routed top
-(``tomur_tac.png``) and the IR drop map of the tile's VDD_TST from run S10.
+tile's cells by unit at synthesis. The pictures are the routed top of layout
+E7 (``tomur_tac.png``), the IR drop map of
+the tile's VDD_TST from run S10 and that of the top's VDD from run TS3.
+``signoff.csv`` holds the figures that runs S10 and TS3 recorded.
 TS1 failed only in shift mode for setup and hold; func setup was +12.3 ps
 and hold +17.3 ps.

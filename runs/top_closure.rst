@@ -132,3 +132,104 @@ repair now keeps 15 ps of setup margin (E6):
     E5  9_eco timing: WNS -1.6 ps, TNS -1.6 ps, hold 9.1 ps, 21052 cells, 78959 um2
     E6  [INFO RCX-0911] Round 1 kept: setup slack 15.851, total 0.000, hold slack 11.681, pins at or over limits 0.
     E6  9_eco timing: WNS 0.0 ps, TNS 0.0 ps, hold 10.0 ps, 22267 cells, 79052 um2
+
+Top sign-off run 2 on E6
+------------------------
+
+::
+
+    signoff run signoff/tomur_tac.toml -j 8 --out build/signoff/top_run2 (commit 83236c1, layout E6, about 60 min)
+
+    PASS  lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, placement, power, lvs, grid,
+          parasitics, electrical, slack, corners, ir, crossings, drc, clocks, constrained, sdc, macros, routing,
+          levels, goals
+    OPEN  mutants      1 of 2 items passed: 23 of 30 caught (at least 85 %)
+    FAIL  exceptions   2 of 3 items passed
+            fail paths: 2 of 61 exceptions match no path in any mode: set_max_delay at
+                 constraints/tomur_tac.func.sdc:181, set_max_delay at constraints/tomur_tac.tiles_off.sdc:184
+    OPEN  record       runs/signoff.csv has no row for tomur_tac
+    figures: setup_slack_ns=0.024552 hold_slack_ns=0.012457 power_mw=125.25 synth_cells=6793 die_area_um2=1.4769e+05
+
+The two exceptions were the segment-reset bounds written from the ``tck``
+clock through the tiles' ``seg_rst_n`` pins to ``clk``; the general
+``tck``-to-``clk`` bound took those endpoints at the top. They now start at the
+TAP reset synchronizer (E7).
+
+Segment-reset bound and flat port paths (E7)
+--------------------------------------------
+
+E7 changes only the two bounds above, so every stage from synthesis on ran
+again, with the tile's stamps and results unchanged. The early run on its
+placement passed the exception check:
+
+::
+
+    PASS  exceptions   3 of 3 items passed, 77 s
+    PASS  sdc          31 of 31 items passed, 79 s
+    E7  [INFO RCX-0911] Round 1 kept: setup slack 25.547, total 0.000, hold slack 12.514, pins at or over limits 0.
+    E7  9_eco timing: WNS 0.0 ps, TNS 0.0 ps, hold 16.8 ps, 21376 cells, 78943 um2
+
+Flat timing on E7 first read -14.6 ps at SS on an ``st_data`` input. Its
+launch counted from the flat netlist's mean ``clk`` arrival, 811.7 ps, which
+takes in the tiles' registers, while its capture register's clock came at
+661.9 ps. The top's sign-off times its ports against the top's own mean, so
+flat timing now leaves port paths out and judges the paths between
+registers:
+
+::
+
+    FIGURE flat_setup_func_slow_ps 36.3
+    FIGURE flat_hold_func_fast_ps 15.7
+    FIGURE flat_setup_tiles_off_slow_ps 36.3
+    FIGURE flat_hold_tiles_off_fast_ps 15.7
+
+E7 was built twice at 8 threads, in a second build folder and then in the
+main one. The two gave the same tile DEF, netlist, LEF and SS view, and the
+same top DEF, netlist and SPEF, byte for byte.
+
+Top sign-off run TS3 on E7
+--------------------------
+
+::
+
+    signoff run signoff/tomur_tac.toml -j 8 --record (commit 97aad81, layout E7, about 69 min)
+
+    PASS  lock, size, structure, equiv, design, rtl, bench, gatesim, coverage, lvs, placement, crossings,
+          power, grid, drc, parasitics, slack, electrical, corners, macros, ir, clocks, constrained,
+          exceptions, sdc, routing, levels, goals
+    OPEN  mutants      1 of 2 items passed, 1219 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tomur_tac (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna,
+          rebuilt, faults, record
+
+    Figure                         TS3
+    -----------------------------  ---------------------------------------------------------
+    setup, SS                      +21.6 ps func, +21.0 ps tiles_off, +205.0 ps shift
+    hold                           +15.7 ps FF, +39.0 ps SS (every mode)
+    IR VDD / VSS / VDD_TST         1.5666 % / 1.1844 % / 0.93586 % (at most 1.9)
+    clock-pin slew, TT             34.518 ps, 0 of 1994 pins over 60
+    clock skew, port skew          49.6 ps, 28.4 ps
+    power, TT, workload            124.6 mW (the eight tiles at 11.74 mW each from run S10)
+    coverage                       98.928 % lines, 95.789 % branches
+    control mutants                19 of 20
+
+The project's own checks on E7 (``make own-checks``, with ``ir_total.py``
+run again after TS3 had written its report):
+
+::
+
+    FIGURE unclamped_tile_outputs 0
+    FIGURE slvt_share_pct 0.07          (tile: RVT 31994, LVT 139, SLVT 22 of 32155)
+    FIGURE slvt_share_pct 9.43          (top: RVT 17418, LVT 1933, SLVT 2015 of 21366)
+    FIGURE tile_utilization_pct 56.54
+    FIGURE tile_channel_max_um 6.048
+    xprop_sim: pass
+    reset_known_sim: 2 of 2 runs passed
+    scan_shift_sim: tomur_tac: 168 chains of 51 to 367 flops ... pass
+    FIGURE flat_setup_func_slow_ps 36.3       FIGURE flat_hold_func_fast_ps 15.7
+    FIGURE flat_setup_tiles_off_slow_ps 36.3  FIGURE flat_hold_tiles_off_fast_ps 15.7
+    FIGURE flat_setup_shift_slow_ps 403.9     FIGURE flat_hold_shift_fast_ps 18.3
+    ir_total: VDD_TST tile 0.2241% + top 0.9359% = 1.16% (1.45% at 1.25 times the power)
+    ir_total: VSS tile 0.1986% + top 1.184% = 1.383% (1.729% at 1.25 times the power)
+    ir_total: VDD top 1.567%
