@@ -2,9 +2,9 @@
 .. top_closure.rst  top timing exceptions, strip grid and routed margin
 .. ---------------------------------------------------------------------------
 
-=================
-Top closure, E3-E6
-=================
+==========================
+Top closure, E3 to E7, TS3
+==========================
 
 The sections below hold the notes written at each run, with the lines that
 they quote from the layout tool's, the flat timing script's and the sign-off

@@ -2,9 +2,9 @@
 .. top_mutants.rst  the top's surviving mutants and the tests aimed at them
 .. ---------------------------------------------------------------------------
 
-==================
+====================
 Top mutant survivors
-==================
+====================
 
 Sign-off draws 30 mutants of the top (one set aside by rule and redrawn) and
 20 of a control set. Runs mut_top2 and mut_top3 caught 23 of 30 (at least 26
