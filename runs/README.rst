@@ -277,6 +277,17 @@ the run did not give.
      - 2,360
      - \-
      - ``top_closure.rst``
+   * - S11
+     - tile sign-off repeated on T6 at commit bb3e354, PASS, record within 2%
+     - sign-off
+     - +93.0
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 5,021
+     - 32,155
+     - ``tile_signoff_pass.rst``
 
 2. Records
 ==========

@@ -61,3 +61,19 @@ clock skew 29 ps, clock-pin slew 38.1 ps at TT, utilization 56.5% of a
 11.743 mW on the windowed workload, no router or DRC marker beyond the stock
 rules. Not checked by this run: flat timing across the hierarchy, which the
 project's own script does at the top.
+
+tac_tile sign-off run S11, repeated at commit bb3e354
+-----------------------------------------------------
+
+::
+
+    signoff run signoff/tac_tile.toml -j 8 --out build/signoff/tile_head (commit bb3e354, layout T6, about 16 min)
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tac_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+    The bench now holds the sequences aimed at the top's survivors. The tile's
+    figures equal those of S10: setup +93.0 ps, hold +17.6 ps, IR VDD_TST
+    0.224 %, coverage 99.383 % lines and 99.091 % branches, mutants 27 of 30
+    and 18 of 20. Its survivors are 8, 15 and 25, and 98 and 109 of the
+    control set, all in tile 0's segment and record stage.
