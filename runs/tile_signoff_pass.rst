@@ -77,3 +77,30 @@ tac_tile sign-off run S11, repeated at commit bb3e354
     0.224 %, coverage 99.383 % lines and 99.091 % branches, mutants 27 of 30
     and 18 of 20. Its survivors are 8, 15 and 25, and 98 and 109 of the
     control set, all in tile 0's segment and record stage.
+
+Tile mutant survivors of S11 (mut_tile_new)
+-------------------------------------------
+
+::
+
+    signoff run signoff/tac_tile.toml --only bench,coverage,mutants -j 4 --out build/signoff/mut_tile_new
+
+    PASS  bench        16 of 16 items passed, 112 s
+    PASS  coverage     3 of 3 items passed, 113 s        (100 % lines, 100 % branches)
+    PASS  mutants      2 of 2 items passed, 326 s
+      all:     96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+      control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+    New sequences in the tap run update tile 0's segment while clk is stopped:
+    an update that meets a pending one (catches 109), an update whose
+    acknowledge reaches tck between the last shift and Update-DR (catches 8),
+    and trst_n with an update pending (catches 25). The fails run drives tile
+    0's pattern count past 2^11, and the resets run configures tile 0 through
+    the TAP before rst_n. Bench time rose 5.7 %.
+
+    Survivor 15 leaves bit 11 out of the carry into pattern bit 15 only, so the
+    count first goes wrong at pattern 30,720. A run that reaches it would add
+    about 6.5 s (28 %) to the bench, and none was added. Survivor 98 removes
+    the reset of a one-cycle clear pulse whose only load is already wiped
+    while the reset holds, and the start that raises it is held low then, so
+    no port can show it.
