@@ -333,4 +333,57 @@ module tac_tile #(
   assign unused_scan_in  = scan_in;
   assign unused_reserved = st_data[63:54];
 
+  // ======================================================================
+  // Port rules
+  // ======================================================================
+
+  // Each rule is judged only after the reset has been sampled at least twice,
+  // so that the random state of a simulation start is never judged.
+
+  // clk-domain outputs read 0 from the second edge of a reset on
+  a_outputs_quiet_in_reset : assert property (
+    @(posedge clk) $past(!rst_n, 2) |-> (ch_si == '0) && (ch_wrp == '0) && !st_room
+                                        && (rec_added == '0) && !rec_valid && (rec_data == '0)
+                                        && !rec_idle
+  );
+
+  // a beat arrives only where the room flag allowed it six edges before
+  a_beat_within_room : assert property (
+    @(posedge clk) st_valid && rst_n && $past(rst_n) |-> $past(st_room, 6)
+  );
+
+  // a record answers a pop two edges before
+  a_record_answers_pop : assert property (
+    @(posedge clk) rec_valid && $past(rst_n, 2) |-> $past(rec_pop, 2)
+  );
+
+  // at most eight records a beat
+  a_records_added_in_range : assert property (
+    @(posedge clk) $past(rst_n, 2) |-> rec_added <= 4'd8
+  );
+
+  // an idle tile neither adds nor answers
+  a_idle_holds_nothing : assert property (
+    @(posedge clk) rec_idle && $past(rst_n, 2) |-> !rec_valid && (rec_added == '0)
+  );
+
+  // a beat clears the idle flag at the next edge
+  a_beat_clears_idle : assert property (
+    @(posedge clk) st_valid |=> !rec_idle
+  );
+
+  // segment output 0 while the segment is out of the path or in reset
+  a_segment_quiet_unselected : assert property (
+    @(posedge tck) !seg_select |-> !seg_tdo
+  );
+
+  a_segment_quiet_in_reset : assert property (
+    @(posedge tck) $past(!seg_rst_n) |-> !seg_tdo
+  );
+
+  // one TAP state at a time
+  a_segment_one_state : assert property (
+    @(posedge tck) seg_rst_n && $past(seg_rst_n) |-> $onehot0({seg_capture, seg_shift, seg_update})
+  );
+
 endmodule
