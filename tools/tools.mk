@@ -32,6 +32,28 @@ SIMULATOR           = poppy sim
 # ---------------------------------------------------------------- equivalence
 EQUIVALENCE         = eqcheck --config
 
+# SYNTHESIS_MODULE_REFERENCE TOP LIBERTY FILE, then the sources
+SYNTHESIS_MODULE_REFERENCE = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) -o $(3)
+
+# module_reset_job FILE NETLIST LIBERTY: tac_reset_sync's netlist against its
+# reference in every run that begins with two clk ticks of reset.
+define module_reset_job
+	@printf '%s\n' \
+	    "input_paths: [in/reference.v, in/$(2)]" \
+	    "verilog_design1_top: tac_reset_sync" \
+	    "verilog_design2_top: tac_reset_sync" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]" \
+	    "coarse_cells: true" \
+	    "clock: [clk]" \
+	    "mode: twoway" \
+	    "reset: {rst_n_in: 0}" \
+	    "reset_cycles: 2" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 600" \
+	    "report_json: $(basename $(2)).json" \
+	    "log_file: $(basename $(2)).log" > $(1)
+endef
+
 # equivalence_job FILE TOP CLOCKS LIBERTY: the job for a netlist against
 # its reference, with scan shift held off and the synthesis stages as hints.
 # The two designs sit in in/ below the job's folder.
