@@ -126,6 +126,57 @@ come ``ch_si[16c+k]`` and then ``ch_so[16c+k]``, and after *k* = 3, 7, 11 and
 15 the wrapper lane ``ch_wrp[4c+k/4]``. A bundle has 36 pins. The top's pins for
 core 8\ *t*\ +\ *c* lie directly above the tile pins of core *c* of tile *t*.
 
+2.4 Tile port rules
+-------------------
+
+The tile retimes ``rst_n`` once before its units use it, so it enters and
+leaves reset one ``clk`` edge after the port. Its outputs are at their reset
+values after edge *n*\ +1 whenever ``rst_n`` is 0 at edge *n*. The segment
+resets on ``tck`` at the first edge that samples ``seg_rst_n`` at 0. The
+value of each tile port in reset and the rules of its handshakes are given
+in the next table.
+
+=====================  ==============================  ====================================================
+Port                   In reset                        Rule
+=====================  ==============================  ====================================================
+rst_n                  0                               held at 0 for two ``clk`` edges at least (the top
+                                                       holds it for 8 cycles or more)
+seg_rst_n              0                               held at 0 for one ``tck`` edge at least
+tile_id                tied                            constant
+ch_si, ch_wrp          0                               a stimulus word and its lanes follow a beat, for
+                                                       enabled cores only
+ch_so                  not read                        section 4
+st_valid, st_data      a beat that arrives is dropped  a beat arrives at edge *n* only if ``st_room`` was 1
+                                                       at edge *n*\ -6 (the ``st_ready`` register, the
+                                                       ingress and two spine stages). Only a power loss
+                                                       sends a beat into a tile in reset
+st_room                0                               section 5
+rec_added              0                               0 to 8
+rec_pop                a pop that arrives is dropped   a pop at edge *n* is answered only if ``rst_n`` is 1
+                                                       at edges *n*\ -1 and *n*, and the FIFO holds a record
+rec_valid              0                               1 at edge *n*\ +2 only for a pop at edge *n*
+rec_data               0                               read only with ``rec_valid``, holds otherwise
+rec_idle               0                               while 1, ``rec_valid`` and ``rec_added`` are 0. A beat
+                                                       at edge *n* makes it 0 at edge *n*\ +1
+seg_select             any                             the segment shifts, captures and updates only while
+                                                       it is 1
+seg_capture,           any                             at most one is 1 at a ``tck`` edge, as the TAP is in
+seg_shift, seg_update                                  one state
+seg_tdi                any                             read only while ``seg_select`` and ``seg_shift``
+seg_tdo                0 from the second ``tck`` edge  0 while ``seg_select`` is 0
+scan_en, scan_in       0 in functional modes           section 13
+scan_out               free                            the last flop of each chain, read only in shift
+=====================  ==============================  ====================================================
+
+Assertions at the tile boundary check the reset values of the ``clk``-domain
+outputs and of ``seg_tdo``, the room rule of ``st_valid``, the answer rule of
+``rec_valid``, the range of ``rec_added``, the rules of ``rec_idle``,
+``seg_tdo`` while the segment is not selected, and one TAP state at a time.
+Every bench run of both levels evaluates them, from the third ``clk`` or
+``tck`` edge of the run on, so that the random state of a simulation start is
+never judged. The other rules of the table are not checked at the tile
+boundary.
+
 3. Stream beat
 ==============
 
