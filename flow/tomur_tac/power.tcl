@@ -131,20 +131,22 @@ dict for {net span} $keep {
             }
         }
     }
-    foreach bpin [[$block findBTerm $net] getBPins] {
-        set box [lindex [$bpin getBoxes] 0]
-        if {[$box getTechLayer] ne $m9} continue
-        set y0 [expr {max([$box yMin], $low)}]
-        set y1 [expr {min([$box yMax], $high)}]
-        if {$y0 == [$box yMin] && $y1 == [$box yMax]} continue
-        lassign [list [$box xMin] [$box xMax] [$bpin getBTerm]] x0 x1 bterm
+
+    # The grid generator gave VDD and VDD_TST one M9 pin each, against one
+    # a strap for VSS, so each trimmed strap gets a pin of its own.
+    set bterm [$block findBTerm $net]
+    foreach bpin [$bterm getBPins] {
         odb::dbBPin_destroy $bpin
-        if {$y1 > $y0} {
+    }
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
             set bpin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $bpin $m9 $x0 $y0 $x1 $y1
+            odb::dbBox_create $bpin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
             $bpin setPlacementStatus FIRM
         }
     }
+    puts "power: $net has [llength [$bterm getBPins]] pins on M9"
 }
 
 foreach net {VDD VDD_TST VSS} {
