@@ -29,6 +29,9 @@ LAYOUT_UNMATCHED    = STA-03[4-6][0-9]|STA-047[0-9]
 # ---------------------------------------------------------------- simulation
 SIMULATOR           = poppy sim
 
+# Verilator's options, for the port rule breaks
+SIMULATOR_VERILATE  = poppy verilate
+
 # ---------------------------------------------------------------- equivalence
 EQUIVALENCE         = eqcheck --config
 
