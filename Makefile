@@ -204,6 +204,27 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/job.sha
 	    || { tail -20 run.log; exit 1; }
 	@touch $@
 
+# The tck reset synchronizer with its functional AND held open, which the
+# mutant check of the top cannot decide, proved equal to the design in every
+# run that begins with a reset. The test AND held open instead is a control
+# change that the proof has to find.
+BYPASS_DIR = $(CHECKS)/bypass_proof
+BYPASS_RTL = rtl/tac_reset_sync.sv rtl/tac_async_flop.sv rtl/tac_test_select.sv
+
+.PHONY: bypass-proof
+bypass-proof:
+	@rm -rf $(BYPASS_DIR) && mkdir -p $(BYPASS_DIR)/in
+	$(call SYNTHESIS_MODULE_REFERENCE,tac_reset_sync,$(KIT_LIBS),$(BYPASS_DIR)/in/reference.v) $(BYPASS_RTL) \
+	    > $(BYPASS_DIR)/reference.run 2>&1 || { tail -20 $(BYPASS_DIR)/reference.run; exit 1; }
+	cp tests/cases/bypass_proof/held_open.v tests/cases/bypass_proof/control.v $(BYPASS_DIR)/in/
+	$(call module_reset_job,$(BYPASS_DIR)/held_open.yaml,held_open.v,$(KIT_LIBS))
+	$(call module_reset_job,$(BYPASS_DIR)/control.yaml,control.v,$(KIT_LIBS))
+	cd "$$(realpath $(BYPASS_DIR))" && $(EQUIVALENCE) held_open.yaml > held_open.run 2>&1 \
+	    || { tail -5 $(BYPASS_DIR)/held_open.run; echo "bypass-proof: the held term is not proved equal"; exit 1; }
+	cd "$$(realpath $(BYPASS_DIR))" && { $(EQUIVALENCE) control.yaml > control.run 2>&1; test $$? -eq 1; } \
+	    || { tail -5 $(BYPASS_DIR)/control.run; echo "bypass-proof: the control change is not found"; exit 1; }
+	@echo "bypass-proof: the held term is equal after reset, the control change differs"
+
 # Cells of each unit of the tile, from a synthesis that keeps every module.
 cell-counts: $(TILE)/counts/cells.rpt
 
@@ -257,7 +278,7 @@ CHECKS := build/checks
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-function ci-early signoff own-checks handoff
-ci: ci-function ci-flow equivalence-tile ci-early check-floorplan
+ci: ci-function ci-flow equivalence-tile bypass-proof ci-early check-floorplan
 
 ci-function:
 	signoff lock
