@@ -278,7 +278,7 @@ CHECKS := build/checks
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-function ci-early signoff own-checks handoff
-ci: ci-function ci-flow equivalence-tile bypass-proof ci-early check-floorplan
+ci: ci-function ci-flow equivalence-tile bypass-proof port-rules ci-early check-floorplan
 
 ci-function:
 	signoff lock
@@ -316,6 +316,14 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# Each tile port rule broken in a copy of the RTL by its patch, which must
+# make exactly that rule fail first in the run the patch names.
+PORT_RULES ?= $(CHECKS)/port_rules
+
+.PHONY: port-rules
+port-rules:
+	SIMULATOR_VERILATE="$(SIMULATOR_VERILATE)" $(PYTHON) scripts/port_rule_breaks.py --work $(PORT_RULES)
 
 # IR drop maps of both rails from the last whole runs, red at each level's
 # limit, for the runs folder. At the top, VDD_TST reaches only the eight tile
