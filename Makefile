@@ -225,18 +225,43 @@ bypass-proof:
 	    || { tail -5 $(BYPASS_DIR)/control.run; echo "bypass-proof: the control change is not found"; exit 1; }
 	@echo "bypass-proof: the held term is equal after reset, the control change differs"
 
-# Cells of each unit of the tile, from a synthesis that keeps every module.
-cell-counts: $(TILE)/counts/cells.rpt
+# Cells of each unit of both levels, from a synthesis that keeps every
+# module, and the placed cells of both final layouts by kind, with the hub's
+# sum. The placed counts read the final databases as they stand and do not
+# rebuild them, so a missing database fails the target.
+cell-counts: $(TILE)/counts/cells.rpt $(TOP)/counts/cells.rpt $(TILE)/counts/placed.txt $(TOP)/counts/placed.txt
+	@awk 'FNR == 1 { file++ } \
+	      NF == 2 && file == 1 { tile[$$1] = $$2; kinds[++rows] = $$1 } \
+	      NF == 2 && file == 2 { top[$$1] = $$2 } \
+	      file == 2 && $$1 == "macro" && $$3 == "tac_tile" { copies = $$2 } \
+	      END { if (copies == 0 || rows == 0) { print "cell-counts: no tiles in the top or no tile counts" > "/dev/stderr"; exit 1 } \
+	            printf "%-14s %9s %9s %9s\n", "kind", "tile", "top", "hub"; \
+	            for (i = 1; i <= rows; i++) { k = kinds[i]; \
+	                printf "%-14s %9d %9d %9d\n", k, tile[k], top[k], copies * tile[k] + top[k] } }' \
+	    $(TILE)/counts/placed.txt $(TOP)/counts/placed.txt > $(TOP)/counts/hub.txt
+	@cat $(TOP)/counts/hub.txt
 
-$(TILE)/counts/cells.rpt: $(TILE)/synth.sha
-	@mkdir -p $(TILE)/counts
-	FLOW_THREADS=$(THREADS) $(call SYNTHESIS,$(TILE)/counts/run) tac_tile $(TILE)/counts constraints/tac_tile.func.sdc $(BUILD)/sources.f \
-	    hierarchical > $(TILE)/logs/counts.log 2>&1 || { tail -20 $(TILE)/logs/counts.log; exit 1; }
-	@grep ' ($$' $(TILE)/counts/netlist_paths.v | tr -d '\\' \
-	    | awk '{ n = split($$2, part, "."); unit = n > 1 ? part[1] : "tile"; sub(/\[[0-9]+\]$$/, "[*]", unit); \
-	             count[unit]++; total++ } \
+# The top's constraints name some cells by their flat paths, which a run that
+# keeps the modules does not have. That run ends as not checked (status 2),
+# and its netlist is still counted, since the flat run holds the constraints.
+$(BUILD)/%/counts/cells.rpt: $(BUILD)/%/synth.sha
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	@rm -f $(@D)/netlist_paths.v
+	FLOW_THREADS=$(THREADS) $(call SYNTHESIS,$(@D)/run) $* $(@D) constraints/$*.func.sdc $(BUILD)/sources.f \
+	    hierarchical > $(BUILD)/$*/logs/counts.log 2>&1; status=$$?; \
+	if [ $$status -eq 2 ] && [ -s $(@D)/netlist_paths.v ]; then \
+	    echo "cell-counts: $* counted with constraints left unchecked, see $(BUILD)/$*/logs/counts.log"; \
+	elif [ $$status -ne 0 ]; then tail -20 $(BUILD)/$*/logs/counts.log; exit 1; fi
+	@grep ' ($$' $(@D)/netlist_paths.v | tr -d '\\' \
+	    | awk '$$1 ~ /_ASAP7_75t_/ { n = split($$2, part, "."); unit = n > 1 ? part[1] : "level"; \
+	             sub(/\[[0-9]+\]$$/, "[*]", unit); count[unit]++; total++ } \
 	           END { for (unit in count) printf "%-20s %7d\n", unit, count[unit]; printf "%-20s %7d\n", "total", total }' \
-	    | sort -k2 -rn | tee $(TILE)/counts/units.txt
+	    | sort -k2 -rn | tee $(@D)/units.txt
+
+$(BUILD)/%/counts/placed.txt: scripts/cell_counts.tcl FORCE
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	COUNT_DB=$(BUILD)/$*/final.odb COUNT_TABLE=$@ $(LAYOUT) scripts/cell_counts.tcl > $(BUILD)/$*/logs/cell_counts.log 2>&1 \
+	    || { grep '^cell_counts' $(BUILD)/$*/logs/cell_counts.log || tail -20 $(BUILD)/$*/logs/cell_counts.log; exit 1; }
 
 # ---------------------------------------------------------------- top
 synth-top: $(TOP)/synth/netlist.v

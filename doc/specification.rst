@@ -67,16 +67,31 @@ cycles, so ten slots are in use at full rate and the stream never stalls.
 2.2 Top
 -------
 
-The top's units and their planned sizes are given in the next table.
+The top's units and their sizes are given in the next table, without the
+tiles and the two SRAMs. The sizes are those of the synthesis by unit of
+``make cell-counts`` on the RTL frozen at 61c0f35, which keeps every module.
+The first estimate, from which the floorplan was drawn, is given beside them.
 
-===========================================================  ===========
-Unit                                                         Cells
-===========================================================  ===========
-TAP, 1687 network, APB slave, sequencer                        2,200
-Ingress, spine, drain with occupancy copies, log               4,500
-Clamps and channel port buffers                                4,200
-Clock tree and buffers                                         2,600
-===========================================================  ===========
+=============================================================  ========  ========
+Unit                                                           Cells     Estimate
+=============================================================  ========  ========
+TAP, 1687 network, APB slave, sequencer, power controller         732     2,200
+Ingress, spine, drain with occupancy copies, log, read buffer   4,289     4,500
+Isolation clamps                                                2,032     4,200
+Reset synchronizers, tile reset selects, top level                102
+Clock tree and buffers                                              0     2,600
+Total                                                           7,155    13,500
+=============================================================  ========  ========
+
+The flat synthesis of the flow gives 6,793 cells (run TS3), 5% fewer. The
+estimate differed from synthesis in two places. It held the channel port
+buffers with the clamps and gave 2,600 cells to the clock tree and buffers,
+about 4,800 cells in all that only layout adds. It also put the control units
+at three times their size, since the TAP, the 1687 network, the APB slave, the
+power sequencer and the power controller synthesize to 732 cells against
+2,200. The data path came within 5% of its estimate. Layout adds the clock
+tree and the hold, port and repair buffers, which bring the top to 21,366
+placed cells in layout E7 (Cell counts, section 2).
 
 The ingress register sits at the centre of the strip's north edge. Spine stage
 A, one for each half, lies a quarter of the die's width from the centre, and
