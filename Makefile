@@ -350,15 +350,27 @@ PORT_RULES ?= $(CHECKS)/port_rules
 port-rules:
 	SIMULATOR_VERILATE="$(SIMULATOR_VERILATE)" $(PYTHON) scripts/port_rule_breaks.py --work $(PORT_RULES)
 
-# IR drop maps of both rails from the last whole runs, red at each level's
-# limit, for the runs folder. At the top, VDD_TST reaches only the eight tile
-# pins, so its map is the tile's.
+# IR drop maps from the last whole runs, for the runs folder. The hub's maps
+# are drawn at 1.25 times the workload's power, and each tile adds its own
+# map to the top's drop at its pins. Limits are given at the workload (VDD
+# 1.9%, both levels together 2.4%) and scale with the power. The tile's map
+# alone stays at the workload against its own 0.5%.
+IR_MAPS     := $(BUILD)/ir_maps
+IR_TOP_RUN  ?= TS4
+IR_TILE_RUN ?= S12
+IR_TILE     := --tile-ir build/signoff/tac_tile/ir --tile-def $(TILE)/final.def --tile-run $(IR_TILE_RUN)
+IR_TOP      := --top-ir build/signoff/tomur_tac/ir --top-def $(TOP)/final.def --top-run $(IR_TOP_RUN) \
+               --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --supply 0.7 --scale 1.25
+
 .PHONY: ir-maps
 ir-maps:
-	$(PYTHON) scripts/ir_map.py build/signoff/tac_tile/ir/VDD_TST.voltage.csv runs/ir_tac_tile_VDD_TST.png \
-	    --supply 0.7 --limit 0.5 --bins 100
-	$(PYTHON) scripts/ir_map.py build/signoff/tomur_tac/ir/VDD.voltage.csv runs/ir_tomur_tac_VDD.png \
-	    --supply 0.7 --limit 1.9 --bins 240 --scale 3
+	@mkdir -p $(IR_MAPS)
+	$(PYTHON) scripts/ir_map.py VDD_TST $(IR_MAPS)/ir_tac_tile_VDD_TST.png $(IR_TILE) \
+	    --supply 0.7 --limit 0.5 --bins 160 --pixels 5
+	$(PYTHON) scripts/ir_map.py VDD $(IR_MAPS)/ir_tomur_tac_VDD.png $(IR_TOP) --tile-def $(TILE)/final.def --limit 1.9
+	$(PYTHON) scripts/ir_map.py VDD_TST $(IR_MAPS)/ir_hub_VDD_TST.png $(IR_TOP) $(IR_TILE) --limit 2.4
+	$(PYTHON) scripts/ir_map.py VSS $(IR_MAPS)/ir_hub_VSS.png $(IR_TOP) $(IR_TILE) --limit 2.4 --ground
+	cp $(addprefix $(IR_MAPS)/,ir_tac_tile_VDD_TST.png ir_tomur_tac_VDD.png ir_hub_VDD_TST.png ir_hub_VSS.png) runs/
 
 # ---------------------------------------------------------------- hand-off views
 HANDOFF := build/handoff
