@@ -373,22 +373,45 @@ ir-maps:
 	cp $(addprefix $(IR_MAPS)/,ir_tac_tile_VDD_TST.png ir_tomur_tac_VDD.png ir_hub_VDD_TST.png ir_hub_VSS.png) runs/
 
 # ---------------------------------------------------------------- hand-off views
-HANDOFF := build/handoff
+# GDS, abstract, timing views, netlist, parasitics and constraints of both
+# levels, the power intent and the hub's IR maps, with a manifest. The folder
+# is emptied first, so an old view can never stand in for a missing one.
+HANDOFF         ?= build/handoff
+HANDOFF_LOGS    ?= $(HANDOFF)_logs
+HANDOFF_MODES   := tac_tile.func tac_tile.shift tomur_tac.func tomur_tac.tiles_off tomur_tac.shift
+HANDOFF_IR_MAPS := $(BUILD)/ir_maps/ir_tomur_tac_VDD.png $(BUILD)/ir_maps/ir_hub_VDD_TST.png \
+                   $(BUILD)/ir_maps/ir_hub_VSS.png
+HANDOFF_VIEWS   := $(foreach level,tac_tile tomur_tac,$(level).gds $(level).lef $(level).v $(level).spef \
+                       $(foreach corner,ss tt ff,$(level)_$(corner).lib)) \
+                   $(addsuffix .sdc,$(HANDOFF_MODES)) tomur_tac.upf $(notdir $(HANDOFF_IR_MAPS))
 
-handoff: tac_tile-layout tomur_tac-layout
-	@mkdir -p $(HANDOFF)
-	for level in tac_tile tomur_tac; do \
+# The constraints source the sign-off helper for the clock arrival behind
+# each port budget. The timer therefore loads each routed level with its
+# parasitics, reads them and writes them out again, with the reference
+# registers named, so that the hand-off SDC stands alone.
+handoff: tac_tile-layout tomur_tac-layout ir-maps
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	set -e; for level in tac_tile tomur_tac; do \
 	    cp $(BUILD)/$$level/final.gds   $(HANDOFF)/$$level.gds; \
 	    cp $(BUILD)/$$level/final.v     $(HANDOFF)/$$level.v; \
 	    cp $(BUILD)/$$level/final.spef  $(HANDOFF)/$$level.spef; \
 	    cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
-	    for corner in ss tt ff; do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$${level}_$$corner.lib; done; \
-	    for mode in func tiles_off shift; do \
-	        [ -f constraints/$$level.$$mode.sdc ] && cp constraints/$$level.$$mode.sdc $(HANDOFF)/; \
-	    done; \
-	done; true
+	    for corner in ss tt ff; do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/; done; \
+	done
 	cp upf/tomur_tac.upf $(HANDOFF)/
-	@ls $(HANDOFF)
+	@for map in $(HANDOFF_IR_MAPS); do \
+	    [ -s $$map ] || { echo "handoff: $$map missing or empty after ir-maps"; exit 1; }; \
+	done
+	cp $(HANDOFF_IR_MAPS) $(HANDOFF)/
+	set -e; for view in $(HANDOFF_MODES); do \
+	    level=$${view%%.*}; \
+	    FLOW_LEVEL=$$level FLOW_MODE=$${view#*.} FLOW_SDC=$(HANDOFF)/$$view.sdc FLOW_OUT=$(BUILD)/$$level \
+	    FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$$view.log 2>&1 \
+	        || { tail -20 $(HANDOFF_LOGS)/$$view.log; exit 1; }; \
+	    grep '^handoff_sdc:' $(HANDOFF_LOGS)/$$view.log; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_VIEWS)
 
 clean:
 	rm -rf $(BUILD) $(CHECKS)

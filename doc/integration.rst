@@ -6,44 +6,289 @@
 Tomur-TAC integration notes
 ==============================
 
-1. Placement in the chip
-========================
+1. Design
+=========
 
-Tomur-TAC is delivered as one hard macro ``tomur_tac`` with the eight tiles
-already placed inside it. Its north edge faces the cluster channel field, and
-its channel pins follow the order of the interface document, so each core's
-bundle of 36 pins crosses to the field in a straight line on M5. The stream
-ports and ``clk`` lie at the centre of the north edge on M7. APB, TAP, resets,
-``tst_pwr_good``, ``test_mode``, ``scan_en`` and the scan ports lie on the west
-edge. The macro routes signals up to M7 and uses M8 and M9 for power only.
+Tomur-TAC is delivered as one hard macro ``tomur_tac`` of 1,139.616 by
+129.600 um. The eight tiles ``u_tile0`` to ``u_tile7`` sit in a row along its
+south edge on the switchable rail VDD_TST. The spine strip above them is on
+VDD and holds the stream ingress, the record drain, the log with its two SRAM
+banks, the APB slave, the power sequencer, the isolation clamps and the TAP.
+The macro's north edge faces the cluster channel field. Signals are routed on
+M1 to M7, and M8 and M9 carry power only.
 
-2. Supplies
-===========
+The tile is signed off (runs S10 and S11). The top is routed to GDS (layout
+E7) and its whole run TS3 passes every check but the mutant check, so the
+macro is not signed off (section 9). The views below are those of layout E7
+with tile layout T6, which runs TS3 and S10 checked.
 
-The macro has two supplies and one ground, which are listed below.
-
-========  =========================================  ================================
-Net       Feeds                                      Bumps
-========  =========================================  ================================
-VDD       the spine strip and both SRAMs, always on  sites over the strip and SRAMs
-VDD_TST   the eight tiles, switched by the board     sites over the tile row
-VSS       both, joined in the macro                  half of all sites
-========  =========================================  ================================
-
-The bumps lie on a 40 um array, and the macro's M9 straps are placed under
-them. The IR-drop figures of the hand-off rest on that bump plan, so a change of
-the array needs a new analysis.
-
-3. Power sequence
+2. Hand-off views
 =================
+
+``make handoff`` writes the views of both levels into ``build/handoff``
+together with ``MANIFEST.txt``, which gives the size in bytes and the SHA-256
+of every file. The rule fails if any view is missing or empty, if an IR map is
+missing, or if a hand-off SDC still sources a file or calls the sign-off
+helper. The files are listed in the next table.
+
+=======================================  ==================================================
+File                                     Contents
+=======================================  ==================================================
+``tomur_tac.gds``, ``tac_tile.gds``      layout, the top's with the tile's merged in
+``tomur_tac.lef``, ``tac_tile.lef``      abstracts
+``<level>_ss.lib``, ``_tt``, ``_ff``     timing views at SS, TT and FF
+``tomur_tac.v``, ``tac_tile.v``          final netlists, without fill and tap cells
+``tomur_tac.spef``, ``tac_tile.spef``    parasitics of the final layouts
+``tomur_tac.func.sdc``, ``.tiles_off``,  constraints by mode, written by the timer
+``.shift``, ``tac_tile.func.sdc``,       (section 4.4)
+``.shift``
+``tomur_tac.upf``                        power intent of both domains
+``ir_tomur_tac_VDD.png``,                IR drop maps (section 7.4)
+``ir_hub_VDD_TST.png``,
+``ir_hub_VSS.png``
+=======================================  ==================================================
+
+The chip needs the top's views. The tile's views serve timing across the
+hierarchy, since the top's netlist instantiates ``tac_tile`` eight times.
+
+3. Pins
+=======
+
+3.1 Signal pins
+---------------
+
+The pins are grouped by interface in the next table. Positions are pin
+centres from the macro's lower left corner, as the abstract of layout E7
+gives them. The channel pins are 0.024 by 0.192 um, and the stream pins
+0.032 by 0.192 um, the least width of M7.
+
+==============  ============================================  =====  ======  ===============================
+Interface       Ports                                         Edge   Layer   Position (um)
+==============  ============================================  =====  ======  ===============================
+Channels        ``ch_si[1023:0]``, ``ch_so[1023:0]``,         north  M5      x 8.988 to 1,130.796
+                ``ch_wrp[255:0]``
+Stream, clock   ``clk``, ``st_valid``, ``st_ready``,          north  M7      x 561.232 to 578.128, in this
+                ``st_data[0]`` to ``st_data[63]``                            order at a 0.256 um pitch
+APB             ``pclk``, ``presetn``, ``apb_*``              west   M4, M6  y 85.7 to 127.5
+TAP             ``tck``, ``trst_n``, ``tms``, ``tdi``,        west   M4, M6  y 91.0 to 91.5
+                ``tdo``
+Control         ``rst_n``, ``tst_pwr_good``, ``test_mode``,   west   M4, M6  y 91.2 to 94.7
+                ``scan_en``
+Scan            ``scan_in[167:0]``, ``scan_out[167:0]``       west   M4, M6  y 72.8 to 123.9
+==============  ============================================  =====  ======  ===============================
+
+The pin placer set the order of the west-edge pins, so the abstract is the
+reference for each of them.
+
+3.2 Channel pin order
+---------------------
+
+The channel pins follow the order of the interface document (section 2.3).
+Each pin of core 8\ *t*\ +\ *c* lies directly above the matching pin of core
+*c* on tile *t*, whose origin is at x = 6.048 + 141.696\ *t* um, so every
+bundle crosses the strip in a straight line on M5. Within a bundle of 36 pins
+the pitch is 0.288 um, and a bundle spans about 10.4 um. Bundles stand about
+2.4 um apart, and the 32.7 um at the centre of each tile carries no macro pin,
+since the tile's other pins there end inside the macro.
+
+3.3 Supply pins
+---------------
+
+VDD, VDD_TST and VSS are M9 straps 1.6 um wide, one of each net in every
+8.4 um, 134 straps of each in layout E7. VDD straps run over the strip (y 71.0 to
+128.5 um), VDD_TST straps over the tile row (y 1.1 to 71.0 um), and VSS straps
+run the full height. Section 9 gives a fault of the abstract's supply pins.
+
+4. Clocks and port budgets
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are given in the next table. They are asynchronous to each other,
+and every crossing lies inside the macro. In shift mode all three run at
+5 ns.
+
+======  ==========  ===============================================
+Clock   Period      Reaches
+======  ==========  ===============================================
+clk     889 ps      spine, drain, log, SRAMs, controller, tiles
+pclk    4 ns        APB slave, sequencer, read side of the log
+tck     20 ns       TAP, SIBs, tile segments
+======  ==========  ===============================================
+
+4.2 Clock arrival
+-----------------
+
+Each port budget counts from the clock edge at one reference register of its
+clock, the register whose arrival lies nearest the mean of all the level's
+registers at SS, TT and FF together. The arrival of the rising edge at that
+register after the edge at the macro's pin, midway between early and late,
+is given in the next table (``make handoff`` on layout E7).
+
+======  ==========================================  ========  ========  ========
+Clock   Reference register                          SS (ps)   TT (ps)   FF (ps)
+======  ==========================================  ========  ========  ========
+clk     ``u_read_buffer.g_slot[3].slot_q[1]``       728.5     528.5     414.2
+pclk    ``u_apb.read_data_q[28]``                   400.5     290.1     225.8
+tck     ``u_tap.idcode_shift[3]``                   960.1     703.4     551.8
+======  ==========================================  ========  ========  ========
+
+The budgets hold as stated when the chip's tree delivers ``clk`` to the
+macro's pin earlier than to the neighbouring cluster channel registers by the
+arrival in the table, 728.5 ps at SS, which is 0.82 of the period. A pin that
+sees the same latency as those registers leaves the channel and stream paths
+short by that amount. The same holds for ``pclk`` at the APB master and for
+``tck`` at the tester. The timing views carry the insertion delay of the
+``clk`` pin as its clock tree paths, 658 to 760 ps at SS for a rising edge at
+the least input slew (E7).
+
+4.3 Port budgets
+----------------
+
+Each budget in the next table is the share of the period left to the logic
+outside the macro. Every minimum delay is 0, each input is driven by a
+BUFx4_ASAP7_75t_R, and each output drives 4 fF.
+
+=========================================  ==========================  ========  ========  ==========
+Ports                                      Clock                       Input     Output    Shift mode
+=========================================  ==========================  ========  ========  ==========
+``st_valid``, ``st_data``, ``st_ready``    clk                         490 ps    490 ps    490 ps
+``ch_so``, ``ch_si``, ``ch_wrp``           clk                         320 ps    320 ps    320 ps
+``apb_*``                                  pclk                        1.6 ns    1.6 ns    2 ns
+``tms``, ``tdi``, ``tdo``                  tck                         8 ns      8 ns      2 ns
+``scan_in``, ``scan_out``                  clk, pclk (bit 166), tck    2 ns      2 ns      2 ns
+                                           (bits 20\ *t*\ +19, 167)
+=========================================  ==========================  ========  ========  ==========
+
+Outside shift mode ``scan_en`` is 0, so no register captures a scan port on
+``clk``, and the setup checks of those ports are false paths. ``tdo`` changes
+on the falling edge of ``tck``.
+
+The reset and power-good inputs have a zero input delay on the clock that
+samples them and a maximum delay, with clock latency ignored, in place of
+that timing. None has a hold check. The bounds are given in the next table.
+In shift mode the resets are held at 1.
+
+================  ======  ==========
+Input             Clock   Bound
+================  ======  ==========
+``rst_n``         clk     2 ns
+``presetn``       pclk    4 ns
+``trst_n``        tck     20 ns
+``tst_pwr_good``  pclk    2 ns
+================  ======  ==========
+
+4.4 Hand-off constraints
+------------------------
+
+The project's constraints take the reference registers from the sign-off
+command's helper, which the chip does not have. ``make handoff`` therefore
+loads each routed level with its parasitics and its SS, TT and FF views, reads
+the constraints of each mode and writes them out again with the timer. The
+hand-off SDC names the reference register of each budget with
+``-reference_pin``, which keeps the budget exact at every corner, and its
+header gives the arrivals of section 4.2. It sources no file. The driver's
+library is left out of ``set_driving_cell``, so the file reads at any corner.
+Read in place of the project's constraints with the same netlist, parasitics
+and corners, each of the five files gave the same worst setup and hold slack
+at every corner and the same worst endpoints.
+
+The modes are ``func``, ``tiles_off`` (tiles unpowered, every clamp held on)
+and ``shift``. The tile has ``func`` and ``shift``.
+
+5. Scan
+=======
+
+5.1 Chains
+----------
+
+The macro has 168 chains with 60,012 flops, listed in the next table (layouts
+E7 and T6). Scan bit 20\ *t*\ +\ *k* is chain *k* of tile *t*, and bits 160
+to 167 are the top's own chains.
+
+==================================  ======  ================================
+Scan bits                           Clock   Flops per chain
+==================================  ======  ================================
+20\ *t*                             clk     366
+20\ *t*\ +1 to 20\ *t*\ +18         clk     367
+20\ *t*\ +19                        tck     285
+160 to 165                          clk     307, 307, 308, 307, 307, 308
+166                                 pclk    61
+167                                 tck     51
+==================================  ======  ================================
+
+Each chain holds flops of one clock and one level. The flow stitched them by
+location after the first global placement, and lists each chain from
+``scan_in`` to ``scan_out`` in ``scan_chains.txt`` beside each layout. Each
+flop feeds the next one's scan input from its inverted output, so the chain's
+polarity follows from the netlist. A tile chain reaches ``scan_out`` through
+its tile's clamp. The TAP controller, instruction register, SIBs, ``tdo``
+flop and POWER_LOST flop have an asynchronous reset and no scan twin in the
+kit, so they are not on a chain and are tested through the TAP. Every chain
+was shifted through the final netlists of E7, the tile chains through the
+clamps (``scan_shift_sim.py``).
+
+5.2 Settings
+------------
+
+The settings of the test inputs are given in the next table. ``test_mode``
+is static and is held at 1 for the whole of a scan test. It opens every
+clamp, passes the reset ports straight to the flops and releases the tile
+reset to ``rst_n``. VDD_TST must be on, with ``tst_pwr_good`` at 1, and the
+tester holds ``rst_n``, ``presetn`` and ``trst_n`` at 1 while it shifts.
+
+=============  =====  =======  ==========
+Input          Shift  Capture  Functional
+=============  =====  =======  ==========
+``scan_en``    1      0        0
+``test_mode``  1      1        0
+=============  =====  =======  ==========
+
+6. Resets
+=========
+
+Each reset port must be held low for at least 20 ns, which covers two edges
+of every clock whose handshakes must see it (five ``pclk`` periods, one
+``tck`` period). ``rst_n`` and ``presetn`` are released through two-stage
+synchronizers. The ``pclk`` domain leaves reset at the second ``pclk`` edge
+after ``presetn`` rises. ``trst_n`` resets the TAP without ``tck``, and
+``tms`` must be 1 around its rising edge. POWER_LOST is cleared only when
+``rst_n`` and ``presetn`` are asserted together while ``tst_pwr_good`` is 1.
+The effect of each reset alone is given in the interface document
+(section 11).
+
+7. Power
+========
+
+7.1 Supplies
+------------
+
+The macro has two supplies and one ground, at 0.7 V, which are listed in the
+next table. The UPF puts the tiles in PD_TILE on VDD_TST and the rest in
+PD_TOP on VDD. Every tile output passes one clamp in PD_TOP, an AND gate that
+holds it at 0, and the UPF names these clamps, so no tool should insert
+another. The kit has no power switch cell, so the board switches VDD_TST and
+reports it on ``tst_pwr_good``.
+
+========  =========================================  =====
+Net       Feeds                                      Bumps
+========  =========================================  =====
+VDD       the spine strip and both SRAMs, always on  14
+VDD_TST   the eight tiles, switched by the board     29
+VSS       both domains, joined in the macro          44
+========  =========================================  =====
+
+7.2 Power sequence
+------------------
 
 VDD_TST may be switched only while the tiles are in the OFF state. Software
 powers the tiles up and down as follows.
 
-1. Power up: the board turns VDD_TST on. Software waits for STATUS.POWER_GOOD,
-   writes 1 to POWER_CLEAR, writes 1 to POWER_CTRL.ON and waits for
-   STATUS.POWER_STATE to read ON.
-2. Power down: software writes 0 to POWER_CTRL.ON and waits for
+1. Power up. The board turns VDD_TST on. Software waits for
+   STATUS.POWER_GOOD, writes 1 to POWER_CLEAR, writes 1 to POWER_CTRL.ON and
+   waits for STATUS.POWER_STATE to read ON.
+2. Power down. Software writes 0 to POWER_CTRL.ON and waits for
    STATUS.POWER_STATE to read OFF, reading the log meanwhile if it is full.
    The board may then turn VDD_TST off.
 
@@ -51,27 +296,90 @@ The board regulator drives ``tst_pwr_good`` low whenever VDD_TST is out of
 range. A loss without warning clamps the tiles at once, and the records still
 in the tiles are lost with them. STATUS.POWER_LOST then tells software.
 
-4. Timing
-=========
+7.3 Bump plan
+-------------
 
-The clocks ``clk``, ``pclk`` and ``tck`` are asynchronous to each other, and
-every crossing is inside the macro. The port budgets (stream 490 ps, channels
-320 ps, APB 1.6 ns, TAP 8 ns, scan 2 ns at 5 ns in shift mode) count from the
-mean clock arrival at the macro's port registers, so the chip's clock tree
-should deliver ``clk`` to the macro's pin with the latency of the neighbouring
-cluster channel registers. The ``tdo`` output changes on the falling edge of
-``tck``. ``test_mode`` is static and is held at 1 for the whole of a scan test.
+The bumps lie on a 40 um array of 29 columns at x = 9.808 + 40\ *i* um and
+three rows at y = 15.1, 55.1 and 95.1 um, with 16 um pads on M9. A site whose
+index sum *i* + *j* is even is VSS. The others are VDD_TST in the two rows over
+the tile row and VDD in the row over the strip. Each pad covers at least one
+M9 strap of its own net, and sign-off feeds the straps under each pad at
+three points. The IR figures rest on this plan, so a change of the array
+needs a new analysis.
 
-5. Resets
-=========
+7.4 IR drop
+-----------
 
-Each reset must be held low for at least 20 ns. ``trst_n`` resets the TAP
-without ``tck``, and ``tms`` must be 1 around its rising edge. The effect of
-each reset alone is given in the interface document.
+The static drop must stay within 3% of 0.7 V at 1.25 times the workload's
+power, which is 2.4% at the workload. The tile is held to 0.5% and the top to
+1.9% at the workload. The measured drops are given in the next table.
 
-6. Open items
-=============
+========  ===============  ===============  =======================================
+Net       Top, TS3         Tile, S10        Both levels, ``ir_total.py``
+========  ===============  ===============  =======================================
+VDD       1.57%                             1.57% at the workload
+VDD_TST   0.94%            0.224%           1.45% at 1.25 times the workload
+VSS       1.18%            0.199%           1.73% at 1.25 times the workload
+========  ===============  ===============  =======================================
 
-A sustained fail rate above one record in 18 ``clk`` cycles fills the log, and
-the stream then stalls, because APB4 at 250 MHz cannot read faster. The
-IDCODE manufacturer field is 0 and must be set at chip integration.
+``ir_total.py`` adds the worst drops of the two levels wherever they lie. The
+hand-off maps are drawn by ``make ir-maps`` from runs TS3 and S11 at 1.25
+times the workload, and each names its runs and its worst point in its title.
+
+8. Sign-off figures
+===================
+
+The figures of the last whole runs and the project's own checks are given in
+the next table.
+
+=========================  =====================================================  ======================
+Check                      Result                                                 Run
+=========================  =====================================================  ======================
+Top setup, SS              +21.6 ps func, +21.0 ps tiles_off, +205.0 ps shift     TS3
+Top hold                   +15.7 ps at FF in every mode, +39.0 ps at SS           TS3
+Tile setup, SS             +93.0 ps func, +336 ps shift                           S10
+Tile hold                  +17.6 ps                                               S10
+Flat timing, func          setup +36.3 ps at SS, hold +15.7 ps at FF              ``flat_timing.tcl``, E7
+Flat timing, shift         setup +403.9 ps, hold +18.3 ps                         ``flat_timing.tcl``, E7
+Clock-pin slew, TT         34.5 ps, 0 of 1,994 pins over 60 ps                    TS3
+Top DRC                    no marker beyond a stock block's, on 297 of the        TS3
+                           1,482 windows of 10 um (a fifth)
+Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S10, S11
+                           windows of 10 um
+LVS, routing               pass at both levels                                    TS3, S10
+Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, E7
+SLVT share of cells        top 9.43%, tile 0.07% (at most 35%)                    ``slvt_share.py``, E7
+Top mutants                23 of 30 (open), control 19 of 20                      TS3, ``mut_top_new``
+=========================  =====================================================  ======================
+
+The sign-off command checks DRC on a sample of 10 um windows, as its ASAP7
+method does for a large die. At the top the sample is a fifth of the
+windows, and the others are unchecked.
+
+9. Open items and known limits
+==============================
+
+The items below stay open at hand-off.
+
+1. The top is not signed off. Its mutant check in run TS3 caught 23 of 30
+   drawn mutants against 26 needed. Each of the seven survivors has a bench
+   test that reaches its state, and no port output differs from the
+   unmutated design in any bench run (``runs/top_mutants.rst``).
+2. The APB readout conflicts with the stall rule of the requirements (R3).
+   APB4 at 250 MHz removes at most one record in 18 ``clk`` cycles, so a
+   sustained fail rate above that, though below one a cycle, fills the
+   512-entry log and stalls the stream. No record is lost.
+3. DRC ran on a sample of windows only. Run TS3 checked 297 of the top's
+   1,482 windows of 10 um (a fifth), and runs S10 and S11 checked 36 of the
+   tile's 98. The chip's own DRC should cover the whole macro.
+4. The log banks are the kit's ``fakeram_256x64``. Their cells in the GDS are
+   empty, the DRC of run TS3 took them as their LEF pins, and their timing
+   view is typical only, which the constraints derate by 10%. The chip must
+   supply a real memory with the same pins and timing.
+5. The abstract and DEF of layout E7 give VDD and VDD_TST one M9 pin shape
+   each, at the east end, while VSS has all 134 of its straps as pin shapes.
+   The layout holds all 134 straps of each net. A tool that lands bumps on pin
+   shapes sees only one strap of each supply until the power stage writes a
+   pin for every strap.
+6. The manufacturer field of the IDCODE is 0 and must be set at chip
+   integration.
