@@ -343,12 +343,16 @@ own-checks:
 	echo "own checks passed"
 
 # Each tile port rule broken in a copy of the RTL by its patch, which must
-# make exactly that rule fail first in the run the patch names.
+# make exactly that rule fail first in the run the patch names. The top's
+# mutants 2 and 20 follow as the same kind of patch on one tile, since the
+# mutant check simulates its mutants without the RTL's assertions.
 PORT_RULES ?= $(CHECKS)/port_rules
 
 .PHONY: port-rules
 port-rules:
 	SIMULATOR_VERILATE="$(SIMULATOR_VERILATE)" $(PYTHON) scripts/port_rule_breaks.py --work $(PORT_RULES)
+	SIMULATOR_VERILATE="$(SIMULATOR_VERILATE)" $(PYTHON) scripts/port_rule_breaks.py --cases tests/cases/top_survivors \
+	    --work $(PORT_RULES)_survivors
 
 # IR drop maps from the last whole runs, for the runs folder. The hub's maps
 # are drawn at 1.25 times the workload's power, and each tile adds its own
