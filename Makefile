@@ -134,8 +134,9 @@ $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib &: $(2)/views.sha
 $(1)-layout: $(2)/final.gds $(2)/$(1)_final.png $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib
 
 # One whole sign-off run of the level, which empties its own report folder.
+# SIGNOFF_FLAGS = --record writes the run's figures into runs/signoff.csv.
 signoff-$(1): $(1)-layout
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 endef
 
 # run_stage LEVEL STAGE [CORNER]
