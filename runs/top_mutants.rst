@@ -79,3 +79,72 @@ The power-down test aimed at mutant 20 also catches a design that powers down
 without waiting for idle tiles, which the bench had passed before it. The
 drain's occupancy check duplicates the idle flags, which is why mutant 8 has
 no effect. The RTL is frozen and keeps it.
+
+Port rules at the tile boundary (run mut_top_rules)
+===================================================
+
+Several of the arguments above rest on the tile's own ports, which no bench of
+either level sees. The interface now gives every tile port's value in reset
+and its handshake rules (Tomur-TAC interface, section 2.4), and nine
+assertions at the end of ``tac_tile`` check them in every bench run of both
+levels. Synthesis leaves them out, and both synthesized netlists are
+byte-identical to those of the frozen RTL. ``make port-rules`` breaks each
+rule once in a copy of the RTL and sees exactly that assertion fail first.
+
+The mutant check of both levels was then run again with the seed unchanged
+(runs mut_tile_rules and mut_top_rules, commit 099e74b). The counts did not
+move, as the next table shows.
+
+=========  ==================  ==================
+Level      All                 Control
+=========  ==================  ==================
+tac_tile   29 of 30 (26 need)  19 of 20 (14 need)
+tomur_tac  23 of 30 (26 need)  19 of 20 (14 need)
+=========  ==================  ==================
+
+The check simulates each mutant on Yosys's rewrite of the RTL
+(``mutants/mutated.v`` of the run), which holds no assertion, so the port
+rules take no part in its count. Written as RTL changes to one tile
+(``tests/cases/top_survivors``, using the tie-off of ``tile_id``), mutant 2
+fails ``a_outputs_quiet_in_reset`` of ``u_tile1`` in the bench run
+``power_log``, and mutant 20 fails that of ``u_tile2`` in ``power``. Both
+checks run in ``make port-rules``. The outcome of each survivor of the top is
+given in the next table.
+
+=======  ====================================================================
+Mutant   Outcome after the port rules
+=======  ====================================================================
+2        caught by ``a_outputs_quiet_in_reset`` when the assertions are
+         simulated; survives the check, which leaves them out
+3        survives. The segment is never selected during its reset, so
+         ``seg_tdo`` stays 0 and the first use of the chain is a capture
+7        survives the check; proved equal to the design (below)
+8        survives; the drain's copy duplicates the idle flags, no port rule
+         reaches it
+15       survives; an expect-queue entry is internal to the tile
+18       survives; the lane is internal, and empties before any reset ends
+20       caught by ``a_outputs_quiet_in_reset`` when the assertions are
+         simulated; survives the check, which leaves them out
+103      control set; survives, and the control set passes at 19 of 20
+=======  ====================================================================
+
+Mutant 7 by equivalence
+=======================
+
+``make bypass-proof`` compares ``tac_reset_sync``, written as a netlist of its
+kit cells with the test-mode input of ``u_bypass.u_func`` held at 1
+(``tests/cases/bypass_proof/held_open.v``), with the reference that synthesis
+writes from the RTL. The equivalence checker proves them equal in every run
+that begins with two ``clk`` ticks of ``rst_n_in`` at 0, with free registers,
+and its certificate was accepted. A control netlist with the test AND held
+open instead (``control.v``) is found different, so the check can fail. From
+an arbitrary first state the two are not equal, since a start state may hold
+the second stage at 1 while its clear is asserted, which no flop can show.
+The check's own prover starts from zeros with the flop cells cut out, and
+does not decide the mutant. The checker's verdict lines stand in
+``tools/README.rst``.
+
+With the assertions taken into account and mutant 7 proved, 25 of the 29
+mutants that can change an output are caught. The check's own count stays 23
+of 30, so the row stays in ``signoff/pending`` and the top is not signed off.
+
