@@ -137,10 +137,11 @@ kit cells with the test-mode input of ``u_bypass.u_func`` held at 1
 writes from the RTL. The equivalence checker proves them equal in every run
 that begins with two ``clk`` ticks of ``rst_n_in`` at 0, with free registers,
 and its certificate was accepted. A control netlist with the test AND held
-open instead (``control.v``) is found different, so the check can fail. From
-an arbitrary first state the two are not equal, since a start state may hold
-the second stage at 1 while its clear is asserted, which no flop can show.
-The check's own prover starts from zeros with the flop cells cut out, and
+open instead (``control.v``) is found different, so the check can fail.
+Compared from an arbitrary first state, without the reset, the checker
+reports a difference in the first frame with ``rst_n_in`` at 0 and
+``test_mode`` at 1, so the proof holds for runs that begin with a reset,
+as every run of the design does. The check's own prover starts from zeros with the flop cells cut out, and
 does not decide the mutant. The checker's verdict lines stand in
 ``tools/README.rst``.
 
