@@ -51,8 +51,11 @@ after the prefix of its step, and the script takes the kind from that prefix,
 checks it against the master, and sorts the cells of synthesis by master. A
 cell that fits no rule is listed and fails the count. The databases are those
 of the tile's run S11 (commit bb3e354) and of the top's layout E7 (commit
-97aad81), the files that sign-off read in runs S11 and TS3. The hub column is
-eight tiles and the top.
+97aad81), the files that sign-off read in runs S11 and TS3. The release
+layouts of run R1 hold the same cells: the tile's is byte-identical, and the
+top's layout E8 differs from E7 only in its supply pins (``placed_cells`` of
+runs S12 and TS4 read 32,155 and 21,366 again). The hub column is eight tiles
+and the top.
 
 =========================================  ==========  ==========  ==========
 Kind                                       Tile S11    Top E7      Hub

@@ -9,6 +9,10 @@ Tile sign-off runs
 The sections below hold the notes written at each run, with the lines that
 they quote from the layout tool's and the sign-off command's reports.
 
+Every DRC result below comes from the command's sample of the tile's 10 um
+windows, as its ASAP7 method does for a large die (36 of 98 on the final
+outline). The rest of the tile was not checked by the deck.
+
 tac_tile sign-off run 1, first routed layout (layout run 1)
 -----------------------------------------------------------
 

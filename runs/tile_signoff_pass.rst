@@ -12,6 +12,10 @@ check, because the windowed workload moved the power from 10.748 to
 11.743 mW and added two figures. Those checks were recorded again with
 ``--record`` and the whole run repeated.
 
+The DRC result below comes from the command's sample of 36 of the tile's 98
+windows of 10 um, as its ASAP7 method does for a large die. The rest of the
+tile was not checked by the deck.
+
 ::
 
     fail power_mw: 11.743, recorded as 10.748 (within 0.215)             (S9)

@@ -11,6 +11,10 @@ they quote from the layout tool's, the flat timing script's and the sign-off
 command's reports. Layouts are ``make tomur_tac-layout`` at 8 threads on the
 tile views of run T6, whose stamps did not change.
 
+Every DRC result below comes from the command's sample of 297 of the top's
+1,482 windows of 10 um (a fifth), as its ASAP7 method does for a large die.
+The rest of the die was not checked by the deck.
+
 Partial sign-off on layout E3 (e3_irclk)
 ----------------------------------------
 

@@ -9,6 +9,10 @@ Top sign-off run 1
 The sections below hold the notes written at each run, with the lines that
 they quote from the layout tool's and the sign-off command's reports.
 
+Every DRC result below comes from the command's sample of 297 of the top's
+1,482 windows of 10 um (a fifth), as its ASAP7 method does for a large die.
+The rest of the die was not checked by the deck.
+
 tomur_tac sign-off run 1, layout run E of the upright banks, whole run (about 56 min, -j 8 beside a mutant run)
 ---------------------------------------------------------------------------------------------------------------
 
