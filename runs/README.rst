@@ -289,14 +289,58 @@ the run did not give.
      - 32,155
      - ``tile_signoff_pass.rst``
 
+   * - E8
+     - top, a pin on every trimmed M9 strap of VDD and VDD_TST; wires as E7
+       (commit e7beec9, run R1)
+     - GDS, views
+     - 0
+     - 0
+     - +16.8
+     - 1
+     - 0
+     - \-
+     - 21,376
+     - ``release_1_0.rst``
+   * - S12
+     - tile sign-off on T6, rebuilt byte-identical from a fresh clone (commit
+       e7beec9, run R1), PASS, recorded
+     - sign-off
+     - +93.0
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 5,021
+     - 32,155
+     - ``release_1_0.rst``
+   * - TS4
+     - top sign-off on E8 (commit e7beec9, run R1), OPEN on mutants only,
+       recorded
+     - sign-off
+     - +21.0
+     - \-
+     - +15.7
+     - \-
+     - 0
+     - 2,360
+     - \-
+     - ``release_1_0.rst``
+
 2. Records
 ==========
 
 Each record gives the failing paths or report lines, the cause, the fix that
-followed and the figures before and after. ``cell_counts.rst`` gives the
-tile's cells by unit at synthesis. The pictures are the routed top of layout
-E7 (``tomur_tac.png``), the IR drop map of
-the tile's VDD_TST from run S10 and that of the top's VDD from run TS3.
-``signoff.csv`` holds the figures that runs S10 and TS3 recorded.
-TS1 failed only in shift mode for setup and hold; func setup was +12.3 ps
-and hold +17.3 ps.
+followed and the figures before and after. ``cell_counts.rst`` gives the cells
+of both levels by unit and the placed cells by kind. ``release_1_0.rst``
+records run R1, the clean run of release 1.0, and ``top_mutants.rst`` the
+top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
+(commit 099e74b), which ran the mutant check of both levels again after the
+tile's port rules were added. The pictures are the routed top of layout E8
+(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S12 at the
+workload, and the maps of VDD, VDD_TST and VSS over the whole hub at 1.25
+times the workload from runs S12 and TS4 (``make ir-maps``).
+``signoff.csv`` holds the figures that runs S10 and TS3 recorded, which S12
+and TS4 recorded again unchanged. DRC figures of every run come from the
+command's sample of 10 um windows (36 of the tile's 98, 297 of the top's
+1,482). TS1 failed only in shift mode for setup and hold; func setup was
++12.3 ps and hold +17.3 ps.
