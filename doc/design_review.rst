@@ -14,8 +14,8 @@ changes, and against its budgets. Each case below was worked through the plan
 step by step. The table gives the failing case, its severity, the fix taken or
 the reason for none, and the bench run (``+test=NAME``) or flow run that covers
 it. Bench runs are those of the top-level testbench, which passed in the
-tile's run S10 and the top's run TS3, and the runs table gives their
-results.
+tile's run S12 and the top's run TS4 of release 1.0 (run R1, commit e7beec9),
+and the runs table gives their results.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ results.
      - ``test_mode`` opens every clamp and releases the tile reset. It is a
        case-analysis constant in shift mode and an inserted hold.
      - Scan shift simulation through every chain at the top, with the tile
-       chains through the clamps (layout E7: 168 chains pass)
+       chains through the clamps (run R1 on layout E8: 168 chains pass)
    * - R9
      - With SIB 3 open and the TAP shifting, a clamp change moves ``seg_tdo``
        and the SIB on an edge unrelated to ``tck``.
@@ -133,7 +133,7 @@ results.
      - 56% counts every standard cell of the final layout. The core is derived
        from the scan-swapped area and the growth of the first full pass.
      - Floorplan check in CI, and the utilization of the final tile (56.5%,
-       run S10 and layout E7)
+       run S12 and run R1)
    * - R13
      - The locked cell ceilings are twice the estimates, so a tile of up to
        78,000 cells passes the size check.
@@ -152,15 +152,15 @@ results.
        upright with their pins facing the ingress, and the strip is made
        taller so that rows remain between them and the tiles.
      - Floorplan check in CI (macro orientation, rows under every bundle),
-       and the top's detailed route (layout E7, no marker; DRC and LVS pass in
-       top run TS3)
+       and the top's detailed route (layout E8, no marker; DRC on a sample
+       of windows and LVS pass in top run TS4)
    * - R15
      - The top's 1.9% covers VDD as well, which may have 2.4%, so a VDD drop of
        2.2% meets the requirement but fails sign-off.
      - low
      - None, one limit covers every net of a level. A VDD figure between 1.9%
        and 2.4% would be listed as pending with this reason.
-     - IR drop of every rail in the top's sign-off run (TS3: VDD 1.57%, VSS 1.18%, VDD_TST 0.94%)
+     - IR drop of every rail in the top's sign-off run (TS4: VDD 1.57%, VSS 1.18%, VDD_TST 0.94%)
 
 2. Second review
 ================

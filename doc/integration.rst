@@ -17,10 +17,11 @@ banks, the APB slave, the power sequencer, the isolation clamps and the TAP.
 The macro's north edge faces the cluster channel field. Signals are routed on
 M1 to M7, and M8 and M9 carry power only.
 
-The tile is signed off (runs S10 and S11). The top is routed to GDS (layout
-E7) and its whole run TS3 passes every check but the mutant check, so the
-macro is not signed off (section 9). The views below are those of layout E7
-with tile layout T6, which runs TS3 and S10 checked.
+This is release 1.0 (commit e7beec9, run R1). The tile is signed off (run
+S12). The top is routed to GDS (layout E8) and its whole run TS4 passes every
+check but the mutant check, so the macro is not signed off (section 9). The
+views below are those of layout E8 with tile layout T6, which runs TS4 and
+S12 checked.
 
 2. Hand-off views
 =================
@@ -58,7 +59,7 @@ hierarchy, since the top's netlist instantiates ``tac_tile`` eight times.
 ---------------
 
 The pins are grouped by interface in the next table. Positions are pin
-centres from the macro's lower left corner, as the abstract of layout E7
+centres from the macro's lower left corner, as the abstract of layout E8
 gives them. The channel pins are 0.024 by 0.192 um, and the stream pins
 0.032 by 0.192 um, the least width of M7.
 
@@ -95,9 +96,9 @@ since the tile's other pins there end inside the macro.
 ---------------
 
 VDD, VDD_TST and VSS are M9 straps 1.6 um wide, one of each net in every
-8.4 um, 134 straps of each in layout E7. VDD straps run over the strip (y 71.0 to
+8.4 um, 134 straps of each in layout E8, each strap a pin shape. VDD straps run over the strip (y 71.0 to
 128.5 um), VDD_TST straps over the tile row (y 1.1 to 71.0 um), and VSS straps
-run the full height. Section 9 gives a fault of the abstract's supply pins.
+run the full height.
 
 4. Clocks and port budgets
 ==========================
@@ -124,7 +125,7 @@ Each port budget counts from the clock edge at one reference register of its
 clock, the register whose arrival lies nearest the mean of all the level's
 registers at SS, TT and FF together. The arrival of the rising edge at that
 register after the edge at the macro's pin, midway between early and late,
-is given in the next table (``make handoff`` on layout E7).
+is given in the next table (``make handoff`` on layout E8, run R1).
 
 ======  ==========================================  ========  ========  ========
 Clock   Reference register                          SS (ps)   TT (ps)   FF (ps)
@@ -141,7 +142,7 @@ sees the same latency as those registers leaves the channel and stream paths
 short by that amount. The same holds for ``pclk`` at the APB master and for
 ``tck`` at the tester. The timing views carry the insertion delay of the
 ``clk`` pin as its clock tree paths, 658 to 760 ps at SS for a rising edge at
-the least input slew (E7).
+the least input slew (E8).
 
 4.3 Port budgets
 ----------------
@@ -204,7 +205,7 @@ and ``shift``. The tile has ``func`` and ``shift``.
 ----------
 
 The macro has 168 chains with 60,012 flops, listed in the next table (layouts
-E7 and T6). Scan bit 20\ *t*\ +\ *k* is chain *k* of tile *t*, and bits 160
+E8 and T6). Scan bit 20\ *t*\ +\ *k* is chain *k* of tile *t*, and bits 160
 to 167 are the top's own chains.
 
 ==================================  ======  ================================
@@ -226,7 +227,7 @@ polarity follows from the netlist. A tile chain reaches ``scan_out`` through
 its tile's clamp. The TAP controller, instruction register, SIBs, ``tdo``
 flop and POWER_LOST flop have an asynchronous reset and no scan twin in the
 kit, so they are not on a chain and are tested through the TAP. Every chain
-was shifted through the final netlists of E7, the tile chains through the
+was shifted through the final netlists of E8 (run R1), the tile chains through the
 clamps (``scan_shift_sim.py``).
 
 5.2 Settings
@@ -315,7 +316,7 @@ power, which is 2.4% at the workload. The tile is held to 0.5% and the top to
 1.9% at the workload. The measured drops are given in the next table.
 
 ========  ===============  ===============  =======================================
-Net       Top, TS3         Tile, S10        Both levels, ``ir_total.py``
+Net       Top, TS4         Tile, S12        Both levels, ``ir_total.py``
 ========  ===============  ===============  =======================================
 VDD       1.57%                             1.57% at the workload
 VDD_TST   0.94%            0.224%           1.45% at 1.25 times the workload
@@ -323,7 +324,7 @@ VSS       1.18%            0.199%           1.73% at 1.25 times the workload
 ========  ===============  ===============  =======================================
 
 ``ir_total.py`` adds the worst drops of the two levels wherever they lie. The
-hand-off maps are drawn by ``make ir-maps`` from runs TS3 and S11 at 1.25
+hand-off maps are drawn by ``make ir-maps`` from runs TS4 and S12 at 1.25
 times the workload, and each names its runs and its worst point in its title.
 
 8. Sign-off figures
@@ -335,21 +336,21 @@ the next table.
 =========================  =====================================================  ======================
 Check                      Result                                                 Run
 =========================  =====================================================  ======================
-Top setup, SS              +21.6 ps func, +21.0 ps tiles_off, +205.0 ps shift     TS3
-Top hold                   +15.7 ps at FF in every mode, +39.0 ps at SS           TS3
-Tile setup, SS             +93.0 ps func, +336 ps shift                           S10
-Tile hold                  +17.6 ps                                               S10
-Flat timing, func          setup +36.3 ps at SS, hold +15.7 ps at FF              ``flat_timing.tcl``, E7
-Flat timing, shift         setup +403.9 ps, hold +18.3 ps                         ``flat_timing.tcl``, E7
-Clock-pin slew, TT         34.5 ps, 0 of 1,994 pins over 60 ps                    TS3
-Top DRC                    no marker beyond a stock block's, on 297 of the        TS3
+Top setup, SS              +21.6 ps func, +21.0 ps tiles_off, +205.0 ps shift     TS4
+Top hold                   +15.7 ps at FF in every mode, +39.0 ps at SS           TS4
+Tile setup, SS             +93.0 ps func, +336 ps shift                           S12
+Tile hold                  +17.6 ps                                               S12
+Flat timing, func          setup +36.3 ps at SS, hold +15.7 ps at FF              ``flat_timing.tcl``, R1
+Flat timing, shift         setup +403.9 ps, hold +18.3 ps                         ``flat_timing.tcl``, R1
+Clock-pin slew, TT         34.5 ps, 0 of 1,994 pins over 60 ps                    TS4
+Top DRC                    no marker beyond a stock block's, on 297 of the        TS4
                            1,482 windows of 10 um (a fifth)
-Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S10, S11
+Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S12
                            windows of 10 um
-LVS, routing               pass at both levels                                    TS3, S10
-Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, E7
-SLVT share of cells        top 9.43%, tile 0.07% (at most 35%)                    ``slvt_share.py``, E7
-Top mutants                23 of 30 (open), control 19 of 20                      TS3, ``mut_top_new``
+LVS, routing               pass at both levels                                    TS4, S12
+Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R1
+SLVT share of cells        top 9.43%, tile 0.07% (at most 35%)                    ``slvt_share.py``, R1
+Top mutants                23 of 30 (open), control 19 of 20                      TS4
 =========================  =====================================================  ======================
 
 The sign-off command checks DRC on a sample of 10 um windows, as its ASAP7
@@ -361,25 +362,23 @@ windows, and the others are unchecked.
 
 The items below stay open at hand-off.
 
-1. The top is not signed off. Its mutant check in run TS3 caught 23 of 30
+1. The top is not signed off. Its mutant check in run TS4 caught 23 of 30
    drawn mutants against 26 needed. Each of the seven survivors has a bench
    test that reaches its state, and no port output differs from the
-   unmutated design in any bench run (``runs/top_mutants.rst``).
+   unmutated design in any bench run. The tile's port rules catch survivors
+   2 and 20 when the assertions are simulated, which the check does not do,
+   and survivor 7 is proved equal to the design after a reset
+   (``runs/top_mutants.rst``).
 2. The APB readout conflicts with the stall rule of the requirements (R3).
    APB4 at 250 MHz removes at most one record in 18 ``clk`` cycles, so a
    sustained fail rate above that, though below one a cycle, fills the
    512-entry log and stalls the stream. No record is lost.
-3. DRC ran on a sample of windows only. Run TS3 checked 297 of the top's
-   1,482 windows of 10 um (a fifth), and runs S10 and S11 checked 36 of the
+3. DRC ran on a sample of windows only. Run TS4 checked 297 of the top's
+   1,482 windows of 10 um (a fifth), and run S12 checked 36 of the
    tile's 98. The chip's own DRC should cover the whole macro.
 4. The log banks are the kit's ``fakeram_256x64``. Their cells in the GDS are
-   empty, the DRC of run TS3 took them as their LEF pins, and their timing
+   empty, the DRC of run TS4 took them as their LEF pins, and their timing
    view is typical only, which the constraints derate by 10%. The chip must
    supply a real memory with the same pins and timing.
-5. The abstract and DEF of layout E7 give VDD and VDD_TST one M9 pin shape
-   each, at the east end, while VSS has all 134 of its straps as pin shapes.
-   The layout holds all 134 straps of each net. A tool that lands bumps on pin
-   shapes sees only one strap of each supply until the power stage writes a
-   pin for every strap.
-6. The manufacturer field of the IDCODE is 0 and must be set at chip
+5. The manufacturer field of the IDCODE is 0 and must be set at chip
    integration.
