@@ -151,5 +151,10 @@ arrival at SS, TT and FF, for example ``clk`` at
   GDS and a typical timing view only. DRC took them as their LEF pins.
 - The top's IR run holds each tile's supply as one node, so the drop across
   a tile's 21 pin shapes is not resolved in the hub's maps.
-- Flat timing read 185 drivers without parasitics (tie cells and open
-  outputs), within its bound of one in 200 cells.
+- Flat timing read 185 drivers without parasitics, within the script's
+  bound of one in 200 cells, which it allows for tie cells and open outputs.
+  The 185 were not listed one by one.
+- The four-state and reset-known runs take the kit's memory model as it is,
+  which ORs each written word into the old one. Both passed with it, and
+  neither was repeated with a model that writes plainly, as the sign-off
+  bench and ``make port-rules`` use.
