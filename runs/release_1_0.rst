@@ -150,7 +150,9 @@ arrival at SS, TT and FF, for example ``clk`` at
 - The log banks are the kit's ``fakeram_256x64``, with an empty cell in the
   GDS and a typical timing view only. DRC took them as their LEF pins.
 - The top's IR run holds each tile's supply as one node, so the drop across
-  a tile's 21 pin shapes is not resolved in the hub's maps.
+  a tile's 21 pin shapes is not resolved in the hub's maps. It lists no node
+  inside the SRAMs either, so the VDD map shows their outlines empty and the
+  drop of the straps around them.
 - Flat timing read 185 drivers without parasitics, within the script's
   bound of one in 200 cells, which it allows for tie cells and open outputs.
   The 185 were not listed one by one.
