@@ -10,6 +10,13 @@ OPENROAD ?= openroad
 KLAYOUT  ?= klayout
 PYTHON   ?= python3
 
+# Jobs of each sign-off run, beside the threads of each synthesis and layout
+# run (THREADS, in tools/tools.mk). Both are pinned, since runs repeat exactly
+# only at a fixed count, and either may be given on the command line or in
+# the environment. The recipes that $(call) writes read them only when they
+# run, so no later definition can leave them empty.
+SIGNOFF_CORES ?= 8
+
 TILE := $(BUILD)/tac_tile
 TOP  := $(BUILD)/tomur_tac
 
@@ -51,7 +58,7 @@ $(2)/synth.sha: $(BUILD)/sources.f $(RTL) constraints/$(1).func.sdc tools/synth.
 	$$(stamp)
 $(2)/synth/netlist.v: $(2)/synth.sha
 	@mkdir -p $(2)/synth $(2)/logs
-	FLOW_THREADS=$(THREADS) $$(call SYNTHESIS,$(2)/synth/run) $(1) $(2)/synth constraints/$(1).func.sdc $(BUILD)/sources.f \
+	FLOW_THREADS=$$(THREADS) $$(call SYNTHESIS,$(2)/synth/run) $(1) $(2)/synth constraints/$(1).func.sdc $(BUILD)/sources.f \
 	    > $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
 
 $(2)/2_floorplan.sha: $(2)/synth/netlist.v flow/$(1)/floorplan.tcl $(3) FORCE
@@ -136,7 +143,7 @@ $(1)-layout: $(2)/final.gds $(2)/$(1)_final.png $(2)/$(1).lef $(2)/$(1)_ss.lib $
 # One whole sign-off run of the level, which empties its own report folder.
 # SIGNOFF_FLAGS = --record writes the run's figures into runs/signoff.csv.
 signoff-$(1): $(1)-layout
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS)
 endef
 
 # run_stage LEVEL STAGE [CORNER]
@@ -301,7 +308,6 @@ check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
 # constraints, equivalence of that netlist with the RTL, early sign-off of
 # both levels on their placed layouts, and the floorplan check.
 CHECKS := build/checks
-SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-function ci-early signoff own-checks handoff
 ci: ci-function ci-flow equivalence-tile bypass-proof port-rules ci-early check-floorplan
