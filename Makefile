@@ -337,8 +337,11 @@ own-checks:
 	run slvt_top   $(PYTHON) scripts/slvt_share.py $(TOP)/final.v; \
 	run floorplan  $(PYTHON) scripts/utilization.py --tile-def $(TILE)/final.def --top-def $(TOP)/final.def --tile-lef $(TILE)/tac_tile.lef; \
 	run ir_total   $(PYTHON) scripts/ir_total.py; \
-	run xprop      env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py $(TOP)/final.v; \
-	run known      env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/reset_known_sim.py $(TOP)/final.v --tile-netlist $(TILE)/final.v; \
+	for memory in kit write; do \
+	    run xprop_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py $(TOP)/final.v --memory $$memory; \
+	    run known_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/reset_known_sim.py $(TOP)/final.v \
+	        --tile-netlist $(TILE)/final.v --memory $$memory; \
+	done; \
 	run scan_tile  env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TILE)/final.v \
 	                   --chains $(TILE)/scan_chains.txt --work $(CHECKS)/scan_tile; \
 	run scan_top   env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TOP)/final.v --tile-netlist $(TILE)/final.v \

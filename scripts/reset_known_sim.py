@@ -5,7 +5,7 @@
 import argparse
 import os
 
-from simulation import ROOT, SimulationError, NETLIST_OPTIONS, kit_models, main_guard, rtl_sources, run
+from simulation import MEMORY_MODELS, ROOT, SimulationError, NETLIST_OPTIONS, kit_models, main_guard, rtl_sources, run
 
 BENCH = os.path.join(ROOT, "tests/reset_known_tb.sv")
 
@@ -17,10 +17,14 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scripts/reset_known_sim"))
     parser.add_argument("--bench", default=BENCH)
     parser.add_argument("--replace", action="append", default=[], help="file that stands in for the RTL file defining the same modules")
+    parser.add_argument("--memory", choices=MEMORY_MODELS, default="kit",
+                        help="model of the log SRAM: the kit's, which ORs writes, or one that writes plainly")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for each run")
     arguments = parser.parse_args()
 
-    models = kit_models(arguments.work)
+    suffix = "" if arguments.memory == "kit" else "_" + arguments.memory
+    models = kit_models(arguments.work, arguments.memory)
+    print(f"reset_known_sim: log SRAM model {arguments.memory}", flush=True)
     runs = [("rtl", rtl_sources(replace=arguments.replace), [])]
     if arguments.netlist:
         design = [arguments.netlist] + ([arguments.tile_netlist] if arguments.tile_netlist else [])
@@ -31,7 +35,7 @@ def main():
 
     failed = []
     for name, design, options in runs:
-        work = os.path.join(arguments.work, name)
+        work = os.path.join(arguments.work, name + suffix)
         if not run("reset_known_sim", work, models + design + [arguments.bench], "reset_known_tb", options,
                    "reset_known_sim: pass", arguments.timeout):
             failed.append(name)

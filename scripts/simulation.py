@@ -28,14 +28,27 @@ def flow_home():
     return home
 
 
-def kit_models(work):
-    """The kit's cell models, with LVT and SLVT copies written into work."""
+# Models of the log SRAM: the kit's, which ORs each written word into the old
+# one, and the project's, which writes plainly as the sign-off bench's does.
+MEMORY_MODELS = ("kit", "write")
+
+
+def memory_model(name):
+    if name == "kit":
+        return os.path.join(flow_home(), "platforms/asap7/verilog/fakeram_256x64.v")
+    if name == "write":
+        return os.path.join(ROOT, "tests/models/fakeram_256x64_write.v")
+    raise SimulationError(f"unknown memory model {name}; one of {', '.join(MEMORY_MODELS)}")
+
+
+def kit_models(work, memory="kit"):
+    """The kit's cell models, with LVT and SLVT copies written into work, and the named SRAM model."""
     folder = os.path.join(flow_home(), "platforms/asap7/verilog/stdcell")
     sources = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v")))
     if len(sources) < 5:
         raise SimulationError(f"{folder} holds {len(sources)} RVT model files, 5 expected")
     physical = os.path.join(folder, "empty.v")
-    memory = os.path.join(flow_home(), "platforms/asap7/verilog/fakeram_256x64.v")
+    memory = memory_model(memory)
     for path in (physical, memory):
         if not os.path.isfile(path):
             raise SimulationError(f"no model file {path}")

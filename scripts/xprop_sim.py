@@ -5,7 +5,7 @@
 import argparse
 import os
 
-from simulation import ROOT, SimulationError, NETLIST_OPTIONS, kit_models, main_guard, rtl_sources, run
+from simulation import MEMORY_MODELS, ROOT, SimulationError, NETLIST_OPTIONS, kit_models, main_guard, rtl_sources, run
 
 BENCH = os.path.join(ROOT, "tests/xprop_tb.sv")
 STAND_IN = os.path.join(ROOT, "tests/cases/xprop_sim/tac_tile_unknown.sv")
@@ -17,11 +17,15 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scripts/xprop_sim"))
     parser.add_argument("--bench", default=BENCH)
     parser.add_argument("--replace", action="append", default=[], help="file that stands in for the RTL file defining the same modules")
+    parser.add_argument("--memory", choices=MEMORY_MODELS, default="kit",
+                        help="model of the log SRAM: the kit's, which ORs writes, or one that writes plainly")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds")
     arguments = parser.parse_args()
 
-    work = os.path.join(arguments.work, "netlist" if arguments.netlist else "rtl")
-    models = kit_models(work)
+    suffix = "" if arguments.memory == "kit" else "_" + arguments.memory
+    work = os.path.join(arguments.work, ("netlist" if arguments.netlist else "rtl") + suffix)
+    models = kit_models(work, arguments.memory)
+    print(f"xprop_sim: log SRAM model {arguments.memory}", flush=True)
     if arguments.netlist:
         if not os.path.isfile(arguments.netlist):
             raise SimulationError(f"no netlist {arguments.netlist}")
