@@ -352,6 +352,21 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
+# The flat timing check on its bad input: the top's parasitics less one net
+# that has a load must fail the func run on that driver.
+FLAT_BREAK = $(CHECKS)/flat_bare_break
+
+.PHONY: flat-bare-break
+flat-bare-break:
+	@rm -rf $(FLAT_BREAK) && mkdir -p $(FLAT_BREAK)
+	$(PYTHON) scripts/spef_drop_net.py $(TOP)/final.spef $(FLAT_BREAK)/tomur_tac.spef
+	@env FLAT_MODE=func FLAT_WORK=$(FLAT_BREAK) $(FLAT_INPUTS) FLAT_TOP_SPEF=$(FLAT_BREAK)/tomur_tac.spef \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_BREAK)/run.log 2>&1; status=$$?; \
+	grep '^flat_timing' $(FLAT_BREAK)/run.log; \
+	if [ $$status -eq 1 ] && grep -q 'have loads and no parasitics' $(FLAT_BREAK)/run.log; then \
+	    echo "flat-bare-break: the check failed on the net left out, as it must"; \
+	else echo "flat-bare-break: the check did not fail on the net left out (status $$status)"; exit 1; fi
+
 # Each tile port rule broken in a copy of the RTL by its patch, which must
 # make exactly that rule fail first in the run the patch names. The top's
 # mutants 2 and 20 follow as the same kind of patch on one tile, since the

@@ -94,23 +94,93 @@ foreach tile $tiles {
     read_spef -path $tile $tile_spef
 }
 
-# Every driver of the design must take its wires from the parasitics.
+# Every driver of the design must take its wires from the parasitics. A
+# driver without them may stand only if it is of a kind listed here with its
+# reason; any other fails the check, and so does a partly annotated one.
+set bare_reasons {
+    no_net  "its output pin joins no net, so there is no wire and nothing to time"
+    no_load "its net has no load and reaches no port, so its wire times nothing"
+    tie     "a tie cell drives a constant, which no path times"
+}
 set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/scripts/flat_timing"}]
 file mkdir $work
 set annotation [file join $work annotation_$mode.txt]
-report_parasitic_annotation > $annotation
+report_parasitic_annotation -report_unannotated > $annotation
 set stream [open $annotation]
-set text [read $stream]
+set lines [split [read $stream] "\n"]
 close $stream
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-    fail "no count of unannotated drivers in $annotation"
+
+set unannotated -1
+set partial -1
+set bare {}
+foreach line $lines {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        set unannotated $count
+        set section bare
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        set partial $count
+        set section partial
+    } elseif {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+        if {![info exists section]} {
+            fail "driver $name listed before any count in $annotation"
+        }
+        if {$section eq "bare"} {
+            lappend bare $name
+        } else {
+            puts "flat_timing: partly annotated: $name"
+        }
+    } elseif {[string trim $line] ne ""} {
+        fail "unparsed line in $annotation: $line"
+    }
 }
-# Tie cells and open outputs have no wires, so a few drivers stay bare.
-set cells [llength [get_cells -hierarchical *]]
-set allowed [expr {[info exists ::env(FLAT_UNANNOTATED_MAX)] ? $::env(FLAT_UNANNOTATED_MAX) : $cells / 200}]
-puts "flat_timing: $unannotated drivers without parasitics"
-if {$unannotated > $allowed} {
-    fail "$unannotated drivers have no parasitics, more than $allowed; see $annotation"
+if {$unannotated < 0 || $partial < 0} {
+    fail "no count of unannotated or partly annotated drivers in $annotation"
+}
+if {[llength $bare] != $unannotated} {
+    fail "$annotation counts $unannotated drivers without parasitics and lists [llength $bare]"
+}
+
+# Each bare driver by kind, with its cell and pin.
+set unlisted {}
+array set kinds {}
+foreach name $bare {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+        fail "driver $name of $annotation not found"
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set port [lindex [split $name /] end]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[regexp {^TIE(HI|LO)} $master]} {
+        set kind tie
+    } elseif {$net eq "" || $net eq "NULL"} {
+        set kind no_net
+    } elseif {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+        set kind no_load
+    } else {
+        set kind unlisted
+        lappend unlisted "$name ($master, net [get_full_name $net])"
+    }
+    set key "$kind $master/$port"
+    if {![info exists kinds($key)]} {
+        set kinds($key) 0
+    }
+    incr kinds($key)
+}
+puts "flat_timing: $unannotated drivers without parasitics, $partial partly annotated"
+foreach key [lsort [array names kinds]] {
+    lassign $key kind cell_pin
+    set reason [expr {[dict exists $bare_reasons $kind] ? [dict get $bare_reasons $kind] : "not a listed kind"}]
+    puts [format "flat_timing: bare %-8s %-28s %5d  %s" $kind $cell_pin $kinds($key) $reason]
+}
+if {$partial > 0} {
+    fail "$partial drivers are only partly annotated; see $annotation"
+}
+if {[llength $unlisted] > 0} {
+    foreach item [lrange $unlisted 0 19] {
+        puts "flat_timing: no parasitics: $item"
+    }
+    fail "[llength $unlisted] drivers have loads and no parasitics; see $annotation"
 }
 
 # ---------------------------------------------------------------- results
