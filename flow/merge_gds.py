@@ -58,5 +58,10 @@ for info in list(layout.layer_infos()):
     metal = layout.layer(info.layer, 0)
     top.shapes(metal).insert(top.shapes(pin))
 
-layout.write(output)
+# The library's time stamps are written as zero, so that the same DEF and
+# cell layouts give the same bytes at any date.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"merge_gds: {output} with {layout.cells()} cells, top {top.name}")
