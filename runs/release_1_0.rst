@@ -160,3 +160,18 @@ arrival at SS, TT and FF, for example ``clk`` at
   which ORs each written word into the old one. Both passed with it, and
   neither was repeated with a model that writes plainly, as the sign-off
   bench and ``make port-rules`` use.
+
+6. Faults found after the release
+=================================
+
+Two faults of release 1.0 were found after R1 and are corrected in release
+1.0.1 (``release_1_0_1.rst``).
+
+- The command line of R1 fails in a bare environment. In the Makefile of
+  e7beec9, ``SIGNOFF_CORES`` is set below the ``$(call)`` that writes each
+  level's sign-off recipe, so ``signoff run`` gets ``-j`` with no number and
+  stops (``argument -j: expected one argument``) unless the shell sets the
+  variable. R1 ran in a shell that set it to 8.
+- The sums of the two GDS files in section 4 cannot be repeated. The merge
+  wrote the time of writing into each library header, so a rebuild from the
+  same commit gives the same sizes and other sums. The other 21 views repeat.
