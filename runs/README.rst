@@ -325,6 +325,30 @@ the run did not give.
      - 2,360
      - \-
      - ``release_1_0.rst``
+   * - S13
+     - tile sign-off on T6, rebuilt byte-identical in a bare environment
+       (commit ccd5f96, run R2), PASS, recorded
+     - sign-off
+     - +93.0
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 5,021
+     - 32,155
+     - ``release_1_0_1.rst``
+   * - TS5
+     - top sign-off on E8, rebuilt byte-identical in a bare environment
+       (commit ccd5f96, run R2), OPEN on mutants only, recorded
+     - sign-off
+     - +21.0
+     - \-
+     - +15.7
+     - \-
+     - 0
+     - 2,360
+     - \-
+     - ``release_1_0_1.rst``
 
 2. Records
 ==========
@@ -332,7 +356,8 @@ the run did not give.
 Each record gives the failing paths or report lines, the cause, the fix that
 followed and the figures before and after. ``cell_counts.rst`` gives the cells
 of both levels by unit and the placed cells by kind. ``release_1_0.rst``
-records run R1, the clean run of release 1.0, and ``top_mutants.rst`` the
+records run R1, the clean run of release 1.0, ``release_1_0_1.rst`` run R2,
+the clean run of release 1.0.1 in a bare environment, and ``top_mutants.rst`` the
 top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
 tile's port rules were added. The pictures are the routed top of layout E8
