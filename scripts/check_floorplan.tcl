@@ -236,6 +236,7 @@ if {$level eq "tomur_tac"} {
 
     # tile row along the south edge with plain channels of the planned width
     set by_x [lsort -integer -index 0 [lmap tile $tiles { list [[$tile getBBox] xMin] $tile }]]
+    set channel_width [expr {$tile_pitch - [um [[[lindex $tiles 0] getMaster] getWidth]]}]
     set previous ""
     foreach item $by_x {
         set box [[lindex $item 1] getBBox]

@@ -43,12 +43,20 @@ set tile_master [[lindex $tiles 0] getMaster]
 set tile_width  [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 
+set channel_width [expr {$tile_pitch - $tile_width}]
+lassign $channel_limits narrowest widest
+if {$channel_width < $narrowest - 1e-6 || $channel_width > $widest + 1e-6} {
+    error [format "floorplan: a tile %.3f um wide leaves channels of %.3f um" $tile_width $channel_width]
+}
+if {$south_margin + $tile_height + $strip_gap > $strip_y0 + 1e-6} {
+    error [format "floorplan: a tile %.3f um tall reaches into the strip" $tile_height]
+}
+
+# The row keeps the tiles' centres, on the grid of sites and M5 tracks.
 set row_width   [expr {$tile_count * $tile_width + ($tile_count - 1) * $channel_width}]
-set die_width   [snap [expr {$row_width + 2 * $edge_margin}] 0.432]
-set strip_y0    [snap [expr {$south_margin + $tile_height + $strip_gap}] 0.54]
+set row_x0      [snap [expr {($die_width - $row_width) / 2}] 0.432]
 set strip_y1    [expr {$strip_y0 + $strip_height}]
 set die_height  [expr {$strip_y1 + $north_margin}]
-set row_x0      [expr {($die_width - $row_width) / 2}]
 puts [format "floorplan: tile %.3f x %.3f um, die %.3f x %.3f um, strip from %.2f um" \
     $tile_width $tile_height $die_width $die_height $strip_y0]
 
@@ -70,7 +78,7 @@ foreach row [$block getRows] {
 # ---------------------------------------------------------------- tiles
 set index 0
 foreach tile $tiles {
-    set x [expr {$row_x0 + $index * ($tile_width + $channel_width)}]
+    set x [expr {$row_x0 + $index * $tile_pitch}]
     place_macro -macro_name [$tile getName] -location [list $x $south_margin] -orientation R0 -exact
     $tile setPlacementStatus FIRM
     incr index

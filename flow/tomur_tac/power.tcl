@@ -86,6 +86,8 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------- tiles
 # Each tile's M6 straps are its supply pins, reached from VDD_TST and VSS
 # straps on M7 under the row's M8 straps.
+set tile_master   [[ord::get_db] findMaster tac_tile]
+set channel_width [expr {$tile_pitch - [$tile_master getWidth] / double($dbu)}]
 define_pdn_grid -name tile_grid -voltage_domains CORE -macro -cells tac_tile \
     -halo [list [expr {$channel_width / 2}] $south_margin [expr {$channel_width / 2}] [expr {$strip_gap - 1.08}]]
 add_pdn_stripe -grid tile_grid -layer M7 {*}[dict_options $strap_m7] -nets {VDD_TST VSS}

@@ -15,13 +15,20 @@ set timing_views [list $tile_views/tac_tile_ss.lib]
 # both pin edges face the ingress. With their halos they take 46 um of the
 # strip's 56.7, which leaves 10.7 um (39 rows) below them for the clamps
 # and port buffers of the bundles that cross over them.
+# The die, the tile pitch and the strip stay where they are for any tile
+# outline up to 3.9 um narrower and 1.9 um shorter than 135.648 x 69.120 um,
+# so that the bumps, grids and clock trunk never move. The channels and the
+# gap under the strip take up the difference.
 set tile_count         8
-set channel_width      6.048
+set tile_pitch         141.696
+set die_width          1139.616
 set edge_margin        6.048
 set south_margin       1.08
 set north_margin       1.08
+set strip_y0           71.82
 set strip_height       56.70
 set strip_gap          1.62
+set channel_limits     {6.048 10.0}
 set sram_orientations  {MY R0}
 set sram_gap           20.0
 set sram_halo          2.0
