@@ -53,8 +53,13 @@ set clock_max_slew     60
 set clock_max_skew     25
 
 # ---------------------------------------------------------------- repair after the tree
+# Hold is repaired to 9 ps beyond the constraints' uncertainty and derates.
+# Sign-off read hold 1.1 to 7.4 ps below the flow's routed figure on five
+# tile layouts, and the tile's registers lose 0.6 ps more in the top's flat
+# timing. The global-route repair takes the same margin after the tree's
+# drift, so the tree needs none of its own.
 set setup_margin       10
-set hold_margin        15
+set hold_margin        9
 set slew_margin        20
 
 # ---------------------------------------------------------------- global route
@@ -68,7 +73,7 @@ set route_top_layer    M5
 # ---------------------------------------------------------------- routed repair
 set eco_rounds         3
 set eco_setup_margin   5
-set eco_hold_margin    20
+set eco_hold_margin    9
 
 # ---------------------------------------------------------------- fill
 set fill_cells         {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R

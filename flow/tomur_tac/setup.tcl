@@ -118,10 +118,13 @@ set route_top_layer    M7
 
 # ---------------------------------------------------------------- routed repair
 # The repair's working parasitics read a ch_si output 11 ps better than the
-# extraction that follows, so setup keeps a wider margin here.
+# extraction that follows, so setup keeps a wider margin here. Hold reads
+# the other way: sign-off found the top's hold 2.5 to 3.2 ps above the
+# repair's routed figure on layouts E6 to E8, so hold keeps 5 ps, as before
+# routing.
 set eco_rounds         3
 set eco_setup_margin   15
-set eco_hold_margin    10
+set eco_hold_margin    5
 
 # ---------------------------------------------------------------- fill
 set fill_cells         {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
