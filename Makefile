@@ -293,6 +293,26 @@ top-bumps: $(TOP)/3_power.odb flow/tomur_tac/bumps.tcl
 # The die follows the tile's size, so sign-off never starts on old points.
 signoff-tomur_tac: top-bumps
 
+# ---------------------------------------------------------------- hold causes
+# Scan links of both levels in shift mode, and the top's port classes in
+# func mode, at FF on the tree stage's database from before its hold repair.
+HOLD_CAUSES = $(BUILD)/hold_causes
+
+.PHONY: hold-causes
+hold-causes: $(TILE)/6_cts.odb $(TOP)/6_cts.odb
+	@mkdir -p $(HOLD_CAUSES)
+	@set -e; for run in tac_tile.shift tomur_tac.shift tomur_tac.func; do \
+	    level=$${run%%.*}; mode=$${run#*.}; \
+	    ports=$$( [ $$run = tomur_tac.func ] && echo CAUSE_PORT_TABLE=$(HOLD_CAUSES)/ports.txt ); \
+	    env FLOW_LEVEL=$$level FLOW_OUT=$(BUILD)/$$level FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) \
+	        CAUSE_DB=$(BUILD)/$$level/6_cts_prehold.odb CAUSE_SDC=constraints/$$run.sdc \
+	        CAUSE_TABLE=$(HOLD_CAUSES)/links_$$run.txt $$ports \
+	        $(LAYOUT) scripts/hold_causes.tcl > $(HOLD_CAUSES)/$$run.log 2>&1 \
+	        || { grep '^hold_causes' $(HOLD_CAUSES)/$$run.log || tail -20 $(HOLD_CAUSES)/$$run.log; exit 1; }; \
+	    echo "== $$run"; grep '^hold_causes' $(HOLD_CAUSES)/$$run.log; \
+	done
+	@cat $(HOLD_CAUSES)/ports.txt
+
 # ---------------------------------------------------------------- floorplan checks
 check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
 	@for level in tac_tile tomur_tac; do \

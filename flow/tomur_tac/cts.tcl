@@ -286,6 +286,8 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# The database before hold repair, for the causes of hold misses
+write_db [stage_file 6_cts_prehold odb]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
