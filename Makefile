@@ -279,8 +279,8 @@ place-top: $(TOP)/5_place.odb $(TOP)/tomur_tac.png
 # then repairs setup. Its clock tree stage replaces the shared one with the
 # clk trunk.
 $(TOP)/2_floorplan.sha: flow/tomur_tac/regions.tcl
-$(TOP)/5_place.sha: flow/tomur_tac/place.tcl
-$(TOP)/6_cts.sha: flow/tomur_tac/cts.tcl
+$(TOP)/5_place.sha: flow/tomur_tac/place.tcl flow/tomur_tac/chain_ends.tcl
+$(TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl
 
 # The sign-off feed points lie on the M9 straps under each bump: after a
 # change of the power grid, this writes them into the top's configuration.
@@ -363,9 +363,9 @@ own-checks:
 	        --tile-netlist $(TILE)/final.v --memory $$memory; \
 	done; \
 	run scan_tile  env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TILE)/final.v \
-	                   --chains $(TILE)/scan_chains.txt --work $(CHECKS)/scan_tile; \
+	                   --chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/scan_tile; \
 	run scan_top   env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TOP)/final.v --tile-netlist $(TILE)/final.v \
-	                   --chains $(TOP)/scan_chains.txt --tile-chains $(TILE)/scan_chains.txt --work $(CHECKS)/scan_top; \
+	                   --chains $(TOP)/scan_chains_cts.txt --tile-chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/scan_top; \
 	for mode in func tiles_off shift; do \
 	    run flat_$$mode env FLAT_MODE=$$mode FLAT_WORK=$(CHECKS)/flat_$$mode $(FLAT_INPUTS) sta -no_init -exit scripts/flat_timing.tcl; \
 	done; \

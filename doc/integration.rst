@@ -219,9 +219,11 @@ Scan bits                           Clock   Flops per chain
 167                                 tck     51
 ==================================  ======  ================================
 
-Each chain holds flops of one clock and one level. The flow stitched them by
-location after the first global placement, and lists each chain from
-``scan_in`` to ``scan_out`` in ``scan_chains.txt`` beside each layout. Each
+Each chain holds flops of one clock and one level. The flow stitches them by
+location after the first global placement and again along the clock tree's
+branches once the tree is built. Each chain keeps its ports, clock and length
+in the second stitch. The final order is listed from ``scan_in`` to
+``scan_out`` in ``scan_chains_cts.txt`` beside each layout. Each
 flop feeds the next one's scan input from its inverted output, so the chain's
 polarity follows from the netlist. A tile chain reaches ``scan_out`` through
 its tile's clamp. The TAP controller, instruction register, SIBs, ``tdo``

@@ -242,9 +242,11 @@ budgets.
 ==================
 
 Scan is full. Flops are swapped to SDFH cells after the floorplan and stitched
-by location after the first global placement. Each chain holds flops of one
-clock and one level only, at most 500 of them, and no chain ends on the first
-stage of a synchronizer. The tile has 20 chains and the top 8. Clock gates are
+by location after the first global placement. Once the clock tree is built,
+the chains are stitched again along its branches, so that consecutive flops
+share a leaf net wherever possible. Each chain holds flops of one clock and one
+level only, at most 500 of them, and no chain ends on the first stage of a
+synchronizer. The tile has 20 chains and the top 8. Clock gates are
 ICG cells behind the wrapper ``tac_clock_gate``, with ``scan_en`` on their test
 enable. The scan ports stand in the RTL with their outputs tied low. The TAP's
 asynchronously reset flops have no scan twin in the kit and are tested through

@@ -12,6 +12,12 @@ detailed_placement
 set_wire_rc -clock -layer $clock_wire_layer
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew
 
+# ---------------------------------------------------------------- chains on the tree
+# Placement stitched the chains before the tree existed, so neighbours in a
+# chain often sat on different branches, and their skew took hold buffers in
+# shift mode. The chains now follow the branches, before any repair.
+scan_restitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains_cts txt]
+
 # ---------------------------------------------------------------- budgets after the tree
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1

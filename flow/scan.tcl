@@ -180,8 +180,8 @@ proc flop_center {inst} {
 }
 
 # Flops of one chain in snake order: bands of rows from north to south,
-# west to east and back in turn.
-proc snake_order {flops band} {
+# west to east and back in turn, or east to west first.
+proc snake_order {flops band {east 1}} {
     set keyed {}
     foreach inst $flops {
         lassign [flop_center $inst] x y
@@ -190,7 +190,6 @@ proc snake_order {flops band} {
     }
     set ordered {}
     set rows [lsort -unique -integer [lmap item $keyed { lindex $item 0 }]]
-    set east 1
     foreach row $rows {
         set members [lsearch -all -inline -integer -index 0 $keyed $row]
         set members [lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $members]
@@ -284,4 +283,357 @@ proc scan_stitch {chains limit first_port report} {
     }
     close $file
     puts "scan: [expr {$port - $first_port}] chains stitched"
+}
+
+# ---------------------------------------------------------------- re-stitch after the tree
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# Scan inputs and scan outputs that a net reaches through buffers and inverters.
+proc scan_targets {net} {
+    set found {}
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        set current [lindex $nets $i]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+                lappend found $iterm
+            } elseif {[is_repeater $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && $output ni $nets} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Members of the chain from one scan input, with the net on its first scan
+# input and the pin or port that takes its last flop's output.
+proc scan_trace {port limit} {
+    set net [port_net "scan_in\[$port\]"]
+    set members {}
+    set head NULL
+    while {[llength $members] <= $limit} {
+        set targets [scan_targets $net]
+        if {[llength $targets] != 1} {
+            error "scan: chain $port reaches [llength $targets] scan inputs after [llength $members] flops"
+        }
+        set target [lindex $targets 0]
+        if {[$target getName] eq "scan_out\[$port\]"} {
+            set driver [driver_of [$target getNet]]
+            if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+                set tail [[$driver getInst] findITerm A]
+            } else {
+                set tail $target
+            }
+            return [list $members $head $tail]
+        }
+        if {[string match scan_out* [$target getName]]} {
+            error "scan: chain $port ends on [$target getName]"
+        }
+        if {$head eq "NULL"} {
+            set head [$target getNet]
+        }
+        set inst [$target getInst]
+        lappend members $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    error "scan: chain $port holds over $limit flops"
+}
+
+proc clock_parent {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+        return [[$cell findITerm CLK] getNet]
+    }
+    if {[is_repeater $cell]} {
+        return [[$cell findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc manhattan {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc cross_branch_links {chains} {
+    set count 0
+    foreach members $chains {
+        foreach previous [lrange $members 0 end-1] next [lrange $members 1 end] {
+            incr count [expr {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]}]
+        }
+    }
+    return $count
+}
+
+proc link_length {chains} {
+    set total 0
+    foreach members $chains {
+        foreach previous [lrange $members 0 end-1] next [lrange $members 1 end] {
+            incr total [manhattan [flop_center $previous] [flop_center $next]]
+        }
+    }
+    return $total
+}
+
+# The flops of one branch in the snake of the four that starts nearest the
+# end of the chain so far.
+proc nearest_snake {flops band position} {
+    set best {}
+    set best_distance inf
+    foreach east {1 0} {
+        set ordered [snake_order $flops $band $east]
+        foreach candidate [list $ordered [lreverse $ordered]] {
+            set gap [manhattan $position [flop_center [lindex $candidate 0]]]
+            if {$gap < $best_distance} {
+                set best $candidate
+                set best_distance $gap
+            }
+        }
+    }
+    return $best
+}
+
+# Flops of one clock in the order of its tree: the subtrees under a net
+# follow each other, nearest first, so that a chain leaves a branch for a
+# sibling where it can, and each branch is one snake.
+proc branch_walk {net children groups centres band position_name} {
+    upvar $position_name position
+    set items {}
+    if {[dict exists $groups $net]} {
+        lappend items [list flops $net]
+    }
+    if {[dict exists $children $net]} {
+        foreach child [dict get $children $net] {
+            lappend items [list tree $child]
+        }
+    }
+    set ordered {}
+    while {[llength $items]} {
+        set best 0
+        set best_distance inf
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            lassign [lindex $items $i] kind item
+            set key [expr {$kind eq "flops" ? "$item flops" : $item}]
+            set gap [manhattan $position [dict get $centres $key]]
+            if {$gap < $best_distance} {
+                set best $i
+                set best_distance $gap
+            }
+        }
+        lassign [lindex $items $best] kind item
+        set items [lreplace $items $best $best]
+        if {$kind eq "flops"} {
+            set snake [nearest_snake [dict get $groups $item] $band $position]
+            lappend ordered {*}$snake
+            set position [flop_center [lindex $snake end]]
+        } else {
+            lappend ordered {*}[branch_walk $item $children $groups $centres $band position]
+        }
+    }
+    return $ordered
+}
+
+proc branch_order {flops band position} {
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+
+    # tree above the branches
+    set children {}
+    set roots {}
+    set seen {}
+    foreach leaf [dict keys $groups] {
+        set net $leaf
+        while {![dict exists $seen $net]} {
+            dict set seen $net 1
+            set parent [clock_parent $net]
+            if {$parent eq "NULL"} {
+                lappend roots $net
+                break
+            }
+            dict lappend children $parent $net
+            set net $parent
+        }
+    }
+
+    # centre of the flops under each net, and of each branch's own flops
+    set sums {}
+    dict for {leaf members} $groups {
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [flop_center $inst] fx fy
+            incr x $fx
+            incr y $fy
+        }
+        set count [llength $members]
+        dict set sums "$leaf flops" [list $x $y $count]
+        set net $leaf
+        while {$net ne "NULL"} {
+            set sum [expr {[dict exists $sums $net] ? [dict get $sums $net] : {0 0 0}}]
+            dict set sums $net [list [expr {[lindex $sum 0] + $x}] [expr {[lindex $sum 1] + $y}] \
+                [expr {[lindex $sum 2] + $count}]]
+            set net [clock_parent $net]
+        }
+    }
+    set centres [dict map {key sum} $sums {
+        lassign $sum x y count
+        list [expr {$x / $count}] [expr {$y / $count}]
+    }]
+
+    set ordered {}
+    foreach root $roots {
+        lappend ordered {*}[branch_walk $root $children $groups $centres $band position]
+    }
+    return $ordered
+}
+
+# Repeaters left without a load after their links are taken, back to the
+# first net that still has one. Returns the counts of cells and nets removed.
+proc remove_unloaded {nets} {
+    set cells 0
+    set removed 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[llength [$net getBTerms]]} continue
+        set loaded 0
+        foreach iterm [$net getITerms] {
+            incr loaded [$iterm isInputSignal]
+        }
+        if {$loaded} continue
+        set driver [driver_of $net]
+        if {$driver ne "NULL"} {
+            set cell [$driver getInst]
+            if {![is_repeater $cell]} {
+                error "scan: [$net getName] from [$cell getName] is left without a load"
+            }
+            set input [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            incr cells
+            if {$input ne "NULL" && $input ni $nets} {
+                lappend nets $input
+            }
+        }
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    return [list $cells $removed]
+}
+
+# The chains stitched again on the built clock tree. Each chain keeps its
+# ports, clock and length, and its flops now follow the tree: one branch
+# after another, with neighbouring branches under one parent where the tree
+# allows. Consecutive flops on one branch see nearly no skew between them,
+# so far fewer scan links need hold buffers.
+proc scan_restitch {chains limit first_port report} {
+    set block [scan_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set band [expr {round(5.4 * $dbu)}]
+
+    # chains as placement left them
+    set old {}
+    set heads {}
+    set tails {}
+    set port $first_port
+    dict for {clock count} $chains {
+        for {set chain 0} {$chain < $count} {incr chain} {
+            lassign [scan_trace $port $limit] members head tail
+            if {$head eq "NULL"} {
+                error "scan: chain $port holds no flop"
+            }
+            dict lappend old $clock $members
+            dict set heads $port $head
+            dict set tails $port $tail
+            incr port
+        }
+    }
+    set old_chains [concat {*}[dict values $old]]
+    set by_clock {}
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} {
+            dict lappend by_clock [clock_source [[$inst findITerm CLK] getNet]] $inst
+        }
+    }
+    dict for {clock members} $by_clock {
+        if {![dict exists $old $clock] ||
+            [lsort [lmap inst $members { $inst getName }]] ne
+            [lsort [lmap inst [concat {*}[dict get $old $clock]] { $inst getName }]]} {
+            error "scan: the chains on $clock do not hold exactly its [llength $members] flops"
+        }
+    }
+
+    # old links off
+    set loose {}
+    foreach members $old_chains {
+        foreach inst $members {
+            set iterm [$inst findITerm SI]
+            lappend loose [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    dict for {port tail} $tails {
+        lappend loose [$tail getNet]
+        $tail disconnect
+    }
+
+    # new links
+    set file [open $report w]
+    set new_chains {}
+    set port $first_port
+    dict for {clock count} $chains {
+        set driver [driver_of [dict get $heads $port]]
+        if {$driver ne "NULL"} {
+            set start [flop_center [$driver getInst]]
+        } else {
+            set start [flop_center [lindex [dict get $old $clock] 0 0]]
+        }
+        set ordered [branch_order [dict get $by_clock $clock] $band $start]
+        set total [llength $ordered]
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set first [expr {$total * $chain / $count}]
+            set last  [expr {$total * ($chain + 1) / $count - 1}]
+            set members [clear_chain_ends [lrange $ordered $first $last] $clock [dict keys $chains]]
+
+            set previous [dict get $heads $port]
+            foreach inst $members {
+                [$inst findITerm SI] connect $previous
+                set previous [output_net $inst QN]
+            }
+            [dict get $tails $port] connect $previous
+            lappend new_chains $members
+            puts $file [format "chain %3d  clock %-5s flops %4d" $port $clock [llength $members]]
+            foreach inst $members {
+                puts $file "    [$inst getName]"
+            }
+            incr port
+        }
+    }
+    close $file
+
+    # repeaters of the old links
+    lassign [remove_unloaded [lsort -unique $loose]] cells nets
+    puts "scan: $cells buffers and inverters and $nets nets of the old links removed"
+
+    puts [format "scan: %d chains stitched again on the clock tree" [llength $new_chains]]
+    puts [format "scan: links across branches %d before, %d after, of %d" \
+        [cross_branch_links $old_chains] [cross_branch_links $new_chains] \
+        [expr {[llength [concat {*}$new_chains]] - [llength $new_chains]}]]
+    puts [format "scan: link length %.0f um before, %.0f um after" \
+        [expr {[link_length $old_chains] / double($dbu)}] [expr {[link_length $new_chains] / double($dbu)}]]
 }

@@ -135,6 +135,12 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $c
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
+# ---------------------------------------------------------------- chains on the trees
+# The chains follow the branches of the built trees, as in the tile, with
+# the top's own rule for their ends.
+source flow/tomur_tac/chain_ends.tcl
+scan_restitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains_cts txt]
+
 # ---------------------------------------------------------------- tile clock pins
 # A tile's registers come its own insertion delay after its clock pin, and
 # hanging on the tap they came well before the top's registers. Each tile's
