@@ -303,7 +303,7 @@ hold-causes: $(TILE)/6_cts.odb $(TOP)/6_cts.odb
 	@mkdir -p $(HOLD_CAUSES)
 	@set -e; for run in tac_tile.shift tomur_tac.shift tomur_tac.func; do \
 	    level=$${run%%.*}; mode=$${run#*.}; \
-	    ports=$$( [ $$run = tomur_tac.func ] && echo CAUSE_PORT_TABLE=$(HOLD_CAUSES)/ports.txt ); \
+	    case $$run in tomur_tac.func) ports=CAUSE_PORT_TABLE=$(HOLD_CAUSES)/ports.txt;; *) ports=;; esac; \
 	    env FLOW_LEVEL=$$level FLOW_OUT=$(BUILD)/$$level FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) \
 	        CAUSE_DB=$(BUILD)/$$level/6_cts_prehold.odb CAUSE_SDC=constraints/$$run.sdc \
 	        CAUSE_TABLE=$(HOLD_CAUSES)/links_$$run.txt $$ports \
