@@ -29,6 +29,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 # The database before hold repair, for the causes of hold misses
 write_db [stage_file 6_cts_prehold odb]
+boundary_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Setup repair takes buffers off the nets that case analysis holds, so

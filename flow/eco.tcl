@@ -17,6 +17,7 @@ source flow/report.tcl
 # The scan enable is left free meanwhile, so that the slew of its tree
 # counts, as it does at sign-off.
 unset_case_analysis [get_ports $scan_enable]
+boundary_hold $eco_hold_margin
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rules $route_bottom_layer $route_top_layer
 read_sdc $sdc_file
 

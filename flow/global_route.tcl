@@ -24,6 +24,7 @@ source flow/report.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+boundary_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Setup repair takes buffers off the nets that case analysis holds, so

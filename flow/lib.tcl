@@ -103,6 +103,18 @@ proc scan_cell_area {} {
     return $total
 }
 
+# Hold at a block's clk ports is repaired to a margin of its own. The
+# constraints give those ports a minimum delay of 0, which moves by the
+# difference for the repair, and the constraints are read again afterwards.
+proc boundary_hold {margin} {
+    if {![info exists ::boundary_hold_margin]} {
+        return
+    }
+    set shift [expr {$margin - $::boundary_hold_margin}]
+    set_input_delay  {*}$::clk_edge -min $shift [get_ports $::boundary_inputs]
+    set_output_delay {*}$::clk_edge -min $shift [get_ports $::boundary_outputs]
+}
+
 proc snap {value grid} {
     return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
 }

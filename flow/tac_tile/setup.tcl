@@ -60,6 +60,12 @@ set clock_max_skew     25
 # drift, so the tree needs none of its own.
 set setup_margin       10
 set hold_margin        9
+
+# The clk ports keep the 20 ps of hold that release 1.0 gave them, so that
+# the tile's views ask the top's port paths for no more hold than before.
+set boundary_hold_margin 20
+set boundary_inputs      {ch_so[*] st_valid st_data[*] rec_pop tile_id[*]}
+set boundary_outputs     {ch_si[*] ch_wrp[*] st_room rec_added[*] rec_valid rec_data[*] rec_idle}
 set slew_margin        20
 
 # ---------------------------------------------------------------- global route
