@@ -21,7 +21,7 @@ set flow_kinds {
     {hold        {^hold[0-9]+$}                              {^(BUF|HB)}}
     {port        {^(input|output)[0-9]+$}                    {^BUF}}
     {repair      {^(rebuffer|load_slew)[0-9]+$}              {^(BUF|CKINVDC|INV)[0-9x]}}
-    {remapped    {^remap[0-9]+$}                             {^(AND|AO|AOI|CKINVDC|INV|NAND|NOR|OA|OAI|OR|XNOR|XOR)[0-9x]}}
+    {remapped    {^remap[0-9]+$}                             {^(A2O|AND|AO|AOI|CKINVDC|INV|MAJ|MAJI|NAND|NOR|O2A|OA|OAI|OR|XNOR|XOR)[0-9x]}}
     {taps        {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_}          {^TAPCELL_}}
 }
 set synthesis_name {^_[0-9]+_$|[.$]}
