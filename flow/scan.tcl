@@ -211,28 +211,35 @@ proc output_net {inst pin} {
     return $net
 }
 
-# A scan output that the RTL tied low loses its tie cell.
+# A scan output that the RTL tied low loses its tie cell, and the buffer
+# that synthesis put between them.
 proc drive_port {port net} {
     set block [scan_block]
     set bterm [$block findBTerm $port]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        if {[llength [$old getBTerms]] == 0} {
-            set loads 0
-            foreach iterm [$old getITerms] {
-                incr loads [$iterm isInputSignal]
-            }
-            if {$loads == 0} {
-                foreach iterm [$old getITerms] {
-                    set cell [$iterm getInst]
-                    if {[string match TIE* [[$cell getMaster] getName]]} {
-                        odb::dbInst_destroy $cell
-                    }
-                }
-                odb::dbNet_destroy $old
-            }
+    }
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$old getITerms] {
+            incr loads [$iterm isInputSignal]
         }
+        if {$loads} break
+        set next NULL
+        set driver [driver_of $old]
+        if {$driver ne "NULL"} {
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match BUF* $master]} {
+                set next [[$cell findITerm A] getNet]
+            } elseif {![string match TIE* $master]} {
+                break
+            }
+            odb::dbInst_destroy $cell
+        }
+        odb::dbNet_destroy $old
+        set old $next
     }
     $bterm connect $net
 }
@@ -544,7 +551,8 @@ proc remove_unloaded {nets} {
 proc scan_restitch {chains limit first_port report} {
     set block [scan_block]
     set dbu [$block getDbUnitsPerMicron]
-    set band [expr {round(5.4 * $dbu)}]
+    # A branch spans a few microns, so its snake takes bands of eight rows.
+    set band [expr {round(2.16 * $dbu)}]
 
     # chains as placement left them
     set old {}

@@ -192,6 +192,7 @@ foreach corner $timing_corners {
     dict set aims $corner [expr {[mean_clock_arrival clk $corner] - $insertion}]
 }
 set reach [expr {round($clock_tile_reach * $dbu)}]
+set left  {}
 foreach {tile tap} $taps {
     set pin [[$block findInst $tile] findITerm clk]
     lassign [pin_centre $pin] x y
@@ -211,10 +212,18 @@ foreach {tile tap} $taps {
             set best_gap $gap
         }
     }
+    set old [$pin getNet]
     $pin disconnect
     $pin connect $best
+    if {$old ne $best} {
+        lappend left $old
+    }
     puts [format "cts: %s clock pin on %s, at most %.1f ps from its aims" $tile [$best getName] $best_gap]
 }
+
+# A leaf that served only a tile's pin is left without a load, and goes.
+lassign [remove_unloaded $left] cells nets
+puts "cts: $cells clock buffers left without a load removed"
 
 # ---------------------------------------------------------------- SRAM clock pins on
 # Each bank takes its clock from a buffer of its own beside the pin, fed
