@@ -279,8 +279,8 @@ place-top: $(TOP)/5_place.odb $(TOP)/tomur_tac.png
 # then repairs setup. Its clock tree stage replaces the shared one with the
 # clk trunk.
 $(TOP)/2_floorplan.sha: flow/tomur_tac/regions.tcl
-$(TOP)/5_place.sha: flow/tomur_tac/place.tcl
-$(TOP)/6_cts.sha: flow/tomur_tac/cts.tcl
+$(TOP)/5_place.sha: flow/tomur_tac/place.tcl flow/tomur_tac/chain_ends.tcl
+$(TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl
 
 # The sign-off feed points lie on the M9 straps under each bump: after a
 # change of the power grid, this writes them into the top's configuration.
@@ -292,6 +292,26 @@ top-bumps: $(TOP)/3_power.odb flow/tomur_tac/bumps.tcl
 
 # The die follows the tile's size, so sign-off never starts on old points.
 signoff-tomur_tac: top-bumps
+
+# ---------------------------------------------------------------- hold causes
+# Scan links of both levels in shift mode, and the top's port classes in
+# func mode, at FF on the tree stage's database from before its hold repair.
+HOLD_CAUSES = $(BUILD)/hold_causes
+
+.PHONY: hold-causes
+hold-causes: $(TILE)/6_cts.odb $(TOP)/6_cts.odb
+	@mkdir -p $(HOLD_CAUSES)
+	@set -e; for run in tac_tile.shift tomur_tac.shift tomur_tac.func; do \
+	    level=$${run%%.*}; mode=$${run#*.}; \
+	    case $$run in tomur_tac.func) ports=CAUSE_PORT_TABLE=$(HOLD_CAUSES)/ports.txt;; *) ports=;; esac; \
+	    env FLOW_LEVEL=$$level FLOW_OUT=$(BUILD)/$$level FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) \
+	        CAUSE_DB=$(BUILD)/$$level/6_cts_prehold.odb CAUSE_SDC=constraints/$$run.sdc \
+	        CAUSE_TABLE=$(HOLD_CAUSES)/links_$$run.txt $$ports \
+	        $(LAYOUT) scripts/hold_causes.tcl > $(HOLD_CAUSES)/$$run.log 2>&1 \
+	        || { grep '^hold_causes' $(HOLD_CAUSES)/$$run.log || tail -20 $(HOLD_CAUSES)/$$run.log; exit 1; }; \
+	    echo "== $$run"; grep '^hold_causes' $(HOLD_CAUSES)/$$run.log; \
+	done
+	@cat $(HOLD_CAUSES)/ports.txt
 
 # ---------------------------------------------------------------- floorplan checks
 check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
@@ -343,9 +363,9 @@ own-checks:
 	        --tile-netlist $(TILE)/final.v --memory $$memory; \
 	done; \
 	run scan_tile  env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TILE)/final.v \
-	                   --chains $(TILE)/scan_chains.txt --work $(CHECKS)/scan_tile; \
+	                   --chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/scan_tile; \
 	run scan_top   env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TOP)/final.v --tile-netlist $(TILE)/final.v \
-	                   --chains $(TOP)/scan_chains.txt --tile-chains $(TILE)/scan_chains.txt --work $(CHECKS)/scan_top; \
+	                   --chains $(TOP)/scan_chains_cts.txt --tile-chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/scan_top; \
 	for mode in func tiles_off shift; do \
 	    run flat_$$mode env FLAT_MODE=$$mode FLAT_WORK=$(CHECKS)/flat_$$mode $(FLAT_INPUTS) sta -no_init -exit scripts/flat_timing.tcl; \
 	done; \
@@ -385,8 +405,8 @@ port-rules:
 # 1.9%, both levels together 2.4%) and scale with the power. The tile's map
 # alone stays at the workload against its own 0.5%.
 IR_MAPS     := $(BUILD)/ir_maps
-IR_TOP_RUN  ?= TS4
-IR_TILE_RUN ?= S12
+IR_TOP_RUN  ?= TS6
+IR_TILE_RUN ?= S14
 IR_TILE     := --tile-ir build/signoff/tac_tile/ir --tile-def $(TILE)/final.def --tile-run $(IR_TILE_RUN)
 IR_TOP      := --top-ir build/signoff/tomur_tac/ir --top-def $(TOP)/final.def --top-run $(IR_TOP_RUN) \
                --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --supply 0.7 --scale 1.25

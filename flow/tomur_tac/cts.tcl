@@ -135,6 +135,12 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $c
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
+# ---------------------------------------------------------------- chains on the trees
+# The chains follow the branches of the built trees, as in the tile, with
+# the top's own rule for their ends.
+source flow/tomur_tac/chain_ends.tcl
+scan_restitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains_cts txt]
+
 # ---------------------------------------------------------------- tile clock pins
 # A tile's registers come its own insertion delay after its clock pin, and
 # hanging on the tap they came well before the top's registers. Each tile's
@@ -186,6 +192,7 @@ foreach corner $timing_corners {
     dict set aims $corner [expr {[mean_clock_arrival clk $corner] - $insertion}]
 }
 set reach [expr {round($clock_tile_reach * $dbu)}]
+set left  {}
 foreach {tile tap} $taps {
     set pin [[$block findInst $tile] findITerm clk]
     lassign [pin_centre $pin] x y
@@ -205,10 +212,18 @@ foreach {tile tap} $taps {
             set best_gap $gap
         }
     }
+    set old [$pin getNet]
     $pin disconnect
     $pin connect $best
+    if {$old ne $best} {
+        lappend left $old
+    }
     puts [format "cts: %s clock pin on %s, at most %.1f ps from its aims" $tile [$best getName] $best_gap]
 }
+
+# A leaf that served only a tile's pin is left without a load, and goes.
+lassign [remove_unloaded $left] cells nets
+puts "cts: $cells clock buffers left without a load removed"
 
 # ---------------------------------------------------------------- SRAM clock pins on
 # Each bank takes its clock from a buffer of its own beside the pin, fed
@@ -286,6 +301,8 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# The database before hold repair, for the causes of hold misses
+write_db [stage_file 6_cts_prehold odb]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
