@@ -224,3 +224,59 @@ with its status in the design as built.
      - At Capture-DR each SIB samples selected and usable, and a segment that
        fails either is left out of that scan and closed at Update-DR.
      - ``tap``
+
+3. Review of the hold recovery
+==============================
+
+The plan of release 1.1 to take out the hold buffers that no real hold risk
+needs was read against the runs recorded before it. The cases below were
+found, and ``runs/hold_recovery.rst`` gives the runs named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - A hold margin taken from one layout's gap between the flow and
+       sign-off. Tile layout 1 read +11.1 ps in the flow and +4.3 ps at
+       sign-off, a gap that other layouts did not show, so a margin from any
+       one of them can leave sign-off short.
+     - high
+     - The tile's margin covers the widest gap of its five recorded layouts
+       (7.4 ps) and the 0.6 ps that flat timing loses, at 9 ps. The top's
+       routed margin follows its three recorded layouts, where sign-off read
+       hold above the flow. Both are measured again on the release layouts.
+     - H0, H1, release run R3
+   * - H2
+     - A top fix that balances the tile clock pins nearer the registers' mean,
+       which run C of the top's layout had shown to raise the port classes'
+       count from 3,948 to 5,320 by trading ``ch_so`` against ``ch_si`` and
+       ``ch_wrp``.
+     - medium
+     - The pins keep their placement rule. The derates' share of each class
+       was measured first, and no new trunk was built, as the count follows
+       the repairs after setup repair and the routed margin.
+     - H1, C2, C3, C4
+   * - H3
+     - A shrink of the top to the smaller tile, which would move the bump
+       array, the clock trunk's taps and the grids, and so every sign-off
+       feed point and tile pin position.
+     - high
+     - The top keeps its die, tile pitch and strip, and its channels take up
+       the difference. With the release tile every stage came out
+       byte-identical.
+     - K1, C3
+   * - H4
+     - A tile shrink to bring utilization back to 56%, which could push the
+       global route past what detailed routing fills, as the chains along the
+       clock tree already add scan wiring.
+     - high
+     - A shrink is kept only if the global route is no worse than the
+       release's (tightest area 97%, 2 tracks of overflow). Run K1 ended with
+       43 tracks over, so it was not kept.
+     - K1

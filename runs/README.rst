@@ -349,6 +349,93 @@ the run did not give.
      - 2,360
      - \-
      - ``release_1_0_1.rst``
+   * - H0
+     - tile and top tree stages of release 1.0, scan links and port
+       classes timed before hold repair (``make hold-causes``)
+     - tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst``
+   * - H1
+     - H0 with the tree stages' hold repair taken out (scratch copy),
+       timed again at global route before repair
+     - global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst``
+   * - C1
+     - tile: chains stitched again on the tree, hold margins 9 ps;
+       top: same stitch, routed hold margin 5 ps
+     - final
+     - 0
+     - 0
+     - +14.4 tile,
+       +15.1 top
+     - 11 tile
+     - \-
+     - 4,801 tile
+     - 28,771 tile,
+       21,427 top
+     - ``hold_recovery.rst``
+   * - C2
+     - C1, tile clk ports kept at 20 ps of hold
+     - final
+     - 0
+     - 0
+     - +13.0 tile,
+       +14.1 top
+     - 4 tile
+     - \-
+     - 4,817 tile
+     - 28,962 tile,
+       18,895 top
+     - ``hold_recovery.rst``
+   * - C3
+     - C2, cells without a load removed, eight-row bands in each branch
+     - final
+     - 0
+     - 0
+     - +14.1 tile,
+       +13.0 top
+     - 16 tile,
+       1 top
+     - 0
+     - 4,811 tile
+     - 28,926 tile,
+       19,015 top
+     - ``hold_recovery.rst``
+   * - C4
+     - C3, top hold repaired only from global route on (not kept)
+     - final
+     - 0
+     - 0
+     - +17.3 top
+     - \-
+     - \-
+     - \-
+     - 19,847 top
+     - ``hold_recovery.rst``
+   * - K1
+     - C3, tile core 130.464 x 65.880 um for 56% (not kept)
+     - global route
+     - 0
+     - 0
+     - +12.1
+     - 43
+     - \-
+     - 4,795
+     - 28,746
+     - ``hold_recovery.rst``
 
 2. Records
 ==========

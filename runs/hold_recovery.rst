@@ -1,0 +1,202 @@
+.. ---------------------------------------------------------------------------
+.. hold_recovery.rst  causes and cures of the hold buffers
+.. ---------------------------------------------------------------------------
+
+=============
+Hold recovery
+=============
+
+Release 1.0 placed 36,023 hold buffers in the hub: 3,725 in each tile and
+6,223 in the top (``cell_counts.rst``). This record gives what makes each
+class of them fail hold at FF before any repair, the fixes taken for each
+class, and the runs that judged them.
+
+1. Causes
+=========
+
+1.1 Scan links
+--------------
+
+Runs H0 and H1 timed every scan link, a hold check at a scan input whose
+path starts at a flop's output, in shift mode at FF, with
+``scripts/hold_causes.tcl``. H0 read the release layouts' tree stage on the
+database written before its hold repair (``make hold-causes``), on placement
+parasitics. H1 ran the tree stage of both levels with its hold repair taken
+out, in a scratch copy of the flow, and timed the links again at global
+route, before that stage's repair. Each link is classed by the nets on the
+two flops' clock pins: the same leaf net, two leaves of one parent net, or
+apart. Skew is the capture clock's arrival less the launch clock's, after the
+pessimism of their common path is credited, so it includes the derates on
+the rest.
+
+The tile's 7,237 links in H0 are given in the next table. The figures of H1
+differ by at most 0.4 ps in the means, and the count under 15 ps grows from
+1,916 to 1,920.
+
+=========  ======  ===========  ==========  =========  ==============  =============
+Class      Links   Worst slack  Mean skew   Most skew  Under 9 ps      Under 15 ps
+=========  ======  ===========  ==========  =========  ==============  =============
+Same leaf  3,084   +20.7 ps     0.3 ps      2.1 ps     0               0
+Siblings   620     +15.4 ps     4.9 ps      11.5 ps    0               0
+Apart      3,533   -1.9 ps      13.8 ps     29.2 ps    688             1,916
+=========  ======  ===========  ==========  =========  ==============  =============
+
+Every link that needs repair at the flow's margins crosses a branch. Without
+skew the least slack of any link is +19.6 ps: a flop's clock-to-output and
+its wire (42.7 ps on average, early-derated) less its scan-input hold (6.0
+ps) and the 8 ps uncertainty. The flop's own hold is therefore never the
+cause below a 19 ps margin. Placement stitches the chains by location before
+the tree exists, so more than half of the links (4,153) join flops that the
+tree then put on different leaves, under different clock gates or leaf
+buffers, with 13.8 ps of skew on average and up to 29 ps.
+
+The top's 1,948 links show the same: 1,116 on one leaf and 265 on siblings
+have no link under 15 ps, and the 567 that lie apart hold all of the 162 under
+5 ps and the 80 that miss outright (H0), with up to 63 ps of skew at the
+tree and 89 ps at global route (H1), where the trunk's taps differ.
+
+1.2 Margins
+-----------
+
+The flow repaired hold to margins beyond the constraints' own 8 ps of
+uncertainty and 5% derates: the tile to 15 ps after the tree and at global
+route and 20 ps on routed wires, the top to 5 ps and 10 ps. Two gaps decide
+what they must cover.
+
+- The flow's routed hold against sign-off's. On the five tile layouts of
+  ``tile_flow.rst`` and ``tile_signoff.rst`` sign-off read hold 1.1 to 7.4 ps
+  below the flow (layout 1: flow +11.1 ps, sign-off +4.3 ps). On the top's
+  layouts E6 to E8 sign-off read it 2.5 to 3.2 ps above the flow (E6: +10.0
+  and +12.5 ps, E7: +12.5 and +15.7 ps). Flat timing of the release hub (run
+  R1, func at FF) puts the tile's worst register +17.0 ps against +17.6 ps in
+  the tile's own sign-off, 0.6 ps lower.
+- The drift from the tree to routing. At the tile it was 4.2 ps to global
+  route and 2.8 ps more to routed wires in the release layout. The top moved
+  from +8.6 to -4.9 ps and, on older tile views, from +7.2 to -47.7 ps
+  (``top_clock_route.rst``), and the release layout from +8.4 to -21.6 ps.
+  Each routed stage repairs again at its own margin, so the drift decides
+  where buffers go, not how much hold is left at sign-off.
+
+The tile's margin is therefore the widest routed gap, 7.4 ps, with the flat
+loss of 0.6 ps, taken up to 9 ps at every stage. The top's routed margin can
+fall to 5 ps, as sign-off has read its hold above the flow's on every layout
+recorded.
+
+1.3 Port classes of the top
+---------------------------
+
+The top's 4,129 hold buffers on its ports in release 1.0 sit on three
+classes. Run H1 timed them at FF in func mode at global route before repair,
+with the constraints' derates and then without them.
+
+============================  ======  ===========  ==========  ===========  =================
+Class                         Checks  Worst slack  Under 5 ps  Under 10 ps  Worst, no derates
+============================  ======  ===========  ==========  ===========  =================
+Tile ``ch_so`` pins           1,024   +0.1 ps      12          53           +42.2 ps
+``ch_si``, ``ch_wrp`` ports   1,280   +22.1 ps     0           0            +63.9 ps
+``st_data`` to the ingress    54      -43.2 ps     54          54           +4.4 ps
+============================  ======  ===========  ==========  ===========  =================
+
+A tile asks for ``ch_so`` 80 to 97 ps after its clock pin at FF, from its
+own tree to the channel registers. The top's budget counts from the early
+arrival of its reference register (414.2 ps at FF) and the check takes the
+late arrival at the tile pin, with no common path credited between a port's
+budget and a pin, so the 5% derates fall on both whole insertion delays: about
+42 ps on the worst pin. A shorter uncommon path gives back about a tenth of
+the insertion delay that it removes, that is 10 ps for every 100 ps at FF.
+That would clear most of the 53 pins under 10 ps, but these are few at
+global route: the release layout's 2,114 ``ch_so`` buffers came after setup
+repair at global route sped up the port buffers, and from the routed
+repair's 10 ps margin. The channel outputs keep 22 ps before any repair, and
+their 1,601 buffers came the same way. ``st_data`` misses by 43 ps with the
+derates and passes without, so its class needs buffers whatever the tree.
+
+2. Fixes
+========
+
+2.1 Chains on the clock tree
+----------------------------
+
+The tree stage of each level now stitches the chains again once the tree is
+built and before any repair (``scan_restitch`` in ``flow/scan.tcl``). Flops
+are grouped by the net on their clock pins and the groups are walked down the
+tree, nearest first, so that sibling leaves follow each other, with each leaf
+in a snake of eight-row bands. Every chain keeps its ports, clock, length and
+end rule, the port buffers stay, and repeaters left on the old links without a
+load are removed. The order is written to ``scan_chains_cts.txt``, which the
+scan shift checks read.
+
+At the tile, links across a branch fell from 4,158 to 423 of 7,237, and the
+scan wiring grew from 12,633 to 21,716 um, because a leaf's 16 flops (median)
+spread over about 16 um and interleave with other leaves. Same-leaf links
+average 2.6 um, against 1.7 um for the location order. At the top, links
+across a branch fell from 830 to 209 of 1,948 and the wiring from 9,592 to
+7,417 um. ``make hold-causes`` on the new tree stage (run C3) gives the next
+figures.
+
+=====  ======  ==============  ==============  ==============
+Level  Class   Links           Under 9 ps      Under 15 ps
+=====  ======  ==============  ==============  ==============
+Tile   all     7,237           0 (was 688)     10 (was 1,916)
+Top    all     1,948           9 (was 246)     14 (was 352)
+=====  ======  ==============  ==============  ==============
+
+2.2 Margins
+-----------
+
+The tile repairs hold to 9 ps at the tree, at global route and on routed
+wires (from 15, 15 and 20 ps), and the top's routed repair to 5 ps (from
+10), as section 1.2 derives. The reasons stand beside each value in the
+setup files.
+
+Lowering the tile's margin on every path moved hold from the tile to the top
+(run C1). The tile's pins then asked for ``ch_so`` up to 10 ps later (the
+view's hold at ``ch_so[0]`` rose from 80 to 89 ps at the smallest slews), and
+its ``ch_si`` outputs came sooner, so the top's port classes rose from 4,129
+to 4,833 buffers. The tile's clk data ports therefore keep the release's
+20 ps: during each hold repair their minimum delay moves by the difference
+(``boundary_hold`` in ``flow/lib.tcl``), and the constraints are read again
+afterwards (run C2).
+
+2.3 Top clock path
+------------------
+
+No new trunk was built. Section 1.3 bounds what a shorter uncommon path
+gives at about 10 ps for each 100 ps of insertion delay taken off, while the
+port classes' count comes mostly from the repairs after setup repair and from
+the routed margin, which section 2.2 lowers. Run C of ``top_layout.rst`` had
+already found that balancing the tile pins nearer the mean raised the count,
+since it trades ``ch_so`` against ``ch_si`` and ``ch_wrp``. The port classes
+stay as at 1.0 in their construction.
+
+Holding off the top's hold repair at the tree (run C4), since its hold
+drifts 13 to 55 ps before routes exist, was tried and not kept: the channel
+outputs took 3,059 buffers against 2,327 in run C3.
+
+2.4 Cells without a load
+------------------------
+
+Synthesis drove each scan output from a tie cell through a buffer, which the
+stitch left without an output net (20 in a tile, 8 in the top), and moving
+the tile pins at the top left eight leaf buffers of the trunk without a sink.
+Flat timing listed all of them among its 185 drivers without parasitics.
+Both kinds are now removed.
+
+3. Tile outline
+===============
+
+Run K1 shrank the tile to a core of 130.464 x 65.880 um (die 132.624 x
+68.040 um, channels 9.072 um) on run C3, from the same flow with the growth
+allowance lowered from 0.12 to 0.075, which brings the final cells to about
+56%. Its global route ended with 43 tracks of overflow on 42 edges, against
+the release's 2, though its tightest area read 95%. The re-stitched chains
+alone already raised the tile's overflow at the release outline to 16 tracks
+and its tightest area to 100% (run C3, where detailed routing still ended with
+no marker). The shrink was not kept, so the tile keeps its outline of 135.648
+x 69.120 um and its utilization falls below the specification's 56%.
+
+The top's floorplan now holds its die (1,139.616 um wide), the tile pitch
+(141.696 um) and the strip (from 71.82 um) fixed, and derives the channels
+from the tile's width, held to 6.048 to 10 um. With the release tile every
+stage's DEF and the GDS came out byte-identical, so a smaller tile would move
+no bump, grid or clock tap.
