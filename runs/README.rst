@@ -436,6 +436,53 @@ the run did not give.
      - 4,795
      - 28,746
      - ``hold_recovery.rst``
+   * - T7
+     - tile, C3 rebuilt byte-identical from a fresh clone (commit 6b1f31f,
+       run R3)
+     - GDS, views
+     - 0
+     - 0
+     - +14.1
+     - 16
+     - 0
+     - 4,778
+     - 28,926
+     - ``hold_recovery.rst``
+   * - E9
+     - top, C3 rebuilt byte-identical from a fresh clone (commit 6b1f31f,
+       run R3)
+     - GDS, views
+     - 0
+     - 0
+     - +13.0
+     - 1
+     - 0
+     - \-
+     - 19,005
+     - ``hold_recovery.rst``
+   * - S14
+     - tile sign-off on T7 (run R3), PASS, recorded
+     - sign-off
+     - +126.5
+     - 0
+     - +13.8
+     - \-
+     - 0
+     - 4,778
+     - 28,926
+     - ``hold_recovery.rst``
+   * - TS6
+     - top sign-off on E9 (run R3), FAIL on one DRC marker
+       (V0.M1.AUX.3 in tile 4), mutants open, recorded
+     - sign-off
+     - +37.1
+     - \-
+     - +11.5
+     - \-
+     - 1
+     - 2,125
+     - \-
+     - ``hold_recovery.rst``
 
 2. Records
 ==========
@@ -444,15 +491,18 @@ Each record gives the failing paths or report lines, the cause, the fix that
 followed and the figures before and after. ``cell_counts.rst`` gives the cells
 of both levels by unit and the placed cells by kind. ``release_1_0.rst``
 records run R1, the clean run of release 1.0, ``release_1_0_1.rst`` run R2,
-the clean run of release 1.0.1 in a bare environment, and ``top_mutants.rst`` the
+the clean run of release 1.0.1 in a bare environment, ``hold_recovery.rst``
+the causes and fixes of the hold buffers with run R3 of the resulting layouts,
+and ``top_mutants.rst`` the
 top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
-tile's port rules were added. The pictures are the routed top of layout E8
-(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S12 at the
+tile's port rules were added. The pictures are the routed top of layout E9
+(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S14 at the
 workload, and the maps of VDD, VDD_TST and VSS over the whole hub at 1.25
-times the workload from runs S12 and TS4 (``make ir-maps``).
-``signoff.csv`` holds the figures that runs S10 and TS3 recorded, which S12
-and TS4 recorded again unchanged. DRC figures of every run come from the
+times the workload from runs S14 and TS6 (``make ir-maps``). Release 1.0.1's
+layouts are those of E8 and T6. ``signoff.csv`` holds the figures that runs
+S14 and TS6 recorded; those of releases 1.0 and 1.0.1 (runs S10, TS3, S12,
+TS4, S13 and TS5) are in their records. DRC figures of every run come from the
 command's sample of 10 um windows (36 of the tile's 98, 297 of the top's
 1,482). TS1 failed only in shift mode for setup and hold; func setup was
 +12.3 ps and hold +17.3 ps.

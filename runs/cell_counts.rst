@@ -49,91 +49,82 @@ clamps.
 kind, with ``scripts/cell_counts.tcl``. The flow names each cell that it adds
 after the prefix of its step, and the script takes the kind from that prefix,
 checks it against the master, and sorts the cells of synthesis by master. A
-cell that fits no rule is listed and fails the count. The databases are those
-of the tile's run S11 (commit bb3e354) and of the top's layout E7 (commit
-97aad81), the files that sign-off read in runs S11 and TS3. The release
-layouts of run R1 hold the same cells: the tile's is byte-identical, and the
-top's layout E8 differs from E7 only in its supply pins (``placed_cells`` of
-runs S12 and TS4 read 32,155 and 21,366 again). The hub column is eight tiles
-and the top.
+cell that fits no rule is listed and fails the count. The next table gives
+the layouts of the hold recovery (tile layout T7, top layout E9, run R3,
+commit 6b1f31f, column 1.1) beside release 1.0 (tile layout T6 and top layout
+E7, whose cells E8 and the 1.0.1 rebuild repeat). The 1.1 layouts are not
+released: the top's sign-off TS6 failed on one DRC marker
+(``hold_recovery.rst``, section 4). The hub column is eight tiles and the top.
 
-=========================================  ==========  ==========  ==========
-Kind                                       Tile S11    Top E7      Hub
-=========================================  ==========  ==========  ==========
-Logic from synthesis                       18,341      4,599       151,327
-Logic remapped by setup repair             0           54          54
-Tie cells                                  29          118         350
-Scan flops                                 7,257       1,956       60,012
-Flops with asynchronous set and reset      0           38          38
-Clock gates                                82          26          682
-Clock tree buffers                         494         493         4,445
-Hold buffers                               3,725       6,223       36,023
-Port buffers                               462         2,735       6,431
-Repair buffers                             1,765       5,124       19,244
-Placed cells                               32,155      21,366      278,606
-Taps and end caps                          1,121       5,828       14,796
-Fill                                       138,228     2,022,479   3,128,303
-=========================================  ==========  ==========  ==========
+=========================================  =======  =======  =======  =======  ========  ========
+Kind                                       Tile     Tile     Top      Top      Hub       Hub
+                                           1.0      1.1      1.0      1.1      1.0       1.1
+=========================================  =======  =======  =======  =======  ========  ========
+Logic from synthesis                       18,341   18,315   4,599    4,568    151,327   151,088
+Logic remapped by setup repair             0        0        54       56       54        56
+Tie cells                                  29       28       118      117      350       341
+Scan flops                                 7,257    7,257    1,956    1,956    60,012    60,012
+Flops with asynchronous set and reset      0        0        38       38       38        38
+Clock gates                                82       82       26       26       682       682
+Clock tree buffers                         494      520      493      466      4,445     4,626
+Hold buffers                               3,725    528      6,223    3,508    36,023    7,732
+Port buffers                               462      462      2,735    2,744    6,431     6,440
+Repair buffers                             1,765    1,734    5,124    5,526    19,244    19,398
+Placed cells                               32,155   28,926   21,366   19,005   278,606   250,413
+Taps and end caps                          1,121    1,121    5,828    5,828    14,796    14,796
+=========================================  =======  =======  =======  =======  ========  ========
 
-The placed totals equal ``placed_cells`` of runs S11 and TS3. The top also
-holds the eight tiles and the two SRAMs, which the table leaves out, so the
-flow's own report of E7 gives 21,376 cells. The clock tree of the top counts
-the 21 buffers of the ``clk`` trunk and the two SRAM clock buffers. Synthesis
-gives the top two tie cells, which the tie repair at placement copies to 118.
+The placed totals equal ``placed_cells`` of the sign-off runs. The top also
+holds the eight tiles and the two SRAMs, which the table leaves out. The
+clock tree of the top counts the 21 buffers of the ``clk`` trunk and the two
+SRAM clock buffers. The 1.1 flow removes the 20 buffers that synthesis put on
+each level's scan outputs and that stitching left without a load (8 in the
+top), and eight leaf buffers of the top's trunk that served only a tile pin.
+
+Where the hold buffers sit is given in the next table. Their ends were traced
+through the flow's buffers.
+
+=====================================================  ======  ======  ======  ======
+Hold buffers between                                   Tile    Tile    Top     Top
+                                                       1.0     1.1     1.0     1.1
+=====================================================  ======  ======  ======  ======
+Registers and the scan inputs of registers             3,420   12      1,108   41
+``ch_so`` ports and the tiles' ``ch_so`` pins                          2,114   0
+Clamps and the ``ch_si`` and ``ch_wrp`` ports                          1,601   2,327
+``st_data`` ports and the ingress register                             414     338
+Logic and the SRAM inputs                                              118     132
+Registers, ports and logic otherwise                   305     516     868     670
+Total                                                  3,725   528     6,223   3,508
+=====================================================  ======  ======  ======  ======
+
+The scan links lost nearly all of theirs once the chains follow the clock
+tree's branches (``hold_recovery.rst``). In the tile the rest sit on paths
+into the response and stream input registers and on the clk ports, which
+keep the 20 ps of hold that 1.0 gave them. The top's port classes hold 2,665
+against 4,129, though their split moved from ``ch_so`` to the channel outputs.
 
 3. Hub against the estimate
 ===========================
 
-The hub places 278,606 cells, 57,106 (26%) above the estimate of 221,500, which
-is eight tiles of 26,000 and a top of 13,500. The comparison is given in the
-next table.
+The hub places 250,413 cells in run R3, 28,913 (13%) above the estimate
+of 221,500, which is eight tiles of 26,000 and a top of 13,500. Release 1.0
+placed 278,606. The comparison is given in the next table.
 
 ======  ===========  ==========  =========  ==========  ==========
-Level   Estimate     Flat         Placed    Added in    Above the
+Level   Estimate     Flat        Placed     Added in    Above the
                      synthesis              layout      estimate
 ======  ===========  ==========  =========  ==========  ==========
-Tile    26,000       25,732      32,155     6,423       6,155
-Top     13,500       6,793       21,366     14,573      7,866
-Hub     221,500      212,649     278,606    65,957      57,106
+Tile    26,000       25,732      28,926     3,194       2,926
+Top     13,500       6,793       19,005     12,212      5,505
+Hub     221,500      212,649     250,413    37,764      28,913
 ======  ===========  ==========  =========  ==========  ==========
 
 Both levels came under their estimate at synthesis, the top by half, because
 its estimate held about 4,800 cells of port buffers and clock tree, which only
 layout adds, and about 1,500 more cells of control than synthesis gives
 (specification, section 2.2). The whole difference lies in the cells that
-layout adds. The cells of synthesis keep their number within 0.1% in layout
-(25,709 against 25,732 in the tile, and 6,791 against 6,793 in the top, where
-repair took out 118 logic cells and the tie repair added 116). Eight tiles add
-49,240 cells over their estimate and the top 7,866.
-
-Hold buffers are the largest part, 36,023 of the hub's 65,957 added cells.
-Their ends were traced through the flow's buffers, and where they sit is given
-in the next table.
-
-=====================================================  ========  ========
-Hold buffers between                                   Tile      Top
-=====================================================  ========  ========
-Registers and the scan inputs of registers             3,420     1,108
-``ch_so`` ports and the tiles' ``ch_so`` pins                    2,114
-Clamps and the ``ch_si`` and ``ch_wrp`` ports                    1,601
-``st_data`` ports and the ingress register                       414
-Logic and the SRAM inputs                                        118
-Registers, ports and logic otherwise                   305       868
-Total                                                  3,725     6,223
-=====================================================  ========  ========
-
-In the tile, 92% of the hold buffers sit on scan links, where the next flop's
-scan input follows its neighbour's output directly. In the top, 3,715 sit on
-the channel ports, 2,114 of them on the channel inputs. A tile samples
-``ch_so`` about 110 ps after its clock pin at FF, so the path from the port
-through the strip must be slowed to meet the tile's hold, as the record of run
-G1 (``top_clock_route.rst``) found at global route. The channel outputs have
-a minimum output delay of 0 ps in the top's constraints, and their 1,601 hold
-buffers lie between the clamps and those ports. Of the top's 1,108 hold
-buffers on scan links, 61 also drive data inputs or logic on the same net.
-
-The other large part is repair. The top's 5,124 repair buffers are 4,605 from
-rebuffering and 519 from slew repair. The ``5_place`` database of E7 already
-holds 4,633 and 522 of them, so nearly all come from the setup and slew repair
-of the placement stage, on the long runs along the strip. Port buffers add
-2,735 cells at the top, one for each switching port.
+layout adds: in the tile the clock tree (520), repair (1,734), port (462) and
+hold buffers (528), and in the top mostly repair (5,526) and hold buffers
+(3,508) and the port buffers of its 2,744 switching ports. The top's repair
+buffers come from setup repair on the long runs along the strip at placement
+and at global route.

@@ -200,3 +200,89 @@ The top's floorplan now holds its die (1,139.616 um wide), the tile pitch
 from the tile's width, held to 6.048 to 10 um. With the release tile every
 stage's DEF and the GDS came out byte-identical, so a smaller tile would move
 no bump, grid or clock tap.
+
+4. Run R3 and the targets
+=========================
+
+A fresh clone of commit 6b1f31f, in an environment that set only ``PATH``,
+an empty ``HOME`` and ``FLOW_HOME``, ran ``make signoff SIGNOFF_FLAGS=--record``,
+``make handoff`` and ``make ci`` (run R3). Both layouts came out
+byte-identical to run C3 (tile layout T7, top layout E9). The tile's sign-off
+S14 gave SIGNOFF PASS. The top's sign-off TS6 passed 27 checks and gave
+SIGNOFF FAIL on DRC, with the mutant check open as before:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1619 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along
+            the direction perpendicular to the M1 length' at (693.26, 49.01) in tomur_tac;
+            stock blocks have none
+            note: the deck ran on 297 of the die's 1482 windows; --seed draws others
+
+The marker lies in tile 4, on the OR2x2 cell ``_42174_`` at 120.37, 47.79 um
+of the tile. The router reached its B pin (net ``_06641_``) through two stacked
+V1 vias on neighbouring M2 tracks, and the M1 patch between them widens the
+M1 around the cell's own V0. The router's check passes it. The tile's own
+sign-off sampled 36 of its 98 windows and did not cover the spot. The kit's
+deck, run on an 8 um clip of the tile's GDS around the cell, shows the same
+marker. Routing the cell's three nets again on the routed database, with the
+cell in place or moved by one site, left two opens at 120.12, 46.83 to 47.37
+um ("more nets than tracks"), so that ECO was not kept, and R3's layouts stand.
+Since ``make signoff`` stops at the first failing level, the own checks were
+run after it on the same build, in the same environment.
+
+The targets of the hold recovery against release 1.0.1 are given in the next
+table (R3 for 1.1, cell counts from ``make cell-counts``).
+
+==========================================  ===========  ===========  ======
+Target                                      1.0.1        R3           Met
+==========================================  ===========  ===========  ======
+Tile hold buffers (at most 1,862)           3,725        528          yes
+Top hold buffers outside the port classes   2,094        843          yes
+(at most 1,047)
+Top port classes (at most 4,129)            4,129        2,665        yes
+Tile port, repair, clock tree buffers       462, 1,765,  462, 1,734,  no
+                                            494          520
+Top port, repair, clock tree buffers        2,735,       2,744,       no
+                                            5,124, 493   5,526, 466
+Tile power at the workload                  11.743 mW    11.736 mW    yes
+Hub power at the workload                   124.59 mW    122.97 mW    yes
+Tile setup at SS, func (at least +10 ps)    +93.0 ps     +126.5 ps    yes
+Top setup at SS, func / tiles_off           +21.6 /      +37.1 /      yes
+                                            +21.0 ps     +39.0 ps
+Hold at sign-off, every mode and corner     +17.6 tile,  +13.8 tile,  yes
+                                            +15.7 top    +11.5 top
+Tile sign-off                               PASS         PASS         yes
+Top sign-off, open only on the mutants      OPEN         FAIL (DRC)   no
+Tile utilization (56%, within 0.5 points)   56.54%       53.82%       no
+==========================================  ===========  ===========  ======
+
+The three buffer counts that miss do so by small amounts in each of runs C1
+to C4, and move with changes that do not aim at them: the tile's clock tree
+held 494 buffers on release 1.0's placement (C1, C2) and 520 once removing
+the unloaded buffers moved the placement (C3), and the top's tree took 491,
+538 and 466 in C1 to C3. The top's port buffers are one for each switching
+port, 2,744 at placement against 1.0's 2,753, and 1.0 ended lower only because
+its setup repair at global route removed 18 of them. The top's repair buffers
+come from setup repair on the strip's long runs: at global route release 1.0
+closed 161 ps by sizing alone, while C3 sized to -34 ps and then inserted 535
+buffers (and removed 177). The tile's utilization misses because the shrink
+that would restore it overflowed (section 3).
+
+Other figures of R3 against 1.0.1: the top's VDD drop rose from 1.57% to
+1.81% (limit 1.9%), worst at the port buffer ``input6557`` by the north edge,
+and its clock-pin slew from 34.5 to 43.8 ps (limit 60). Tile VDD_TST drop
+0.217%, clock-pin slew 37.4 ps. Top coverage 99.2% lines, 96.1% branches;
+mutants 23 of 30 and 19 of 20 at the top, 29 of 30 and 19 of 20 at the tile.
+``make handoff`` (39 s) and ``make ci`` (16 minutes) exited 0.
+
+The own checks on R3 all passed (``own checks passed``): 0 of 2,016 tile
+outputs unclamped, SLVT 8.33% top and 0.05% tile, tile utilization 53.82%
+with channels of 6.048 um, IR of both levels at the workload VDD 1.81%,
+VDD_TST 1.15%, VSS 1.59% (limit 2.4%), the four-state and reset-known runs
+with both SRAM models, 20 tile chains and 168 hub chains shifted, and flat
+timing setup +46.9 ps (func, tiles_off) and +412.9 ps (shift) at SS, hold
++8.6 ps and +18.4 ps at FF. Flat timing now finds 9 drivers without
+parasitics, the open carry outputs alone, against 185 before. Its hold of
++8.6 ps at FF lies 3 to 5 ps under each level's own sign-off (+13.8 ps tile,
++11.5 ps top), within the 9 ps margin that the tile now keeps.
