@@ -101,7 +101,7 @@ $(2)/9_eco.sha: $(2)/8_route.odb flow/eco.tcl $(3) FORCE
 $(2)/9_eco.odb: $(2)/9_eco.sha
 	$$(call run_stage,$(1),eco)
 
-$(2)/final.sha: $(2)/9_eco.odb flow/fill.tcl $(3) FORCE
+$(2)/final.sha: $(2)/9_eco.odb flow/fill.tcl $(wildcard flow/$(1)/wire_edits.tcl) $(3) FORCE
 	$$(stamp)
 $(2)/final.odb: $(2)/final.sha
 	$$(call run_stage,$(1),fill)

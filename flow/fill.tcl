@@ -5,6 +5,12 @@
 set ::clock_tree_built 1
 open_stage 9_eco $timing_corners
 
+# ---------------------------------------------------------------- wire edits
+# Hand edits of single wires, each with its reason, where the level has any.
+if {[file exists flow/$level/wire_edits.tcl]} {
+    source flow/$level/wire_edits.tcl
+}
+
 # ---------------------------------------------------------------- fill
 # Fillers close every row, so that wells and implants run unbroken between
 # the taps, which stay where the floorplan put them.

@@ -115,6 +115,117 @@ proc boundary_hold {margin} {
     set_output_delay {*}$::clk_edge -min $shift [get_ports $::boundary_outputs]
 }
 
+# ---------------------------------------------------------------- wire edits
+# A net's routing as a list of elements in database units: a segment is
+# {LAYER x1 y1 x2 y2} with its lower left end first, a via {VIA x y}, a patch
+# {LAYER x y RECT dx1 dy1 dx2 dy2}. Only plain routed paths are read; any
+# other wire form stops the stage, since edit_wire could not write it back.
+proc wire_elements {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        error "wire edit: [$net getName] has no wire"
+    }
+    set dec [odb::dbWireDecoder]
+    $dec begin $wire
+    set elements {}
+    set layer ""
+    set last {}
+    while {1} {
+        set op [$dec next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$op == $odb::dbWireDecoder_PATH} {
+            if {[$dec getWireType] ne "ROUTED"} {
+                error "wire edit: [$net getName] has a [$dec getWireType] path"
+            }
+            set layer [[$dec getLayer] getName]
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            set point [$dec getPoint]
+            if {[llength $last]} {
+                lappend elements [wire_segment $layer {*}$last {*}$point]
+            }
+            set last $point
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set via [$dec getTechVia]
+            lappend elements [list [$via getName] {*}$last]
+            if {$layer eq [[$via getBottomLayer] getName]} {
+                set layer [[$via getTopLayer] getName]
+            } else {
+                set layer [[$via getBottomLayer] getName]
+            }
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lappend elements [list $layer {*}$last RECT {*}[$dec getRect]]
+        } else {
+            error "wire edit: [$net getName] holds a wire form ($op) that edit_wire does not write"
+        }
+    }
+    return $elements
+}
+
+proc wire_segment {layer x1 y1 x2 y2} {
+    if {$x2 < $x1 || ($x2 == $x1 && $y2 < $y1)} {
+        return [list $layer $x2 $y2 $x1 $y1]
+    }
+    return [list $layer $x1 $y1 $x2 $y2]
+}
+
+# The net's wire loses each element of remove, each of which it must hold,
+# and gains each of add; the rest is written back unchanged.
+proc edit_wire {name remove add} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set net   [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "wire edit: no net $name"
+    }
+    set elements [wire_elements $net]
+    foreach element $remove {
+        if {[llength $element] == 5} {
+            set element [wire_segment {*}$element]
+        }
+        set at [lsearch -exact $elements $element]
+        if {$at < 0} {
+            error "wire edit: $name holds no $element"
+        }
+        set elements [lreplace $elements $at $at]
+    }
+    foreach element $add {
+        if {[llength $element] == 5} {
+            set element [wire_segment {*}$element]
+        }
+        lappend elements $element
+    }
+
+    set wire [$net getWire]
+    set enc [odb::dbWireEncoder]
+    $enc begin $wire
+    foreach element $elements {
+        if {[llength $element] == 5} {
+            lassign $element layer x1 y1 x2 y2
+            $enc newPath [$tech findLayer $layer] ROUTED
+            $enc addPoint $x1 $y1
+            $enc addPoint $x2 $y2
+        } elseif {[llength $element] == 3} {
+            lassign $element via x y
+            set tech_via [$tech findVia $via]
+            if {$tech_via eq "NULL"} {
+                error "wire edit: no via $via"
+            }
+            $enc newPath [$tech_via getBottomLayer] ROUTED
+            $enc addPoint $x $y
+            $enc addTechVia $tech_via
+        } else {
+            lassign $element layer x y - dx1 dy1 dx2 dy2
+            $enc newPath [$tech findLayer $layer] ROUTED
+            $enc addPoint $x $y
+            $enc addRect $dx1 $dy1 $dx2 $dy2
+        }
+    }
+    $enc end
+    puts "wire edit: $name, [llength $remove] elements taken out, [llength $add] put in"
+}
+
 proc snap {value grid} {
     return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
 }
