@@ -330,7 +330,7 @@ check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
 CHECKS := build/checks
 
 .PHONY: ci ci-function ci-early signoff own-checks handoff
-ci: ci-function ci-flow equivalence-tile bypass-proof port-rules ci-early check-floorplan
+ci: ci-function ci-flow equivalence-tile bypass-proof port-rules ci-early check-floorplan v0-flush-cases
 
 ci-function:
 	signoff lock
@@ -357,6 +357,8 @@ own-checks:
 	run slvt_top   $(PYTHON) scripts/slvt_share.py $(TOP)/final.v; \
 	run floorplan  $(PYTHON) scripts/utilization.py --tile-def $(TILE)/final.def --top-def $(TOP)/final.def --tile-lef $(TILE)/tac_tile.lef; \
 	run ir_total   $(PYTHON) scripts/ir_total.py; \
+	run v0_tile    $(PYTHON) scripts/v0_flush.py $(TILE)/final.gds tac_tile; \
+	run v0_top     $(PYTHON) scripts/v0_flush.py $(TOP)/final.gds tomur_tac; \
 	for memory in kit write; do \
 	    run xprop_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py $(TOP)/final.v --memory $$memory; \
 	    run known_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/reset_known_sim.py $(TOP)/final.v \
@@ -386,6 +388,19 @@ flat-bare-break:
 	if [ $$status -eq 1 ] && grep -q 'have loads and no parasitics' $(FLAT_BREAK)/run.log; then \
 	    echo "flat-bare-break: the check failed on the net left out, as it must"; \
 	else echo "flat-bare-break: the check did not fail on the net left out (status $$status)"; exit 1; fi
+
+# The V0 check on its two small cases: it must pass the good layout and
+# fail the bad one, whose M1 patch passes a V0 on every side.
+V0_CASES = $(CHECKS)/v0_flush
+
+.PHONY: v0-flush-cases
+v0-flush-cases:
+	@rm -rf $(V0_CASES)
+	$(PYTHON) tests/cases/v0_flush/make_cases.py $(V0_CASES)
+	$(PYTHON) scripts/v0_flush.py $(V0_CASES)/good.gds cases
+	@$(PYTHON) scripts/v0_flush.py $(V0_CASES)/bad.gds cases; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "v0-flush-cases: the bad layout failed, as it must"; \
+	else echo "v0-flush-cases: the bad layout gave status $$status, not 1"; exit 1; fi
 
 # Each tile port rule broken in a copy of the RTL by its patch, which must
 # make exactly that rule fail first in the run the patch names. The top's
