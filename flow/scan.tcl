@@ -548,6 +548,61 @@ proc remove_unloaded {nets} {
 # after another, with neighbouring branches under one parent where the tree
 # allows. Consecutive flops on one branch see nearly no skew between them,
 # so far fewer scan links need hold buffers.
+# A stretch of the branch order may hold no register that can end a chain,
+# by the level's own rule (clear_chain_ends). Such a chain takes the nearest
+# such register of a neighbouring chain, in the stretch nearest it, and gives
+# that chain its own last member in return, so that lengths stay as they were.
+# A swap is kept only if both chains can then end.
+proc lend_chain_ends {ranges clock clocks} {
+    set count [llength $ranges]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set members [lindex $ranges $chain]
+        if {![catch {clear_chain_ends $members $clock $clocks}]} {
+            continue
+        }
+        set lent 0
+        for {set step 1} {$step < $count && !$lent} {incr step} {
+            foreach donor [list [expr {$chain + $step}] [expr {$chain - $step}]] {
+                if {$donor < 0 || $donor >= $count} {
+                    continue
+                }
+                set given [lindex $ranges $donor]
+                # the donor's members from the side that faces this chain
+                set order [expr {$donor > $chain ? [lsort -integer [range_indices $given]]
+                                                 : [lsort -integer -decreasing [range_indices $given]]}]
+                foreach at $order {
+                    set inst [lindex $given $at]
+                    set mine  [concat [lrange $members 0 end-1] [list $inst]]
+                    set yours [lreplace $given $at $at [lindex $members end]]
+                    if {![catch {clear_chain_ends $mine $clock $clocks}] &&
+                        ![catch {clear_chain_ends $yours $clock $clocks}]} {
+                        lset ranges $chain $mine
+                        lset ranges $donor $yours
+                        puts "scan: chain $chain on $clock takes [$inst getName] from chain $donor to end on"
+                        set lent 1
+                        break
+                    }
+                }
+                if {$lent} {
+                    break
+                }
+            }
+        }
+        if {!$lent} {
+            error "scan: no chain on $clock can lend chain $chain a register to end on"
+        }
+    }
+    return $ranges
+}
+
+proc range_indices {list} {
+    set indices {}
+    for {set i 0} {$i < [llength $list]} {incr i} {
+        lappend indices $i
+    }
+    return $indices
+}
+
 proc scan_restitch {chains limit first_port report} {
     set block [scan_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -613,10 +668,15 @@ proc scan_restitch {chains limit first_port report} {
         }
         set ordered [branch_order [dict get $by_clock $clock] $band $start]
         set total [llength $ordered]
+        set ranges {}
         for {set chain 0} {$chain < $count} {incr chain} {
             set first [expr {$total * $chain / $count}]
             set last  [expr {$total * ($chain + 1) / $count - 1}]
-            set members [clear_chain_ends [lrange $ordered $first $last] $clock [dict keys $chains]]
+            lappend ranges [lrange $ordered $first $last]
+        }
+        set ranges [lend_chain_ends $ranges $clock [dict keys $chains]]
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set members [clear_chain_ends [lindex $ranges $chain] $clock [dict keys $chains]]
 
             set previous [dict get $heads $port]
             foreach inst $members {
