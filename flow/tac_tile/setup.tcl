@@ -50,7 +50,14 @@ set clock_wire_layer   M5
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer  BUFx12_ASAP7_75t_R
 set clock_max_slew     60
-set clock_max_skew     25
+# The tree builder reserves about 54 ps of skew for what legalizing and
+# routing may add, more than a 25 ps limit holds, and at 25 ps it spent 69
+# buffers above the 422 leaves on balance. Since the chains are stitched
+# along the built tree, a neighbour's skew no longer sets the scan links'
+# hold, and at 40 ps the tree took 364 buffers in place of 520, with 475
+# hold buffers in place of 528 (runs A3 and B2, runs/hold_recovery.rst
+# section 5).
+set clock_max_skew     40
 
 # ---------------------------------------------------------------- repair after the tree
 # Hold is repaired to 9 ps beyond the constraints' uncertainty and derates.
@@ -71,6 +78,8 @@ set slew_margin        20
 # ---------------------------------------------------------------- global route
 # The pin edge is the densest place, so M2 and M3 keep room for pin access.
 set route_adjustments  {M2 0.45 M3 0.30 M4 0.20 M5 0.15}
+# Setup repair on the global routes may size, swap and buffer.
+set groute_setup_options {}
 
 # ---------------------------------------------------------------- detailed route
 set route_bottom_layer M1
