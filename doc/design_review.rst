@@ -251,7 +251,7 @@ found, and ``runs/hold_recovery.rst`` gives the runs named in the last column.
        (7.4 ps) and the 0.6 ps that flat timing loses, at 9 ps. The top's
        routed margin follows its three recorded layouts, where sign-off read
        hold above the flow. Both are measured again on the release layouts.
-     - H0, H1, release run R3
+     - H0, H1, release runs R3 and R5
    * - H2
      - A top fix that balances the tile clock pins nearer the registers' mean,
        which run C of the top's layout had shown to raise the port classes'
@@ -277,6 +277,7 @@ found, and ``runs/hold_recovery.rst`` gives the runs named in the last column.
        clock tree already add scan wiring.
      - high
      - A shrink is kept only if the global route is no worse than the
-       release's (tightest area 97%, 2 tracks of overflow). Run K1 ended with
-       43 tracks over, so it was not kept.
-     - K1
+       release's (tightest area 97%, 2 tracks of overflow). Runs K1 to K3
+       ended with 43, 45 and 21 tracks over, and the release outline itself
+       with 13, so none was kept.
+     - K1, K2, K3

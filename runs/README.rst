@@ -483,6 +483,189 @@ the run did not give.
      - 2,125
      - \-
      - ``hold_recovery.rst``
+   * - T8
+     - tile, T7 with the wire edit at ``_42174_`` (commit 0f025dc,
+       run R4)
+     - GDS, views
+     - 0
+     - 0
+     - +14.1
+     - 16
+     - 0
+     - 4,778
+     - 28,926
+     - ``hold_recovery.rst``
+   * - S15
+     - tile sign-off on T8 (run R4), PASS
+     - sign-off
+     - +126.5
+     - 0
+     - +13.8
+     - \-
+     - 0
+     - 4,778
+     - 28,926
+     - ``release_1_1.rst``
+   * - TS7
+     - top sign-off on E9 with T8 (run R4), OPEN on the mutants
+       alone
+     - sign-off
+     - +37.1
+     - \-
+     - +11.5
+     - \-
+     - 0
+     - 2,125
+     - \-
+     - ``release_1_1.rst``
+   * - A1
+     - tile, T7's flow with BUFx12 leaf buffers only
+     - GDS, views
+     - 0
+     - 0
+     - +14.0
+     - 36
+     - \-
+     - 4,845
+     - 29,015
+     - ``hold_recovery.rst``
+   * - A2
+     - tile, T7's flow with sink clusters at most 40 um across
+     - GDS, views
+     - 0
+     - 0
+     - +13.3
+     - 21
+     - \-
+     - 4,809
+     - 28,936
+     - ``hold_recovery.rst``
+   * - A3
+     - tile, T7's flow with a clock skew limit of 40 ps
+     - GDS, views
+     - 0
+     - 0
+     - +13.1
+     - 13
+     - \-
+     - 4,777
+     - 28,710
+     - ``hold_recovery.rst``
+   * - B1
+     - top on A3, chains lend a register to end on (first
+       try stopped at the stitch)
+     - GDS, views
+     - 0
+     - 0
+     - +11.7
+     - 0
+     - \-
+     - \-
+     - 18,136
+     - ``hold_recovery.rst``
+   * - B2
+     - top, B1 with setup repair by sizing at global route
+     - GDS, views
+     - 0
+     - 0
+     - +11.9
+     - 0
+     - \-
+     - \-
+     - 17,691
+     - ``hold_recovery.rst``
+   * - K2
+     - tile, A3 shrunk (growth 0.075)
+     - global route
+     - \-
+     - \-
+     - \-
+     - 45
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst``
+   * - K3
+     - tile, A3 shrunk (growth 0.095)
+     - global route
+     - \-
+     - \-
+     - \-
+     - 21
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst``
+   * - B3
+     - top, B2 with setup repair by sizing after the tree too
+       (commit 670c463 changed, not signed off)
+     - GDS, views
+     - 0
+     - 0
+     - +11.1
+     - 0
+     - \-
+     - \-
+     - 17,361
+     - ``hold_recovery.rst``
+   * - B4
+     - top, B2 with setup repair by sizing at placement too
+       (commit 670c463 changed, not signed off)
+     - GDS, views
+     - 0
+     - 0
+     - +14.9
+     - 0
+     - \-
+     - \-
+     - 19,392
+     - ``hold_recovery.rst``
+   * - T9
+     - tile, A3 with three wire edits (commit 670c463, run R5,
+       release 1.1)
+     - GDS, views
+     - 0
+     - 0
+     - +13.1
+     - 13
+     - 0
+     - 4,744
+     - 28,710
+     - ``release_1_1.rst``
+   * - E10
+     - top, B2 on T9 (commit 670c463, run R5, release 1.1)
+     - GDS, views
+     - 0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - \-
+     - 17,691
+     - ``release_1_1.rst``
+   * - S16
+     - tile sign-off on T9 (run R5), PASS, recorded
+     - sign-off
+     - +123.5
+     - 0
+     - +11.1
+     - \-
+     - 0
+     - 4,744
+     - 28,710
+     - ``release_1_1.rst``
+   * - TS8
+     - top sign-off on E10 (run R5), OPEN on the mutants alone,
+       recorded
+     - sign-off
+     - +33.3
+     - \-
+     - +9.4
+     - \-
+     - 0
+     - 2,028
+     - \-
+     - ``release_1_1.rst``
 
 2. Records
 ==========
@@ -492,17 +675,18 @@ followed and the figures before and after. ``cell_counts.rst`` gives the cells
 of both levels by unit and the placed cells by kind. ``release_1_0.rst``
 records run R1, the clean run of release 1.0, ``release_1_0_1.rst`` run R2,
 the clean run of release 1.0.1 in a bare environment, ``hold_recovery.rst``
-the causes and fixes of the hold buffers with run R3 of the resulting layouts,
-and ``top_mutants.rst`` the
+the causes and fixes of the hold buffers with run R3 of the resulting layouts
+and the attempts that followed, ``release_1_1.rst`` runs R4 and R5, the
+latter the clean run of release 1.1, and ``top_mutants.rst`` the
 top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
-tile's port rules were added. The pictures are the routed top of layout E9
-(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S14 at the
+tile's port rules were added. The pictures are the routed top of layout E10
+(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S16 at the
 workload, and the maps of VDD, VDD_TST and VSS over the whole hub at 1.25
-times the workload from runs S14 and TS6 (``make ir-maps``). Release 1.0.1's
-layouts are those of E8 and T6. ``signoff.csv`` holds the figures that runs
-S14 and TS6 recorded; those of releases 1.0 and 1.0.1 (runs S10, TS3, S12,
-TS4, S13 and TS5) are in their records. DRC figures of every run come from the
+times the workload from runs S16 and TS8 (``make ir-maps``, run R5). Release
+1.0.1's layouts are those of E8 and T6. ``signoff.csv`` holds the figures that
+runs S16 and TS8 recorded; those of releases 1.0 and 1.0.1 (runs S10, TS3,
+S12, TS4, S13 and TS5) and of R3 (S14, TS6) are in their records. DRC figures of every run come from the
 command's sample of 10 um windows (36 of the tile's 98, 297 of the top's
 1,482). TS1 failed only in shift mode for setup and hold; func setup was
 +12.3 ps and hold +17.3 ps.

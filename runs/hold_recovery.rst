@@ -286,3 +286,132 @@ timing setup +46.9 ps (func, tiles_off) and +412.9 ps (shift) at SS, hold
 parasitics, the open carry outputs alone, against 185 before. Its hold of
 +8.6 ps at FF lies 3 to 5 ps under each level's own sign-off (+13.8 ps tile,
 +11.5 ps top), within the 9 ps margin that the tile now keeps.
+
+5. The DRC marker and the targets that missed
+=============================================
+
+5.1 The marker
+--------------
+
+The router met the B pin of ``_42174_`` from two M2 tracks, at y = 47.907 and
+47.943 um, with a V1 on each, and joined them by an M1 patch straight across
+the pin's 18 nm stub, over the stub's own V0. That V0 then lies inside M1 on
+every side. ``scripts/v0_flush.py`` reads every V0 of a GDS and fails on any
+none of whose edges lies on an M1 edge. On the layouts of R3 it found this V0
+alone in the whole tile (1,386,678 V0 shapes) and its eight copies alone in
+the top (15,612,368), so the marker is the only one of its kind, though the
+sign-off's sample of windows could have missed others. ``make
+v0-flush-cases`` sees the check pass a small good layout and fail the same
+layout with such a patch; ``own-checks`` runs it on both GDS files.
+
+The fill stage now applies hand edits of single wires from
+``flow/LEVEL/wire_edits.tcl``. Each edit lists the elements of one net's wire
+that go and those that come, and the stage stops if an element to be taken
+out is not there, so an edit cannot outlive the routing that it was written
+for (a later layout, A1 below, stopped on it as it must). The edit moves both
+V1s 36 nm onto the pin's upright bar, which is 18 nm wide like the via, and
+ends the two M2 segments there; the bar joins them as the patch did, and no
+M1 is drawn beyond the pin. On a copy of T7 with the edit, the kit's deck on
+an 8 um clip around the cell showed the marker gone and no new one, and
+``v0_flush.py`` found no V0 in the tile. The tile's views stayed
+byte-identical, so the top's layout did not change. Run R4
+(``release_1_1.rst``, section 5) signed this layout off at both levels, the
+top OPEN on the mutants alone.
+
+5.2 Attempts at the tile's clock tree
+-------------------------------------
+
+At a skew limit of 25 ps the tile's tree builder reported that it reserves
+about 54 ps of skew for legalizing and routing, more than the limit holds,
+and it built 422 leaf buffers under 6,972 sinks and 69 more above them on
+balance, against a slew at the registers of 59.6 ps (aim 60 ps). Three
+attempts aimed at the count, each a whole tile layout on the present flow
+(``clock_tree`` and ``hold`` from ``make cell-counts``; overflow in tracks at
+global route, at the release outline):
+
+=====  ===================================  ======  =====  ======  ========  ========  ==========
+Run    Change                               Clock   Hold   Repair  Skew ps   Overflow  Hold ps
+                                            tree                                       (flow)
+=====  ===================================  ======  =====  ======  ========  ========  ==========
+T7     as released (limit 25 ps)            520     528    1,734   24.6      16        +14.1
+A1     leaf buffers BUFx12 only             532     620    1,728   12.4      36        +14.0
+A2     sink clusters at most 40 um across   441     561    1,779   15.8      21        +13.3
+A3     skew limit 40 ps                     364     475    1,725   34.6      13        +13.1
+=====  ===================================  ======  =====  ======  ========  ========  ==========
+
+Stronger leaves (A1) made the tree later by 55 ps and larger. Wider clusters
+(A2) met the clock count but raised the repair buffers over 1.0's 1,765. The
+wider skew limit (A3) met every count of the tile, since the chains now follow
+the tree and a neighbour's skew no longer sets the scan links' hold; its
+latency fell from 301-325 ps to 259-294 ps. A3 is kept. Its layout holds three
+V0s of the same kind as the marker (``v0_flush.py``), at ``_42174_`` again
+and at pin A2 of two OAI21x1 cells, ``_29078_`` and ``_39857_``. Three wire
+edits move each pair of V1s onto a wider part of the same pin, and the kit's
+deck on an 8 um clip around each showed the marker gone and nothing new.
+
+5.3 The top with the new tile
+-----------------------------
+
+With A3's tile the top's tree changed, and one stretch of its clk order held
+no register that resets, so the stitch stopped (run B1, first try). A chain
+that can't end now takes the nearest such register from a neighbouring chain
+and gives it its own last member, so that lengths stay equal; in B1 chain 2
+took ``u_ingress.ready_q`` from chain 3, and links across branches fell from
+885 to 211 of 1,948.
+
+The top's repair buffers come from the placement stage's electrical repair
+of the strip's long nets (about 1,365 buffers on 864 nets in B2) and from
+setup repair. Release 1.0 closed 161 ps at global route by sizing alone,
+while C3 inserted 540 buffers there and removed 177. Run B2 lets the setup
+repair at global route size and swap but not buffer:
+
+=====  ==================================  ======  =====  ======  =====  ========  =========
+Run    Change                              Clock   Hold   Repair  Port   Placed    Groute
+                                           tree                                    WNS ps
+=====  ==================================  ======  =====  ======  =====  ========  =========
+E9     as released                         466     3,508  5,526   2,744  19,005    -34
+B1     A3's tile, top as released          489     2,778  5,375   2,737  18,136    -19.4
+B2     B1, global-route setup by sizing    489     2,442  5,268   2,737  17,691    -15.7
+B3     B2, tree-stage setup by sizing too  489     2,246  5,117   2,737  17,361    -35.9
+B4     B2, placement setup by sizing too   459     4,249  5,173   2,737  19,392    -14.1
+=====  ==================================  ======  =====  ======  =====  ========  =========
+
+The routed repair closed each to 0 on its own margins. B3 and B4 were laid
+out while release 1.1's run R5 was under way, on its commit with one line of
+the top's tree or placement stage changed, and were not signed off. B3 met
+the repair count in the flow (5,117 against 1.0's 5,124) with 196 fewer hold
+buffers than B2; B4 left the slew chains of placement in place and needed
+1,807 more hold buffers. On B2's layouts the
+sign-off's slack, electrical and corner checks passed at both levels
+(``--only`` runs, each in a folder of its own): tile setup +123.5 ps func at
+SS and hold +11.1 ps at FF, top setup +36.4 ps func and +33.3 ps tiles_off at
+SS and hold +9.4 ps at FF. B2's
+settings with the three wire edits are the layouts T9 and E10 of release
+1.1. There the top's port buffers (2,737 against 1.0's 2,735) and repair
+buffers (5,268 against 5,124) miss: the ports are buffered one each at
+placement, and the strip's long nets take their electrical repair before any
+timing repair runs. No attempt aimed at the port buffers. B3's setting is the
+next candidate for the repair count; it needs a whole sign-off. The top's
+clock tree buffers (489) stay within 1.0's 493. On E10 the sign-off read the
+top's hold 2.5 ps below the flow's final figure (+9.4 against +11.9 ps),
+where E6 to E8 had read it 2.5 to 3.2 ps above; the routed margin of 5 ps
+covers that gap.
+
+5.4 The tile outline again
+--------------------------
+
+Two more shrinks were judged at global route on A3's settings:
+
+=====  ================  ====================  ===========  ========  =============
+Run    Growth allowance  Core um               Utilization  Overflow  Tightest area
+=====  ================  ====================  ===========  ========  =============
+A3     0.12 (released)   133.488 x 66.960      53.4%        13        100%
+K1     0.075 (on C3)     130.464 x 65.880      \-           43        95%
+K2     0.075             130.464 x 65.880      55.5%        45        95%
+K3     0.095             131.760 x 66.420      54.6%        21        90%
+=====  ================  ====================  ===========  ========  =============
+
+No outline gets back to release 1.0's global route (2 tracks of overflow):
+the re-stitched chains' wiring already gives 13 at the release outline, and
+each shrink adds more. The tile keeps its outline, and its utilization stays
+below the specification's 56%.
