@@ -17,11 +17,14 @@ banks, the APB slave, the power sequencer, the isolation clamps and the TAP.
 The macro's north edge faces the cluster channel field. Signals are routed on
 M1 to M7, and M8 and M9 carry power only.
 
-This is release 1.0 (commit e7beec9, run R1). The tile is signed off (run
-S12). The top is routed to GDS (layout E8) and its whole run TS4 passes every
+This is release 1.1 (commit 670c463, run R5). The tile is signed off (run
+S16). The top is routed to GDS (layout E10) and its whole run TS8 passes every
 check but the mutant check, so the macro is not signed off (section 9). The
-views below are those of layout E8 with tile layout T6, which runs TS4 and
-S12 checked.
+views below are those of layout E10 with tile layout T9, which runs TS8 and
+S16 checked. The tile keeps release 1.0's outline of 135.648 by 69.120 um and
+the macro its die, tile pitch and pins; the tile's clock tree is now built to
+a skew limit of 40 ps, and its registers see the clock 249 ps after its pin
+on average (S16), against 286 ps in run R3.
 
 2. Hand-off views
 =================
@@ -59,9 +62,9 @@ hierarchy, since the top's netlist instantiates ``tac_tile`` eight times.
 ---------------
 
 The pins are grouped by interface in the next table. Positions are pin
-centres from the macro's lower left corner, as the abstract of layout E8
-gives them. The channel pins are 0.024 by 0.192 um, and the stream pins
-0.032 by 0.192 um, the least width of M7.
+centres from the macro's lower left corner, as the abstract of layout E10
+gives them (byte-identical to E8's). The channel pins are 0.024 by 0.192 um,
+and the stream pins 0.032 by 0.192 um, the least width of M7.
 
 ==============  ============================================  =====  ======  ===============================
 Interface       Ports                                         Edge   Layer   Position (um)
@@ -96,7 +99,7 @@ since the tile's other pins there end inside the macro.
 ---------------
 
 VDD, VDD_TST and VSS are M9 straps 1.6 um wide, one of each net in every
-8.4 um, 134 straps of each in layout E8, each strap a pin shape. VDD straps run over the strip (y 71.0 to
+8.4 um, 134 straps of each in layout E10, each strap a pin shape. VDD straps run over the strip (y 71.0 to
 128.5 um), VDD_TST straps over the tile row (y 1.1 to 71.0 um), and VSS straps
 run the full height.
 
@@ -125,24 +128,25 @@ Each port budget counts from the clock edge at one reference register of its
 clock, the register whose arrival lies nearest the mean of all the level's
 registers at SS, TT and FF together. The arrival of the rising edge at that
 register after the edge at the macro's pin, midway between early and late,
-is given in the next table (``make handoff`` on layout E8, run R1).
+is given in the next table (``make handoff`` on layout E10, run R5, release
+1.1).
 
 ======  ==========================================  ========  ========  ========
 Clock   Reference register                          SS (ps)   TT (ps)   FF (ps)
 ======  ==========================================  ========  ========  ========
-clk     ``u_read_buffer.g_slot[3].slot_q[1]``       728.5     528.5     414.2
-pclk    ``u_apb.read_data_q[28]``                   400.5     290.1     225.8
-tck     ``u_tap.idcode_shift[3]``                   960.1     703.4     551.8
+clk     ``u_spine.g_half[0].stream_q[5]``           711.0     521.7     412.2
+pclk    ``u_apb.read_data_q[0]``                    431.3     309.4     239.0
+tck     ``u_tap.g_state[2].u_flop.g_set.u_cell``    860.3     629.1     492.5
 ======  ==========================================  ========  ========  ========
 
 The budgets hold as stated when the chip's tree delivers ``clk`` to the
 macro's pin earlier than to the neighbouring cluster channel registers by the
-arrival in the table, 728.5 ps at SS, which is 0.82 of the period. A pin that
+arrival in the table, 711.0 ps at SS, which is 0.80 of the period. A pin that
 sees the same latency as those registers leaves the channel and stream paths
 short by that amount. The same holds for ``pclk`` at the APB master and for
 ``tck`` at the tester. The timing views carry the insertion delay of the
-``clk`` pin as its clock tree paths, 658 to 760 ps at SS for a rising edge at
-the least input slew (E8).
+``clk`` pin as its clock tree paths, 640 to 737 ps at SS for a rising edge at
+the least input slew (E10).
 
 4.3 Port budgets
 ----------------
@@ -205,7 +209,7 @@ and ``shift``. The tile has ``func`` and ``shift``.
 ----------
 
 The macro has 168 chains with 60,012 flops, listed in the next table (layouts
-E8 and T6). Scan bit 20\ *t*\ +\ *k* is chain *k* of tile *t*, and bits 160
+E10 and T9). Scan bit 20\ *t*\ +\ *k* is chain *k* of tile *t*, and bits 160
 to 167 are the top's own chains.
 
 ==================================  ======  ================================
@@ -222,14 +226,15 @@ Scan bits                           Clock   Flops per chain
 Each chain holds flops of one clock and one level. The flow stitches them by
 location after the first global placement and again along the clock tree's
 branches once the tree is built. Each chain keeps its ports, clock and length
-in the second stitch. The final order is listed from ``scan_in`` to
+in the second stitch, and a chain that would hold no register to end on
+swaps its last flop for the nearest such flop of its neighbour. The final order is listed from ``scan_in`` to
 ``scan_out`` in ``scan_chains_cts.txt`` beside each layout. Each
 flop feeds the next one's scan input from its inverted output, so the chain's
 polarity follows from the netlist. A tile chain reaches ``scan_out`` through
 its tile's clamp. The TAP controller, instruction register, SIBs, ``tdo``
 flop and POWER_LOST flop have an asynchronous reset and no scan twin in the
 kit, so they are not on a chain and are tested through the TAP. Every chain
-was shifted through the final netlists of E8 (run R1), the tile chains through the
+was shifted through the final netlists of E10 (run R5), the tile chains through the
 clamps (``scan_shift_sim.py``).
 
 5.2 Settings
@@ -318,15 +323,15 @@ power, which is 2.4% at the workload. The tile is held to 0.5% and the top to
 1.9% at the workload. The measured drops are given in the next table.
 
 ========  ===============  ===============  =======================================
-Net       Top, TS4         Tile, S12        Both levels, ``ir_total.py``
+Net       Top, TS8         Tile, S16        Both levels, ``ir_total.py``, R5
 ========  ===============  ===============  =======================================
-VDD       1.57%                             1.57% at the workload
-VDD_TST   0.94%            0.224%           1.45% at 1.25 times the workload
-VSS       1.18%            0.199%           1.73% at 1.25 times the workload
+VDD       1.70%                             1.70% at the workload
+VDD_TST   0.91%            0.215%           1.13% at 1.25 times the workload
+VSS       1.27%            0.184%           1.45% at 1.25 times the workload
 ========  ===============  ===============  =======================================
 
 ``ir_total.py`` adds the worst drops of the two levels wherever they lie. The
-hand-off maps are drawn by ``make ir-maps`` from runs TS4 and S12 at 1.25
+hand-off maps are drawn by ``make ir-maps`` from runs TS8 and S16 at 1.25
 times the workload, and each names its runs and its worst point in its title.
 
 8. Sign-off figures
@@ -338,21 +343,22 @@ the next table.
 =========================  =====================================================  ======================
 Check                      Result                                                 Run
 =========================  =====================================================  ======================
-Top setup, SS              +21.6 ps func, +21.0 ps tiles_off, +205.0 ps shift     TS4
-Top hold                   +15.7 ps at FF in every mode, +39.0 ps at SS           TS4
-Tile setup, SS             +93.0 ps func, +336 ps shift                           S12
-Tile hold                  +17.6 ps                                               S12
-Flat timing, func          setup +36.3 ps at SS, hold +15.7 ps at FF              ``flat_timing.tcl``, R1
-Flat timing, shift         setup +403.9 ps, hold +18.3 ps                         ``flat_timing.tcl``, R1
-Clock-pin slew, TT         34.5 ps, 0 of 1,994 pins over 60 ps                    TS4
-Top DRC                    no marker beyond a stock block's, on 297 of the        TS4
+Top setup, SS              +36.4 ps func, +33.3 ps tiles_off, +162.5 ps shift     TS8
+Top hold                   +9.4 ps at FF in func and shift, +10.7 ps tiles_off    TS8
+Tile setup, SS             +123.5 ps func, +341.5 ps shift                        S16
+Tile hold                  +11.1 ps                                               S16
+Flat timing, func          setup +50.5 ps at SS, hold +12.0 ps at FF              ``flat_timing.tcl``, R5
+Flat timing, shift         setup +173.1 ps, hold +15.7 ps                         ``flat_timing.tcl``, R5
+Clock-pin slew, TT         41.6 ps, 0 of 1,994 pins over 60 ps                    TS8
+Top DRC                    no marker beyond a stock block's, on 297 of the        TS8
                            1,482 windows of 10 um (a fifth)
-Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S12
+Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S16
                            windows of 10 um
-LVS, routing               pass at both levels                                    TS4, S12
-Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R1
-SLVT share of cells        top 9.43%, tile 0.07% (at most 35%)                    ``slvt_share.py``, R1
-Top mutants                23 of 30 (open), control 19 of 20                      TS4
+V0 under M1                every V0 of both GDS files meets an M1 edge            ``v0_flush.py``, R5
+LVS, routing               pass at both levels                                    TS8, S16
+Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R5
+SLVT share of cells        top 5.36%, tile 0.03% (at most 35%)                    ``slvt_share.py``, R5
+Top mutants                23 of 30 (open), control 19 of 20                      TS8
 =========================  =====================================================  ======================
 
 The sign-off command checks DRC on a sample of 10 um windows, as its ASAP7
@@ -364,7 +370,7 @@ windows, and the others are unchecked.
 
 The items below stay open at hand-off.
 
-1. The top is not signed off. Its mutant check in run TS4 caught 23 of 30
+1. The top is not signed off. Its mutant check in run TS8 caught 23 of 30
    drawn mutants against 26 needed. Each of the seven survivors has a bench
    test that reaches its state, and no port output differs from the
    unmutated design in any bench run. The tile's port rules catch survivors
@@ -375,11 +381,13 @@ The items below stay open at hand-off.
    APB4 at 250 MHz removes at most one record in 18 ``clk`` cycles, so a
    sustained fail rate above that, though below one a cycle, fills the
    512-entry log and stalls the stream. No record is lost.
-3. DRC ran on a sample of windows only. Run TS4 checked 297 of the top's
-   1,482 windows of 10 um (a fifth), and run S12 checked 36 of the
-   tile's 98. The chip's own DRC should cover the whole macro.
+3. DRC ran on a sample of windows only. Run TS8 checked 297 of the top's
+   1,482 windows of 10 um (a fifth), and run S16 checked 36 of the
+   tile's 98. The own V0 check reads every V0 of both GDS files, and no
+   other rule is checked over the whole macro. The chip's own DRC should
+   cover the whole macro.
 4. The log banks are the kit's ``fakeram_256x64``. Their cells in the GDS are
-   empty, the DRC of run TS4 took them as their LEF pins, and their timing
+   empty, the DRC of run TS8 took them as their LEF pins, and their timing
    view is typical only, which the constraints derate by 10%. The chip must
    supply a real memory with the same pins and timing.
 5. The manufacturer field of the IDCODE is 0 and must be set at chip

@@ -44,12 +44,12 @@ Record stage and fail FIFO (16 records)                        8,000
 
 The flat synthesis gives 25,732 cells against the planned 26,000. Layout adds
 about 3,200 more, which the plan leaves to the 12% growth allowance of the
-floorplan: a clock tree of about 520 buffers, 462 port buffers, one on each
-switching pin, about 1,700 repair buffers for slew and setup, and about 500
+floorplan: a clock tree of about 360 buffers, 462 port buffers, one on each
+switching pin, about 1,700 repair buffers for slew and setup, and about 480
 hold buffers, which sit on paths into the response and stream input registers
 and on the clk ports. Hold on the scan links is met by stitching the chains
-along the clock tree's branches (section 7). The tile then places 28,926 cells
-(Cell counts, section 2, run R3).
+along the clock tree's branches (section 7). The tile then places 28,710 cells
+(Cell counts, section 2, run R5).
 
 The stimulus side has no back-pressure. A beat passes the tile input register
 and the channel output registers and reaches every enabled core. When a shift
@@ -99,11 +99,11 @@ about 4,800 cells in all that only layout adds. It also put the control units
 at three times their size, since the TAP, the 1687 network, the APB slave, the
 power sequencer and the power controller synthesize to 732 cells against
 2,200. The data path came within 5% of its estimate. Layout adds the clock
-tree (466 buffers with the trunk), a port buffer on each of 2,744 switching
-ports, about 5,500 repair buffers on the long runs along the strip, and about
-3,500 hold buffers, two thirds of them on the channel outputs behind the
-clamps and on ``st_data``, which bring the top to 19,005 placed cells in
-run R3 (Cell counts, section 2).
+tree (489 buffers with the trunk), a port buffer on each of 2,737 switching
+ports, about 5,300 repair buffers on the long runs along the strip, and about
+2,400 hold buffers, 1,763 of them on the channel ports, behind the clamps and
+on ``st_data``, which bring the top to 17,691 placed cells in run R5 (Cell
+counts, section 2).
 
 The ingress register sits at the centre of the strip's north edge. Spine stage
 A, one for each half, lies a quarter of the die's width from the centre, and
@@ -179,11 +179,11 @@ document, on M5, with the pin gap at the centre. The balance delays, queues and
 the FIFO are kept away from the edge by region, so that the fan-out and the
 channel registers have the rows behind the pins. The tile routes on M1 to M5.
 
-Since the chains follow the clock tree, layout adds 7.7% to the scan
-netlist's area rather than 12%, and the cells fill 53.8% of the core of
-133.488 by 66.960 um. A core sized for 56% overflowed at global route (run K1
-of the hold recovery), so the tile keeps that outline, and its utilization
-stays below the plan.
+Since the chains follow the clock tree, layout adds 6.2% to the scan
+netlist's area rather than 12%, and the cells fill 53.4% of the core of
+133.488 by 66.960 um. Cores sized for 56% and 55% overflowed at global route
+(runs K1 to K3 of the hold recovery), so the tile keeps that outline, and its
+utilization stays below the plan.
 
 4.2 Top
 -------

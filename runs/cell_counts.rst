@@ -50,81 +50,85 @@ kind, with ``scripts/cell_counts.tcl``. The flow names each cell that it adds
 after the prefix of its step, and the script takes the kind from that prefix,
 checks it against the master, and sorts the cells of synthesis by master. A
 cell that fits no rule is listed and fails the count. The next table gives
-the layouts of the hold recovery (tile layout T7, top layout E9, run R3,
-commit 6b1f31f, column 1.1) beside release 1.0 (tile layout T6 and top layout
-E7, whose cells E8 and the 1.0.1 rebuild repeat). The 1.1 layouts are not
-released: the top's sign-off TS6 failed on one DRC marker
-(``hold_recovery.rst``, section 4). The hub column is eight tiles and the top.
+release 1.1 (tile layout T9, top layout E10, run R5, commit 670c463) beside
+release 1.0 (tile layout T6 and top layout E7, whose cells E8 and the 1.0.1
+rebuild repeat) and the first layouts of the hold recovery (T7 and E9, run
+R3, column R3). The hub column is eight tiles and the top.
 
-=========================================  =======  =======  =======  =======  ========  ========
-Kind                                       Tile     Tile     Top      Top      Hub       Hub
-                                           1.0      1.1      1.0      1.1      1.0       1.1
-=========================================  =======  =======  =======  =======  ========  ========
-Logic from synthesis                       18,341   18,315   4,599    4,568    151,327   151,088
-Logic remapped by setup repair             0        0        54       56       54        56
-Tie cells                                  29       28       118      117      350       341
-Scan flops                                 7,257    7,257    1,956    1,956    60,012    60,012
-Flops with asynchronous set and reset      0        0        38       38       38        38
-Clock gates                                82       82       26       26       682       682
-Clock tree buffers                         494      520      493      466      4,445     4,626
-Hold buffers                               3,725    528      6,223    3,508    36,023    7,732
-Port buffers                               462      462      2,735    2,744    6,431     6,440
-Repair buffers                             1,765    1,734    5,124    5,526    19,244    19,398
-Placed cells                               32,155   28,926   21,366   19,005   278,606   250,413
-Taps and end caps                          1,121    1,121    5,828    5,828    14,796    14,796
-=========================================  =======  =======  =======  =======  ========  ========
+=========================================  =======  =======  =======  =======  =======  =======  ========  ========
+Kind                                       Tile     Tile     Tile     Top      Top      Top      Hub       Hub
+                                           1.0      R3       1.1      1.0      R3       1.1      1.0       1.1
+=========================================  =======  =======  =======  =======  =======  =======  ========  ========
+Logic from synthesis                       18,341   18,315   18,317   4,599    4,568    4,547    151,327   151,083
+Logic remapped by setup repair             0        0        0        54       56       71       54        71
+Tie cells                                  29       28       28       118      117      117      350       341
+Scan flops                                 7,257    7,257    7,257    1,956    1,956    1,956    60,012    60,012
+Flops with asynchronous set and reset      0        0        0        38       38       38       38        38
+Clock gates                                82       82       82       26       26       26       682       682
+Clock tree buffers                         494      520      364      493      466      489      4,445     3,401
+Hold buffers                               3,725    528      475      6,223    3,508    2,442    36,023    6,242
+Port buffers                               462      462      462      2,735    2,744    2,737    6,431     6,433
+Repair buffers                             1,765    1,734    1,725    5,124    5,526    5,268    19,244    19,068
+Placed cells                               32,155   28,926   28,710   21,366   19,005   17,691   278,606   247,371
+Taps and end caps                          1,121    1,121    1,121    5,828    5,828    5,828    14,796    14,796
+=========================================  =======  =======  =======  =======  =======  =======  ========  ========
 
 The placed totals equal ``placed_cells`` of the sign-off runs. The top also
 holds the eight tiles and the two SRAMs, which the table leaves out. The
 clock tree of the top counts the 21 buffers of the ``clk`` trunk and the two
-SRAM clock buffers. The 1.1 flow removes the 20 buffers that synthesis put on
-each level's scan outputs and that stitching left without a load (8 in the
-top), and eight leaf buffers of the top's trunk that served only a tile pin.
+SRAM clock buffers. Since R3 the flow removes the 20 buffers that synthesis
+put on each level's scan outputs and that stitching left without a load (8 in
+the top), and eight leaf buffers of the top's trunk that served only a tile
+pin. Release 1.1's tile tree is built to a skew limit of 40 ps, and the top's
+setup repair at global route sizes without buffering (``hold_recovery.rst``,
+section 5).
 
 Where the hold buffers sit is given in the next table. Their ends were traced
 through the flow's buffers.
 
-=====================================================  ======  ======  ======  ======
-Hold buffers between                                   Tile    Tile    Top     Top
-                                                       1.0     1.1     1.0     1.1
-=====================================================  ======  ======  ======  ======
-Registers and the scan inputs of registers             3,420   12      1,108   41
-``ch_so`` ports and the tiles' ``ch_so`` pins                          2,114   0
-Clamps and the ``ch_si`` and ``ch_wrp`` ports                          1,601   2,327
-``st_data`` ports and the ingress register                             414     338
-Logic and the SRAM inputs                                              118     132
-Registers, ports and logic otherwise                   305     516     868     670
-Total                                                  3,725   528     6,223   3,508
-=====================================================  ======  ======  ======  ======
+=====================================================  ======  ======  ======  ======  ======  ======
+Hold buffers between                                   Tile    Tile    Tile    Top     Top     Top
+                                                       1.0     R3      1.1     1.0     R3      1.1
+=====================================================  ======  ======  ======  ======  ======  ======
+Registers and the scan inputs of registers             3,420   12      20      1,108   41      18
+``ch_so`` ports and the tiles' ``ch_so`` pins                                  2,114   0       429
+Clamps and the ``ch_si`` and ``ch_wrp`` ports                                  1,601   2,327   1,100
+``st_data`` ports and the ingress register                                     414     338     234
+Logic and the SRAM inputs                                                      118     132     102
+Registers, ports and logic otherwise                   305     516     455     868     670     559
+Total                                                  3,725   528     475     6,223   3,508   2,442
+=====================================================  ======  ======  ======  ======  ======  ======
 
 The scan links lost nearly all of theirs once the chains follow the clock
 tree's branches (``hold_recovery.rst``). In the tile the rest sit on paths
 into the response and stream input registers and on the clk ports, which
-keep the 20 ps of hold that 1.0 gave them. The top's port classes hold 2,665
-against 4,129, though their split moved from ``ch_so`` to the channel outputs.
+keep the 20 ps of hold that 1.0 gave them. The top's port classes hold 1,763
+in release 1.1 against 4,129 in 1.0, and the buffers outside them 679 against
+2,094. Their split moved again: 429 of them now sit on ``ch_so``.
 
 3. Hub against the estimate
 ===========================
 
-The hub places 250,413 cells in run R3, 28,913 (13%) above the estimate
-of 221,500, which is eight tiles of 26,000 and a top of 13,500. Release 1.0
-placed 278,606. The comparison is given in the next table.
+The hub places 247,371 cells in run R5 (release 1.1), 25,871 (11.7%) above
+the estimate of 221,500, which is eight tiles of 26,000 and a top of 13,500.
+Release 1.0 placed 278,606 and run R3 250,413. The comparison is given in the
+next table.
 
 ======  ===========  ==========  =========  ==========  ==========
 Level   Estimate     Flat        Placed     Added in    Above the
                      synthesis              layout      estimate
 ======  ===========  ==========  =========  ==========  ==========
-Tile    26,000       25,732      28,926     3,194       2,926
-Top     13,500       6,793       19,005     12,212      5,505
-Hub     221,500      212,649     250,413    37,764      28,913
+Tile    26,000       25,732      28,710     2,978       2,710
+Top     13,500       6,793       17,691     10,898      4,191
+Hub     221,500      212,649     247,371    34,722      25,871
 ======  ===========  ==========  =========  ==========  ==========
 
 Both levels came under their estimate at synthesis, the top by half, because
 its estimate held about 4,800 cells of port buffers and clock tree, which only
 layout adds, and about 1,500 more cells of control than synthesis gives
 (specification, section 2.2). The whole difference lies in the cells that
-layout adds: in the tile the clock tree (520), repair (1,734), port (462) and
-hold buffers (528), and in the top mostly repair (5,526) and hold buffers
-(3,508) and the port buffers of its 2,744 switching ports. The top's repair
-buffers come from setup repair on the long runs along the strip at placement
-and at global route.
+layout adds: in the tile the clock tree (364), repair (1,725), port (462) and
+hold buffers (475), and in the top mostly repair (5,268) and hold buffers
+(2,442) and the port buffers of its 2,737 switching ports. The top's repair
+buffers come from the electrical repair of the long runs along the strip at
+placement and from setup repair at placement and after the tree.
