@@ -25,7 +25,7 @@ KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA
                    $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                $(KIT_LIB_DIR)/fakeram_256x64.lib
 
-FLOW_SCRIPTS := flow/lib.tcl flow/run.tcl flow/scan.tcl flow/report.tcl $(LAYOUT_HOOKS)
+FLOW_SCRIPTS := flow/lib.tcl flow/run.tcl flow/scan.tcl scripts/scan_order.py flow/report.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all synth-tile place-tile route-tile layout-tile abstract-tile signoff-tile \
         tac_tile-layout tomur_tac-layout signoff-tac_tile signoff-tomur_tac synth-top place-top ci-flow equivalence-tile \

@@ -12,21 +12,23 @@ detailed_placement
 set_wire_rc -clock -layer $clock_wire_layer
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew
 
-# ---------------------------------------------------------------- chains on the tree
-# Placement stitched the chains before the tree existed, so neighbours in a
-# chain often sat on different branches, and their skew took hold buffers in
-# shift mode. The chains now follow the branches, before any repair.
-scan_restitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains_cts txt]
-
 # ---------------------------------------------------------------- budgets after the tree
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- chains on the tree
+# Placement stitched the chains before the tree existed, so neighbours in a
+# chain often sat on different branches, and their skew took hold buffers in
+# shift mode. The chains are stitched again before any repair, each link
+# priced at its length and at the hold slack that the tree's arrivals give.
+scan_restitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains_cts txt]
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 # The database before hold repair, for the causes of hold misses
 write_db [stage_file 6_cts_prehold odb]
 boundary_hold $hold_margin

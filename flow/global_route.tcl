@@ -23,7 +23,7 @@ source flow/report.tcl
 # ---------------------------------------------------------------- repair on routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$groute_setup_options
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 boundary_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -543,12 +543,144 @@ proc remove_unloaded {nets} {
     return [list $cells $removed]
 }
 
+# ---------------------------------------------------------------- order by wire and skew
+# Early and late arrival of the rising clock at a pin, at one scene, in ps.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene $pin}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\(\S+ \^\) r (\S+) f (\S+)} $line -> rise fall]} continue
+        foreach value [list $rise $fall] {
+            if {[regexp {^(-?[0-9.]+):(-?[0-9.]+)$} $value -> early late]} {
+                return [list $early $late]
+            }
+        }
+    }
+    error "scan: no clock arrival at $pin in scene $scene"
+}
+
+proc pin_arrivals {pin} {
+    return [concat [clock_arrival $pin ff] [clock_arrival $pin ss]]
+}
+
+# Earliest arrival of either edge at a flop's output, at one scene, in ps.
+proc output_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene $pin}
+    set earliest {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\(\S+ \^\) r (\S+) f (\S+)} $line -> rise fall]} continue
+        foreach value [list $rise $fall] {
+            if {[regexp {^(-?[0-9.]+):} $value -> early] && ($earliest eq "" || $early < $earliest)} {
+                set earliest $early
+            }
+        }
+    }
+    if {$earliest eq ""} {
+        error "scan: no arrival at $pin in scene $scene"
+    }
+    return $earliest
+}
+
+proc term_center {term} {
+    if {[string match *dbBTerm* $term]} {
+        set box [$term getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [flop_center [$term getInst]]
+}
+
+# The chains of one clock from scan_order.py, which prices each link at its
+# length and at the skew that it puts against hold, from the built tree's
+# arrivals at FF and SS.
+proc priced_chains {clock flops ends work} {
+    set block [scan_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set stem $work/scan_order_$clock
+
+    set stream [open $stem.flops w]
+    set nets {}
+    foreach inst $flops {
+        lassign [flop_center $inst] x y
+        set leaf [[$inst findITerm CLK] getNet]
+        dict set nets [$leaf getName] $leaf
+        set name [string map {\\ {}} [$inst getName]]
+        set output [get_pins $name/QN]
+        puts $stream [format "%s %.3f %.3f %s %.2f %.2f %.2f %.2f %.2f %.2f" [$inst getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$leaf getName] \
+            {*}[pin_arrivals [get_pins $name/CLK]] [output_arrival $output ff] [output_arrival $output ss]]
+    }
+    close $stream
+
+    # the tree above the leaves, with the pessimism that a common net returns
+    set stream [open $stem.tree w]
+    set pending [dict values $nets]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set parent [clock_parent $net]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            set crpr {0.0 0.0}
+        } else {
+            set pin [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+            lassign [pin_arrivals $pin] ff_early ff_late ss_early ss_late
+            set crpr [list [expr {$ff_late - $ff_early}] [expr {$ss_late - $ss_early}]]
+        }
+        puts $stream [format "%s %s %.2f %.2f" [$net getName] \
+            [expr {$parent eq "NULL" ? "-" : [$parent getName]}] {*}$crpr]
+        if {$parent ne "NULL"} {
+            lappend pending $parent
+        }
+    }
+    close $stream
+
+    set stream [open $stem.chains w]
+    set index 0
+    foreach {head tail} $ends {
+        lassign $head hx hy
+        lassign $tail tx ty
+        puts $stream [format "%d %.3f %.3f %.3f %.3f" $index [expr {double($hx) / $dbu}] [expr {double($hy) / $dbu}] \
+            [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}]]
+        incr index
+    }
+    close $stream
+
+    set log [exec python3 scripts/scan_order.py $stem.flops $stem.tree $stem.chains $stem.order]
+    puts $log
+
+    set by_name {}
+    foreach inst $flops {
+        dict set by_name [$inst getName] $inst
+    }
+    set chains {}
+    set members {}
+    set stream [open $stem.order]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^chain \d+$} $line]} {
+            if {[llength $members]} {
+                lappend chains $members
+            }
+            set members {}
+        } else {
+            lappend members [dict get $by_name $line]
+        }
+    }
+    close $stream
+    lappend chains $members
+    if {[llength $chains] != [llength $ends] / 2 ||
+        [llength [concat {*}$chains]] != [llength $flops]} {
+        error "scan: the order for $clock does not hold its [llength $flops] flops in [expr {[llength $ends] / 2}] chains"
+    }
+    return $chains
+}
+
 # The chains stitched again on the built clock tree. Each chain keeps its
-# ports, clock and length, and its flops now follow the tree: one branch
-# after another, with neighbouring branches under one parent where the tree
-# allows. Consecutive flops on one branch see nearly no skew between them,
-# so far fewer scan links need hold buffers.
-# A stretch of the branch order may hold no register that can end a chain,
+# ports, clock and length. The order starts from the tree (one branch after
+# another) and from location, and scan_order.py keeps whichever ends
+# cheaper once each link is priced at its wire and its expected hold slack,
+# so that links cross branches only where the arrivals allow.
+# A stretch of the order may hold no register that can end a chain,
 # by the level's own rule (clear_chain_ends). Such a chain takes the nearest
 # such register of a neighbouring chain, in the stretch nearest it, and gives
 # that chain its own last member in return, so that lengths stay as they were.
@@ -667,13 +799,18 @@ proc scan_restitch {chains limit first_port report} {
             set start [flop_center [lindex [dict get $old $clock] 0 0]]
         }
         set ordered [branch_order [dict get $by_clock $clock] $band $start]
-        set total [llength $ordered]
-        set ranges {}
+        set ends {}
         for {set chain 0} {$chain < $count} {incr chain} {
-            set first [expr {$total * $chain / $count}]
-            set last  [expr {$total * ($chain + 1) / $count - 1}]
-            lappend ranges [lrange $ordered $first $last]
+            set head [dict get $heads [expr {$port + $chain}]]
+            set driver [driver_of $head]
+            if {$driver ne "NULL"} {
+                set head_point [flop_center [$driver getInst]]
+            } else {
+                set head_point [term_center [lindex [$head getBTerms] 0]]
+            }
+            lappend ends $head_point [term_center [dict get $tails [expr {$port + $chain}]]]
         }
+        set ranges [priced_chains $clock $ordered $ends $::env(FLOW_OUT)]
         set ranges [lend_chain_ends $ranges $clock [dict keys $chains]]
         for {set chain 0} {$chain < $count} {incr chain} {
             set members [clear_chain_ends [lindex $ranges $chain] $clock [dict keys $chains]]

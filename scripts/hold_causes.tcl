@@ -44,6 +44,22 @@ proc clock_net {name} {
     return [[$inst findITerm CLK] getNet]
 }
 
+# Manhattan distance in um between two flops' centres.
+proc link_length_um {from to} {
+    set distance 0
+    set centres {}
+    foreach name [list $from $to] {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "no instance $name"
+        }
+        set box [$inst getBBox]
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign $centres x1 y1 x2 y2
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([$::block getDbUnitsPerMicron])}]
+}
+
 # The branch above a leaf: the net at the input of the leaf's driver.
 proc parent_net {net} {
     foreach iterm [$net getITerms] {
@@ -69,7 +85,8 @@ if {[llength $pins] == 0} {
 set ends [find_timing_paths -to $pins -path_delay min -corner ff -group_path_count [llength $pins] \
               -endpoint_path_count 1 -unique_paths_to_endpoint]
 set stream [open $::env(CAUSE_TABLE) w]
-puts $stream [format "%-8s %8s %8s %8s %8s %8s %8s" class slack skew data hold crpr uncert]
+puts $stream [format "%-8s %8s %8s %8s %8s %8s %8s %8s %8s %8s  %s" class slack skew data hold crpr uncert \
+    length launch capture "launch_flop capture_flop"]
 set count 0
 foreach end $ends {
     if {![$end is_check]} continue
@@ -95,7 +112,9 @@ foreach end $ends {
     } else {
         set class apart
     }
-    puts $stream [format "%-8s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $class $slack $skew $data $hold $crpr $uncert]
+    set length [link_length_um [regsub -all {\\} $launch ""] [regsub -all {\\} $capture ""]]
+    puts $stream [format "%-8s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s %s" $class $slack $skew \
+        $data $hold $crpr $uncert $length $source $target $launch $capture]
     incr count
 }
 close $stream

@@ -78,8 +78,8 @@ set slew_margin        20
 # ---------------------------------------------------------------- global route
 # The pin edge is the densest place, so M2 and M3 keep room for pin access.
 set route_adjustments  {M2 0.45 M3 0.30 M4 0.20 M5 0.15}
-# Setup repair on the global routes may size, swap and buffer.
-set groute_setup_options {}
+# Setup repair after the tree and on the global routes may size, swap and buffer.
+set setup_repair_options {}
 
 # ---------------------------------------------------------------- detailed route
 set route_bottom_layer M1

@@ -136,8 +136,11 @@ clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clo
     -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
 # ---------------------------------------------------------------- chains on the trees
-# The chains follow the branches of the built trees, as in the tile, with
-# the top's own rule for their ends.
+# The chains are stitched again on the built trees' arrivals, as in the
+# tile, with the top's own rule for their ends.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
 source flow/tomur_tac/chain_ends.tcl
 scan_restitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains_cts txt]
 
@@ -300,7 +303,7 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 # The database before hold repair, for the causes of hold misses
 write_db [stage_file 6_cts_prehold odb]
 repair_timing -hold -hold_margin $hold_margin

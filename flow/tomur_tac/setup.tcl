@@ -111,12 +111,13 @@ set slew_margin        20
 # ---------------------------------------------------------------- global route
 # The bundles cross the strip on M5, so it keeps the most of its room.
 set route_adjustments  {M2 0.30 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
-# Setup repair on the global routes sizes and swaps cells but adds no
-# buffers: release 1.0 closed 161 ps there by sizing alone, while run C3
-# inserted 540 buffers there on the strip's long runs and removed 177. The
-# routed repair keeps its buffering (run B2, runs/hold_recovery.rst
-# section 5).
-set groute_setup_options {-skip_buffering}
+# Setup repair after the tree and on the global routes sizes and swaps cells
+# but adds no buffers: release 1.0 closed 161 ps at global route by sizing
+# alone, while run C3 inserted 540 buffers there on the strip's long runs and
+# removed 177. Sizing alone after the tree too took the repair buffers from
+# 5,268 to 5,117 (run B3). The routed repair keeps its buffering
+# (runs/hold_recovery.rst section 5).
+set setup_repair_options {-skip_buffering}
 
 # ---------------------------------------------------------------- detailed route
 set route_bottom_layer M1
