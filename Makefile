@@ -24,6 +24,7 @@ KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
                    $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                $(KIT_LIB_DIR)/fakeram_256x64.lib
+KIT_GDS     := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 FLOW_SCRIPTS := flow/lib.tcl flow/run.tcl flow/scan.tcl scripts/scan_order.py flow/report.tcl $(LAYOUT_HOOKS)
 
@@ -101,7 +102,11 @@ $(2)/9_eco.sha: $(2)/8_route.odb flow/eco.tcl $(3) FORCE
 $(2)/9_eco.odb: $(2)/9_eco.sha
 	$$(call run_stage,$(1),eco)
 
-$(2)/final.sha: $(2)/9_eco.odb flow/fill.tcl $(wildcard flow/$(1)/wire_edits.tcl) $(3) FORCE
+$(2)/cell_v0.txt: scripts/cell_v0.py $(KIT_GDS)
+	@mkdir -p $(2)/logs
+	$(PYTHON) scripts/cell_v0.py $$@ $(KIT_GDS) > $(2)/logs/cell_v0.log 2>&1 || { tail -20 $(2)/logs/cell_v0.log; exit 1; }
+
+$(2)/final.sha: $(2)/9_eco.odb flow/fill.tcl flow/v0_mend.tcl $(2)/cell_v0.txt $(3) FORCE
 	$$(stamp)
 $(2)/final.odb: $(2)/final.sha
 	$$(call run_stage,$(1),fill)

@@ -18,7 +18,8 @@ source flow/report.tcl
 # counts, as it does at sign-off.
 unset_case_analysis [get_ports $scan_enable]
 boundary_hold $eco_hold_margin
-repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rules $route_bottom_layer $route_top_layer
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rules $route_bottom_layer $route_top_layer \
+    $route_via_in_pin
 read_sdc $sdc_file
 
 # ---------------------------------------------------------------- after

@@ -5,11 +5,11 @@
 set ::clock_tree_built 1
 open_stage 9_eco $timing_corners
 
-# ---------------------------------------------------------------- wire edits
-# Hand edits of single wires, each with its reason, where the level has any.
-if {[file exists flow/$level/wire_edits.tcl]} {
-    source flow/$level/wire_edits.tcl
-}
+# ---------------------------------------------------------------- V0s under routed M1
+source flow/v0_mend.tcl
+set report_dir $::env(FLOW_OUT)/reports/final
+file mkdir $report_dir
+mend_buried_v0 [stage_file cell_v0 txt] $report_dir/v0_mend_drc.rpt
 
 # ---------------------------------------------------------------- fill
 # Fillers close every row, so that wells and implants run unbroken between

@@ -122,6 +122,11 @@ set setup_repair_options {-skip_buffering}
 # ---------------------------------------------------------------- detailed route
 set route_bottom_layer M1
 set route_top_layer    M7
+# The router joined two V1s over a cell's V0 by an M1 patch across the pin's
+# stub, which the kit's deck flags (V0.M1.AUX.3) and the router's rules miss.
+# Vias that enter a pin from above stay on M1, which kept the release 1.1
+# tile free of such patches at three routings.
+set route_via_in_pin   {M1 M1}
 
 # ---------------------------------------------------------------- routed repair
 # The repair's working parasitics read a ch_si output 11 ps better than the
