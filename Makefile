@@ -26,7 +26,7 @@ KIT_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA
                $(KIT_LIB_DIR)/fakeram_256x64.lib
 KIT_GDS     := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-FLOW_SCRIPTS := flow/lib.tcl flow/run.tcl flow/scan.tcl scripts/scan_order.py flow/report.tcl $(LAYOUT_HOOKS)
+FLOW_SCRIPTS := flow/lib.tcl flow/run.tcl flow/scan.tcl scripts/scan_order.py flow/spares.tcl flow/report.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all synth-tile place-tile route-tile layout-tile abstract-tile signoff-tile \
         tac_tile-layout tomur_tac-layout signoff-tac_tile signoff-tomur_tac synth-top place-top ci-flow equivalence-tile \

@@ -8,6 +8,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------- first placement
 global_placement -timing_driven -density $place_density
 
+# ---------------------------------------------------------------- spare flop clocks
+spare_clocks
+
 # ---------------------------------------------------------------- chains
 scan_stitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains txt]
 

@@ -7,6 +7,7 @@ set stage $::env(FLOW_STAGE)
 
 source flow/lib.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source $::env(FLOW_HOOKS)
 source flow/$level/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
@@ -15,4 +16,9 @@ if {[file exists flow/$level/$stage.tcl]} {
     source flow/$level/$stage.tcl
 } else {
     source flow/$stage.tcl
+}
+
+# ---------------------------------------------------------------- spare cells
+if {$stage in {swap place cts global_route route eco fill}} {
+    spare_census
 }

@@ -26,10 +26,17 @@ set flow_kinds {
 }
 set synthesis_name {^_[0-9]+_$|[.$]}
 
+# Spare cells and their ties carry the prefix of the spare groups, and are
+# counted apart before any other kind can take them.
+set spare_name {^spare_}
+
 proc kind_of {inst} {
     set name   [string map {\\ {}} [$inst getName]]
     set master [$inst getMaster]
     set cell   [$master getName]
+    if {[regexp $::spare_name $name]} {
+        return spare
+    }
     if {[string match FILLER* $cell]} {
         return fill
     }
@@ -57,7 +64,7 @@ proc kind_of {inst} {
     return ""
 }
 
-set kinds {logic remapped ties scan_flops other_flops clock_gates clock_tree hold port repair}
+set kinds {logic remapped ties scan_flops other_flops clock_gates clock_tree hold port repair spare}
 set apart {taps fill}
 foreach kind [concat $kinds $apart] {
     dict set counts $kind 0
@@ -113,7 +120,7 @@ proc end_name {iterm} {
         append unit " "
     }
     switch -- [kind_of $inst] {
-        scan_flops - other_flops {
+        scan_flops - other_flops - spare {
             set pin [[$iterm getMTerm] getName]
             return [expr {$pin eq "SI" ? "${unit}scan in" : "${unit}registers"}]
         }

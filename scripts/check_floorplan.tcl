@@ -532,6 +532,23 @@ foreach inst [$block getInsts] {
 }
 note "[dict size $visited] of $scan_flops scan flops in [expr {$port - $scan_first_port}] chains"
 
+# Spare flops are scan flops, on the chains like the rest.
+set spares 0
+set spare_area 0.0
+set spare_flops 0
+set spare_chained 0
+foreach inst [standard_cells] {
+    if {![string match $spare_prefix* [$inst getName]]} continue
+    set master [$inst getMaster]
+    incr spares
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[is_scan_flop $inst]} {
+        incr spare_flops
+        incr spare_chained [dict exists $visited [$inst getName]]
+    }
+}
+note [format "%d spare cells, %.1f um2, %d of %d spare flops in chains" $spares $spare_area $spare_chained $spare_flops]
+
 # ---------------------------------------------------------------- routing layers
 set limits [open signoff/$level.limits.toml]
 regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer

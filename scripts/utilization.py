@@ -96,7 +96,7 @@ def read_sites(paths):
 
 
 # ---------------------------------------------------------------- checks
-def tile_utilization(path, macros, sites):
+def tile_utilization(path, macros, sites, spare_prefix):
     rows, components = read_def(path)
     if not rows:
         raise LayoutError(f"{path}: no rows")
@@ -108,6 +108,8 @@ def tile_utilization(path, macros, sites):
     area = 0.0
     counted = 0
     spacers = 0
+    spare_area = 0.0
+    spares = 0
     for name, master, *_ in components:
         if master not in macros:
             raise LayoutError(f"{path}: component {name} is a {master}, which no LEF defines")
@@ -115,10 +117,16 @@ def tile_utilization(path, macros, sites):
         if kind[:2] == ["CORE", "SPACER"]:
             spacers += 1
             continue
+        if name.startswith(spare_prefix):
+            spare_area += width * height
+            spares += 1
+            continue
         area += width * height
         counted += 1
     print(f"utilization: {path}: {counted} cells and macros, {area:.1f} um2 on a core of "
           f"{core[2] - core[0]:.3f} by {core[3] - core[1]:.3f} um; {spacers} fill and decap cells left out")
+    print(f"utilization: {path}: {spares} spare cells, {spare_area:.1f} um2 "
+          f"({100.0 * spare_area / core_area:.2f}% of the core), left out")
     return 100.0 * area / core_area
 
 
@@ -164,6 +172,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=3.0, help="allowed distance from the target in points")
     parser.add_argument("--channel-max", type=float, default=10.0, help="widest channel in um")
     parser.add_argument("--tile", default="tac_tile")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     arguments = parser.parse_args()
 
     lefs = kit_lefs + arguments.lef
@@ -175,7 +184,7 @@ def main():
     macros.update(read_macros([arguments.tile_lef]))
 
     failed = False
-    share = tile_utilization(arguments.tile_def, macros, sites)
+    share = tile_utilization(arguments.tile_def, macros, sites, arguments.spare_prefix)
     print(f"FIGURE tile_utilization_pct {share:.2f}")
     if abs(share - arguments.target) > arguments.tolerance:
         print(f"utilization: {share:.2f}% is more than {arguments.tolerance:g} points from {arguments.target:g}%")

@@ -39,6 +39,26 @@ set scan_chain_limit   500
 set scan_first_port    0
 set scan_enable        scan_en
 
+# ---------------------------------------------------------------- spare cells
+# Groups of spare cells in the logic's RVT flavour, for changes in metal
+# alone. The kit has no mux, so AO22 with a spare inverter on the select
+# stands in. One group sits at the centre of each 19 x 16.7 um cell of the
+# grid over the rows, 7 by 4, which leaves no register farther than about
+# 18 um from a group.
+set spare_prefix       spare_
+set spare_flavour      R
+set spare_mix          {INVx1 2 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 AO22x1 1 BUFx2 1 SDFHx1 1}
+set spare_tie_low      TIELOx1
+set spare_tie_high     TIEHIx1
+# Inputs go to the TIELO but for these cells and pins. With all three
+# inputs of an AOI21 or OAI21 on one tie, the router ran the tie through
+# the small A2 pin and joined its two accesses in M1 over the pin's V0,
+# eight times in the tile. On the other tie, A2 is reached once.
+set spare_tied_high    {NAND2x1 AOI21x1/A2 OAI21x1/A2}
+set spare_pitch        {19.0 16.7}
+set spare_clock        clk
+set spare_groups       {}
+
 # ---------------------------------------------------------------- placement
 set place_density      0.62
 

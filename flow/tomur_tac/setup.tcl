@@ -80,6 +80,25 @@ set scan_enable        scan_en
 # of the synchronizers, whose resets synthesis folds into their data gates.
 set scan_end_registers {u_spine.clamp_off_local* u_spine.tile_reset_local* u_apb.decoded_q* *_sync.stage2*}
 
+# ---------------------------------------------------------------- spare cells
+# The tile's groups, on a grid of one row along the middle of the strip,
+# two to each tile column. The named groups stand where placement puts
+# their units (name, clock, unit, centre in um): the APB slave and the TAP
+# at the west region's east edge, the drain west of the banks.
+set spare_prefix       spare_
+set spare_flavour      R
+set spare_mix          {INVx1 2 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 AO22x1 1 BUFx2 1 SDFHx1 1}
+set spare_tie_low      TIELOx1
+set spare_tie_high     TIEHIx1
+set spare_tied_high    {NAND2x1 AOI21x1/A2 OAI21x1/A2}
+set spare_pitch        {70.5 56.7}
+set spare_clock        clk
+set spare_groups       {
+    apb    pclk  u_apb.     62.0  96.0
+    tap    tck   u_tap.     58.0  86.0
+    drain  clk   u_drain.  506.0  90.0
+}
+
 # ---------------------------------------------------------------- placement
 set place_density      0.60
 set place_setup_margin 10
