@@ -9,9 +9,11 @@ set timing_views {}
 
 # ---------------------------------------------------------------- floorplan
 # The core holds the scan netlist, with room for the clock tree, repair
-# buffers and taps, at the final utilization of the plan.
+# buffers and taps, at the final utilization of the plan. The growth from
+# the scan netlist to the routed cells is the 6.9% that release 1.1's
+# routed tile showed (4,777 um2 against 4,468).
 set target_utilization 0.56
-set growth             0.12
+set growth             0.069
 set aspect             2.0
 set core_margin        1.08
 set tap_distance       24
@@ -97,7 +99,10 @@ set slew_margin        20
 
 # ---------------------------------------------------------------- global route
 # The pin edge is the densest place, so M2 and M3 keep room for pin access.
-set route_adjustments  {M2 0.45 M3 0.30 M4 0.20 M5 0.15}
+# At the 56% outline the horizontal layers overflowed under the pin gap, on
+# M2 above all, while M2 was a third full over the whole tile. A reserve of
+# 35% there still routed with no marker.
+set route_adjustments  {M2 0.35 M3 0.30 M4 0.20 M5 0.15}
 # Setup repair after the tree and on the global routes may size, swap and buffer.
 set setup_repair_options {}
 
