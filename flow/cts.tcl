@@ -32,7 +32,7 @@ repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 # The database before hold repair, for the causes of hold misses
 write_db [stage_file 6_cts_prehold odb]
 boundary_hold $hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Setup repair takes buffers off the nets that case analysis holds, so
 # their limits are repaired once more, with room left for routed wires.

@@ -19,7 +19,7 @@ source flow/report.tcl
 unset_case_analysis [get_ports $scan_enable]
 boundary_hold $eco_hold_margin
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rules $route_bottom_layer $route_top_layer \
-    $route_via_in_pin
+    $route_via_in_pin $hold_repair_options
 read_sdc $sdc_file
 
 # ---------------------------------------------------------------- after

@@ -89,6 +89,10 @@ set clock_max_skew     40
 # drift, so the tree needs none of its own.
 set setup_margin       10
 set hold_margin        9
+# The tile keeps the router's padding of ends that meet hold narrowly: its
+# hold buffers stay within release 1.1's with it, and its views carry that
+# hold into the top's flat timing.
+set hold_repair_options {}
 
 # The clk ports keep the 20 ps of hold that release 1.0 gave them, so that
 # the tile's views ask the top's port paths for no more hold than before.

@@ -20,11 +20,13 @@ proc resets_as {inst pattern} {
 proc clear_chain_ends {members clock clocks} {
     set members [clear_synchronizer_ends $members $clock $clocks]
     foreach pattern [concat $::scan_end_registers synchronous] {
-        for {set i [expr {[llength $members] - 1}]} {$i > 0} {incr i -1} {
+        for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
             set inst [lindex $members $i]
-            if {[resets_as $inst $pattern] && ![is_sync_first_stage $inst $clock $clocks]} {
-                return [concat [lreplace $members $i $i] [list $inst]]
-            }
+            if {![resets_as $inst $pattern] || [is_sync_first_stage $inst $clock $clocks]} continue
+            # The first member may end the chain if the next can start it.
+            if {$i == 0 && ([llength $members] < 2 ||
+                            [is_sync_first_stage [lindex $members 1] $clock $clocks])} continue
+            return [concat [lreplace $members $i $i] [list $inst]]
         }
     }
     error "scan: a chain on $clock holds no register that resets"

@@ -135,14 +135,6 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $c
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
-# ---------------------------------------------------------------- chains on the trees
-# The chains are stitched again on the built trees' arrivals, as in the
-# tile, with the top's own rule for their ends.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-estimate_parasitics -placement
-source flow/tomur_tac/chain_ends.tcl
-scan_restitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains_cts txt]
 
 # ---------------------------------------------------------------- tile clock pins
 # A tile's registers come its own insertion delay after its clock pin, and
@@ -301,12 +293,20 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- chains on the trees
+# The chains are stitched again on the built trees' arrivals, as in the
+# tile, with the top's own rule for their ends. They follow the tile clock
+# pins, whose choice reads the trees before the constraints are read again.
+source flow/tomur_tac/chain_ends.tcl
+scan_restitch $scan_chains $scan_chain_limit $scan_first_port [stage_file scan_chains_cts txt]
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 # The database before hold repair, for the causes of hold misses
 write_db [stage_file 6_cts_prehold odb]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

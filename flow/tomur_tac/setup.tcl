@@ -125,6 +125,12 @@ set clock_tile_reach   40.0
 # keeps its own.
 set setup_margin       10
 set hold_margin        5
+# Hold repair cures the ends that miss the margin and pads no others. The
+# router also pads ends that meet hold narrowly, against coupling and
+# variation that the sign-off does not time beyond its derates and the 8 ps
+# of uncertainty, and at the top's 2,000 port ends that padding took 1,600
+# to 4,000 buffers from one placement to the next.
+set hold_repair_options {-hold_missed_only}
 set slew_margin        20
 
 # ---------------------------------------------------------------- global route
