@@ -27,9 +27,10 @@ proc extract_for_timing {rules} {
 # ---------------------------------------------------------------- routed repair
 # Each round repairs on extracted wires, routes the touched nets again and
 # is taken back if it made the design worse.
-proc repair_routed {rounds setup hold rules bottom top via_in_pin} {
+proc repair_routed {rounds setup hold rules bottom top via_in_pin hold_options} {
     repair_routed_timing -rounds $rounds -setup_margin $setup -hold_margin $hold \
         -extract_args [list -ext_model_file $rules] \
+        -hold_args $hold_options \
         -design_args [list -case_ports] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
                          -via_in_pin_bottom_layer [lindex $via_in_pin 0] -via_in_pin_top_layer [lindex $via_in_pin 1]]
