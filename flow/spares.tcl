@@ -282,7 +282,7 @@ proc spare_clocks {} {
     foreach flop $spare_flops {
         regexp "^$::spare_prefix\(\[^_\]+\)_" [$flop getName] -> group
         set clock [clock_source [[$flop findITerm CLK] getNet]]
-        if {$group ni $named} {
+        if {$group ni $named && $::spare_nearest_clock} {
             lassign [flop_center $flop] fx fy
             set nearest [lrange [lsort -integer -index 0 [lmap item $registers {
                 lassign $item x y source

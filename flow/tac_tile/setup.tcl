@@ -59,6 +59,7 @@ set spare_tie_high     TIEHIx1
 set spare_tied_high    {NAND2x1 AOI21x1/A2 OAI21x1/A2}
 set spare_pitch        {19.0 16.7}
 set spare_clock        clk
+set spare_nearest_clock 1
 set spare_groups       {}
 
 # ---------------------------------------------------------------- placement

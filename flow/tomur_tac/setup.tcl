@@ -93,6 +93,9 @@ set spare_tie_high     TIEHIx1
 set spare_tied_high    {NAND2x1 AOI21x1/A2 OAI21x1/A2}
 set spare_pitch        {70.5 56.7}
 set spare_clock        clk
+# The grid's flops stay on clk. Moved to tck where tile pins were nearest,
+# two of them stretched tck's tree over the strip from 44 to 81 buffers.
+set spare_nearest_clock 0
 set spare_groups       {
     apb    pclk  u_apb.     62.0  96.0
     tap    tck   u_tap.     58.0  86.0
