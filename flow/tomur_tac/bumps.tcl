@@ -35,11 +35,12 @@ set half        [expr {$bump_size / 2}]
 
 # ---------------------------------------------------------------- array
 # Columns are centred on the die. Two rows lie over the tile row, centred on
-# it, and the third over the strip.
+# the space that the floorplan keeps for it below the strip, so that a
+# shorter tile moves no bump, and the third over the strip.
 set width   [um [$die dx]]
 set columns [expr {int(($width - $bump_size) / $bump_pitch) + 1}]
 set x0      [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
-set y0      [expr {($tile_bottom + $tile_top) / 2 - $bump_pitch / 2}]
+set y0      [expr {($tile_bottom + $strip_y0 - $strip_gap) / 2 - $bump_pitch / 2}]
 set rows    {}
 for {set j 0} {$j < 3} {incr j} {
     set y [expr {$y0 + $j * $bump_pitch}]
