@@ -158,13 +158,14 @@ set route_via_in_pin   {M1 M1}
 
 # ---------------------------------------------------------------- routed repair
 # The repair's working parasitics read a ch_si output 11 ps better than the
-# extraction that follows, so setup keeps a wider margin here. Hold reads
-# the other way: sign-off found the top's hold 2.5 to 3.2 ps above the
-# repair's routed figure on layouts E6 to E8, so hold keeps 5 ps, as before
-# routing.
+# extraction that follows, so setup keeps a wider margin here. Sign-off
+# found the top's hold 2.5 to 3.2 ps above the repair's routed figure on
+# layouts E6 to E8, but 2.5 ps below it on E10 and 3.8 ps below it once the
+# narrowly met ends were no longer padded (+5.6 against +1.8 ps), so hold
+# keeps 8 ps on routed wires.
 set eco_rounds         3
 set eco_setup_margin   15
-set eco_hold_margin    5
+set eco_hold_margin    8
 
 # ---------------------------------------------------------------- fill
 set fill_cells         {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
