@@ -26,11 +26,12 @@
 import sys
 
 # ---------------------------------------------------------------- prices
-# Slack is aimed 2 ps above the 15 ps and 9 ps that judge an order, since
-# the estimate leaves out the link's own wire and the input's slew.
-SLACK_AIM = 17.0     # ps of expected hold slack below which a link is charged
+# The floor stands 2 ps above the 9 ps that judges an order, and the aim
+# 4 ps above the 15 ps, since the estimate leaves out the link's own wire
+# and the input's slew, and reads a few links more hopefully than the timer.
+SLACK_AIM = 19.0     # ps of expected hold slack below which a link is charged
 SLACK_FLOOR = 11.0   # ps below which it is charged steeply
-CHARGE_SOFT = 1.0    # um per ps between the two
+CHARGE_SOFT = 2.0    # um per ps between the two
 CHARGE_HARD = 30.0   # um per ps below the floor
 SCAN_HOLD = 6.0      # ps, the scan input's hold at FF
 UNCERTAINTY = 8.0    # ps, the hold uncertainty of the constraints
