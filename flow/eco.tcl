@@ -14,9 +14,9 @@ set report_stage 9_eco_before
 source flow/report.tcl
 
 # ---------------------------------------------------------------- repair rounds
-# The scan enable is left free meanwhile, so that the slew of its tree
+# The held ports are left free meanwhile, so that the slew of their trees
 # counts, as it does at sign-off.
-unset_case_analysis [get_ports $scan_enable]
+unset_case_analysis [get_ports $held_ports]
 boundary_hold $eco_hold_margin
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rules $route_bottom_layer $route_top_layer \
     $route_via_in_pin $hold_repair_options

@@ -29,7 +29,7 @@ repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Setup repair takes buffers off the nets that case analysis holds, so
 # their limits are repaired once more, with room left for routed wires.
-repair_held_nets $scan_enable -slew_margin $slew_margin
+repair_held_nets $held_ports -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -23,7 +23,7 @@ global_placement -timing_driven -density $place_density -incremental
 buffer_ports
 estimate_parasitics -placement
 repair_design
-repair_held_nets $scan_enable
+repair_held_nets $held_ports
 
 save_stage 5_place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} [stage_file 5_place v]

@@ -40,6 +40,9 @@ set scan_chains        {clk 19 tck 1}
 set scan_chain_limit   500
 set scan_first_port    0
 set scan_enable        scan_en
+# Ports that the constraints hold by case analysis, whose nets the repairs
+# must still keep within their slew limits.
+set held_ports         {scan_en}
 
 # ---------------------------------------------------------------- spare cells
 # Groups of spare cells in the logic's RVT flavour, for changes in metal

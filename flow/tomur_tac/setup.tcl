@@ -75,6 +75,12 @@ set scan_chains        {clk 6 pclk 1 tck 1}
 set scan_first_port    160
 set scan_chain_limit   500
 set scan_enable        scan_en
+# Ports that the constraints hold by case analysis, whose nets the repairs
+# must still keep within their slew limits. The tiles' reset gates hang on
+# test_mode, and one INVx1 there drove 84 um of wire to three tiles' gates
+# at 350 ps of slew at SS (limit 320) in run TS9, which the repairs had not
+# seen while test_mode was held.
+set held_ports         {scan_en test_mode}
 # Registers that reset and end a chain before any other, in this order: the
 # tiles' clamp enables and resets, the APB decode flag and the second stages
 # of the synchronizers, whose resets synthesis folds into their data gates.
