@@ -17,6 +17,13 @@ set_dont_use {CKINVDC*_ASAP7_75t_*}
 # so the clock tree starts from placed timing that meets.
 repair_timing -setup -setup_margin $place_setup_margin
 
+# ---------------------------------------------------------------- legal places
+# The port buffers of the bundles that cross the SRAMs sit under their pins,
+# inside the banks' halos, until they are legalized, and with the repair
+# buffers near the banks they were 253 cells there in run R7, over the
+# floorplan check's 1%. The stage now ends on legal places.
+detailed_placement
+
 save_stage 5_place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} [stage_file 5_place v]
 source flow/report.tcl
