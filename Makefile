@@ -318,6 +318,18 @@ hold-causes: $(TILE)/6_cts.odb $(TOP)/6_cts.odb
 	done
 	@cat $(HOLD_CAUSES)/ports.txt
 
+# ---------------------------------------------------------------- spare cells
+# The power of each level's spare cells at TT, with their clock pins toggling
+# and their inputs tied, which release 1.2's power bounds allow for.
+.PHONY: spare-power
+spare-power:
+	@FLOW_HOME=$(FLOW_HOME) SPARE_NETLIST=$(TILE)/final.v SPARE_SPEF=$(TILE)/final.spef SPARE_TOP=tac_tile \
+	    sta -no_init -exit scripts/spare_power.tcl > $(TILE)/logs/spare_power.log 2>&1; status=$$?; \
+	    grep '^spare_power' $(TILE)/logs/spare_power.log; exit $$status
+	@FLOW_HOME=$(FLOW_HOME) SPARE_NETLIST=$(TOP)/final.v SPARE_BLOCK=$(TILE)/final.v SPARE_SPEF=$(TOP)/final.spef \
+	    SPARE_TOP=tomur_tac sta -no_init -exit scripts/spare_power.tcl > $(TOP)/logs/spare_power.log 2>&1; status=$$?; \
+	    grep '^spare_power' $(TOP)/logs/spare_power.log; exit $$status
+
 # ---------------------------------------------------------------- floorplan checks
 check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
 	@for level in tac_tile tomur_tac; do \
@@ -425,8 +437,8 @@ port-rules:
 # 1.9%, both levels together 2.4%) and scale with the power. The tile's map
 # alone stays at the workload against its own 0.5%.
 IR_MAPS     := $(BUILD)/ir_maps
-IR_TOP_RUN  ?= TS6
-IR_TILE_RUN ?= S14
+IR_TOP_RUN  ?= TS9
+IR_TILE_RUN ?= S17
 IR_TILE     := --tile-ir build/signoff/tac_tile/ir --tile-def $(TILE)/final.def --tile-run $(IR_TILE_RUN)
 IR_TOP      := --top-ir build/signoff/tomur_tac/ir --top-def $(TOP)/final.def --top-run $(IR_TOP_RUN) \
                --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --supply 0.7 --scale 1.25
