@@ -281,3 +281,70 @@ found, and ``runs/hold_recovery.rst`` gives the runs named in the last column.
        ended with 43, 45 and 21 tracks over, and the release outline itself
        with 13, so none was kept.
      - K1, K2, K3
+
+4. Review of release 1.2's plan
+===============================
+
+The plan of release 1.2 (the scan order, the 56% tile outline, spare cells at
+both levels and the V0 mend without coordinates) was read before any of it
+was built. Five faults were found, and the plan's sections answer each. The
+runs named in the last column are in ``runs/hold_recovery.rst``, section 6,
+and ``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - Chains sorted by clock arrival within windows of location, with the
+       sort direction alternating, still join the last flop of one window
+       to the first of the next, two flops whose arrivals the sort does not
+       relate. Those links carry the worst skew of the order.
+     - high
+     - No window is sorted. Every link, the ones between stretches among
+       them, is priced at its expected hold slack at FF and at SS from the
+       built tree's arrivals and the common path's pessimism, and the order
+       is kept only if ``make hold-causes`` shows no more links under 9 ps
+       and 15 ps than release 1.1's order on the same layout.
+     - H2, O1, O2
+   * - P2
+     - Spare flops left out of the chains. The floorplan check fails on a
+       scan flop that no chain reaches, and an unclocked register fails the
+       timing setup and the equivalence checks.
+     - high
+     - Each spare flop is a scan flop clocked from the nearest leaf of its
+       clock and stitched into that clock's chains, both at placement and
+       after the tree. The floorplan check and the scan shift checks count
+       them.
+     - R7 (scan shift checks, ``check-floorplan`` in ``make ci``), S18,
+       TS10
+   * - P3
+     - Spare cells that alone could meet the utilization target, since they
+       fill the core without adding logic.
+     - medium
+     - Utilization is counted without the spare cells, whose area is stated
+       beside it (``utilization.py``), and their share is set by the plan
+       (about 1% of each level's cells), never by the target.
+     - R7 (``floorplan`` own check)
+   * - P4
+     - Targets that let release 1.1's gains go: a new base could meet its
+       own aims with more hold buffers or more power than release 1.1.
+     - high
+     - The targets bound the hold buffers and the power by release 1.1's
+       figures (power plus the spare cells' own), and every target that
+       release 1.1 met is carried over.
+     - R7 (``runs/release_1_2.rst``, section 3)
+   * - P5
+     - A mend step that moves vias off a buried V0 may find no legal spot on
+       some pin, and a step that skips such a place leaves the marker in.
+     - high
+     - The router keeps vias into pins on M1, which stops the patch at its
+       cause, and the mend step stays as a guard: it logs every place that
+       it changes and stops the stage with the place named where no legal
+       move exists. That stop was seen on a layout with a blocked track.
+     - R7 (``v0_flush.py`` on both GDS files)

@@ -17,14 +17,19 @@ banks, the APB slave, the power sequencer, the isolation clamps and the TAP.
 The macro's north edge faces the cluster channel field. Signals are routed on
 M1 to M7, and M8 and M9 carry power only.
 
-This is release 1.1 (commit 670c463, run R5). The tile is signed off (run
-S16). The top is routed to GDS (layout E10) and its whole run TS8 passes every
-check but the mutant check, so the macro is not signed off (section 9). The
-views below are those of layout E10 with tile layout T9, which runs TS8 and
-S16 checked. The tile keeps release 1.0's outline of 135.648 by 69.120 um and
-the macro its die, tile pitch and pins; the tile's clock tree is now built to
-a skew limit of 40 ps, and its registers see the clock 249 ps after its pin
-on average (S16), against 286 ps in run R3.
+This is release 1.2 (run R6). The tile is signed off (run S17). The top is
+routed to GDS (layout E11) and its whole run TS9 is given in section 9. The
+views below are those of layout E11 with tile layout T10, which runs TS9 and
+S17 checked. The tile's outline is 133.056 by 67.500 um (core 130.896 by
+65.340 um), 2.592 um narrower and 1.620 um shorter than in release 1.1, so
+that its placed cells fill 56% of the core. The macro keeps its die, tile
+pitch, strip, bump array, grids and clock trunk, and the channels between
+the tiles widen from 6.048 to 8.640 um. Each cluster channel pin still lies
+directly above its tile pin, since the tile's pins keep their order and
+spacing rule along its north edge and the macro's pins follow them.
+
+Both levels carry groups of spare cells for changes in metal alone
+(section 5.3).
 
 2. Hand-off views
 =================
@@ -62,21 +67,21 @@ hierarchy, since the top's netlist instantiates ``tac_tile`` eight times.
 ---------------
 
 The pins are grouped by interface in the next table. Positions are pin
-centres from the macro's lower left corner, as the abstract of layout E10
-gives them (byte-identical to E8's). The channel pins are 0.024 by 0.192 um,
+centres from the macro's lower left corner, as the abstract of layout E12
+gives them. The channel pins are 0.024 by 0.192 um,
 and the stream pins 0.032 by 0.192 um, the least width of M7.
 
 ==============  ============================================  =====  ======  ===============================
 Interface       Ports                                         Edge   Layer   Position (um)
 ==============  ============================================  =====  ======  ===============================
-Channels        ``ch_si[1023:0]``, ``ch_so[1023:0]``,         north  M5      x 8.988 to 1,130.796
+Channels        ``ch_si[1023:0]``, ``ch_so[1023:0]``,         north  M5      x 10.140 to 1,129.740
                 ``ch_wrp[255:0]``
 Stream, clock   ``clk``, ``st_valid``, ``st_ready``,          north  M7      x 561.232 to 578.128, in this
                 ``st_data[0]`` to ``st_data[63]``                            order at a 0.256 um pitch
-APB             ``pclk``, ``presetn``, ``apb_*``              west   M4, M6  y 85.7 to 127.5
-TAP             ``tck``, ``trst_n``, ``tms``, ``tdi``,        west   M4, M6  y 91.0 to 91.5
+APB             ``pclk``, ``presetn``, ``apb_*``              west   M4, M6  y 87.7 to 127.5
+TAP             ``tck``, ``trst_n``, ``tms``, ``tdi``,        west   M4, M6  y 90.7 to 91.3
                 ``tdo``
-Control         ``rst_n``, ``tst_pwr_good``, ``test_mode``,   west   M4, M6  y 91.2 to 94.7
+Control         ``rst_n``, ``tst_pwr_good``, ``test_mode``,   west   M4, M6  y 89.0 to 93.0
                 ``scan_en``
 Scan            ``scan_in[167:0]``, ``scan_out[167:0]``       west   M4, M6  y 72.8 to 123.9
 ==============  ============================================  =====  ======  ===============================
@@ -89,17 +94,17 @@ reference for each of them.
 
 The channel pins follow the order of the interface document (section 2.3).
 Each pin of core 8\ *t*\ +\ *c* lies directly above the matching pin of core
-*c* on tile *t*, whose origin is at x = 6.048 + 141.696\ *t* um, so every
+*c* on tile *t*, whose origin is at x = 7.344 + 141.696\ *t* um, so every
 bundle crosses the strip in a straight line on M5. Within a bundle of 36 pins
 the pitch is 0.288 um, and a bundle spans about 10.4 um. Bundles stand about
-2.4 um apart, and the 32.7 um at the centre of each tile carries no macro pin,
+2.4 um apart, and the 30.6 um at the centre of each tile carries no macro pin,
 since the tile's other pins there end inside the macro.
 
 3.3 Supply pins
 ---------------
 
 VDD, VDD_TST and VSS are M9 straps 1.6 um wide, one of each net in every
-8.4 um, 134 straps of each in layout E10, each strap a pin shape. VDD straps run over the strip (y 71.0 to
+8.4 um, 134 straps of each in layout E12, each strap a pin shape. VDD straps run over the strip (y 71.0 to
 128.5 um), VDD_TST straps over the tile row (y 1.1 to 71.0 um), and VSS straps
 run the full height.
 
@@ -128,25 +133,24 @@ Each port budget counts from the clock edge at one reference register of its
 clock, the register whose arrival lies nearest the mean of all the level's
 registers at SS, TT and FF together. The arrival of the rising edge at that
 register after the edge at the macro's pin, midway between early and late,
-is given in the next table (``make handoff`` on layout E10, run R5, release
-1.1).
+is given in the next table (``make handoff`` on layout E12, run R7).
 
 ======  ==========================================  ========  ========  ========
 Clock   Reference register                          SS (ps)   TT (ps)   FF (ps)
 ======  ==========================================  ========  ========  ========
-clk     ``u_spine.g_half[0].stream_q[5]``           711.0     521.7     412.2
-pclk    ``u_apb.read_data_q[0]``                    431.3     309.4     239.0
-tck     ``u_tap.g_state[2].u_flop.g_set.u_cell``    860.3     629.1     492.5
+clk     ``u_spine.g_half[1].stream_q[26]``          707.0     515.4     405.3
+pclk    ``u_apb.read_data_q[5]``                    456.2     330.1     256.6
+tck     ``u_tap.idcode_shift[19]``                  988.9     720.1     561.2
 ======  ==========================================  ========  ========  ========
 
 The budgets hold as stated when the chip's tree delivers ``clk`` to the
 macro's pin earlier than to the neighbouring cluster channel registers by the
-arrival in the table, 711.0 ps at SS, which is 0.80 of the period. A pin that
+arrival in the table, 707.0 ps at SS, which is 0.80 of the period. A pin that
 sees the same latency as those registers leaves the channel and stream paths
 short by that amount. The same holds for ``pclk`` at the APB master and for
 ``tck`` at the tester. The timing views carry the insertion delay of the
-``clk`` pin as its clock tree paths, 640 to 737 ps at SS for a rising edge at
-the least input slew (E10).
+``clk`` pin as its clock tree paths, 611 to 745 ps at SS for a rising edge at
+the least input slew (E12).
 
 4.3 Port budgets
 ----------------
@@ -208,25 +212,27 @@ and ``shift``. The tile has ``func`` and ``shift``.
 5.1 Chains
 ----------
 
-The macro has 168 chains with 60,012 flops, listed in the next table (layouts
-E10 and T9). Scan bit 20\ *t*\ +\ *k* is chain *k* of tile *t*, and bits 160
-to 167 are the top's own chains.
+The macro has 168 chains with 60,255 flops, 243 of them spare flops
+(section 5.3), listed in the next table (layouts E12 and T10). Scan bit
+20\ *t*\ +\ *k* is chain *k* of tile *t*, and bits 160 to 167 are the top's
+own chains.
 
 ==================================  ======  ================================
 Scan bits                           Clock   Flops per chain
 ==================================  ======  ================================
-20\ *t*                             clk     366
-20\ *t*\ +1 to 20\ *t*\ +18         clk     367
-20\ *t*\ +19                        tck     285
-160 to 165                          clk     307, 307, 308, 307, 307, 308
-166                                 pclk    61
-167                                 tck     51
+20\ *t* to 20\ *t*\ +18             clk     368 or 369 (2, 5, 8, 10, 13,
+                                            16 and 18 hold 369)
+20\ *t*\ +19                        tck     286
+160 to 165                          clk     310, 310, 310, 310, 310, 311
+166                                 pclk    62
+167                                 tck     52
 ==================================  ======  ================================
 
 Each chain holds flops of one clock and one level. The flow stitches them by
-location after the first global placement and again along the clock tree's
-branches once the tree is built. Each chain keeps its ports, clock and length
-in the second stitch, and a chain that would hold no register to end on
+location after the first global placement and again once the tree is built,
+each link priced at its length and at the hold slack that the tree's
+arrivals give it. Each chain keeps its ports, clock and length in the
+second stitch, and a chain that would hold no register to end on
 swaps its last flop for the nearest such flop of its neighbour. The final order is listed from ``scan_in`` to
 ``scan_out`` in ``scan_chains_cts.txt`` beside each layout. Each
 flop feeds the next one's scan input from its inverted output, so the chain's
@@ -234,7 +240,7 @@ polarity follows from the netlist. A tile chain reaches ``scan_out`` through
 its tile's clamp. The TAP controller, instruction register, SIBs, ``tdo``
 flop and POWER_LOST flop have an asynchronous reset and no scan twin in the
 kit, so they are not on a chain and are tested through the TAP. Every chain
-was shifted through the final netlists of E10 (run R5), the tile chains through the
+was shifted through the final netlists of E12 (run R7), the tile chains through the
 clamps (``scan_shift_sim.py``).
 
 5.2 Settings
@@ -252,6 +258,35 @@ Input          Shift  Capture  Functional
 ``scan_en``    1      0        0
 ``test_mode``  1      1        0
 =============  =====  =======  ==========
+
+5.3 Spare cells
+---------------
+
+Both levels carry groups of eleven spare cells in one row each: two INVx1,
+NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1 (a mux with one of the inverters on
+its select), BUFx2, one SDFHx1 and a TIELOx1 and TIEHIx1 that tie the
+group's inputs, all RVT. The NAND2 and the A2 pins of the AOI21 and OAI21 are
+tied high and every other data input low. Every output but the flop's is
+open. Instances are named ``spare_<group>_<cell>``, as in
+``spare_c3r1_nand2``, and are fixed and kept out of every repair. Each spare
+flop is on a scan chain of its clock, with ``scan_en`` on its SE pin and its
+D pin tied low. The groups lie as the next table gives.
+
+=========  ======  ===============================================  =======
+Level      Groups  Where                                            Flops
+=========  ======  ===============================================  =======
+Tile       28      grid of 7 columns by 4 rows over the core, at    27 clk,
+                   about 18.7 by 16.3 um (groups ``c0r0`` to        1 tck
+                   ``c6r3``)
+Top        16      one row along the middle of the strip, two to    16 clk
+                   each tile column (``c0r0`` to ``c15r0``)
+Top        3       ``apb`` beside the APB slave, ``tap`` beside     1 pclk,
+                   the TAP, both in the west region, and ``drain``  1 tck,
+                   west of the log banks                            1 clk
+=========  ======  ===============================================  =======
+
+The hub holds 2,673 spare cells. No register of a tile is farther than
+17.4 um from a group, and none of the top farther than 63 um.
 
 6. Resets
 =========
@@ -323,16 +358,19 @@ power, which is 2.4% at the workload. The tile is held to 0.5% and the top to
 1.9% at the workload. The measured drops are given in the next table.
 
 ========  ===============  ===============  =======================================
-Net       Top, TS8         Tile, S16        Both levels, ``ir_total.py``, R5
+Net       Top, TS10        Tile, S18        Both levels, ``ir_total.py``, R7
 ========  ===============  ===============  =======================================
-VDD       1.70%                             1.70% at the workload
-VDD_TST   0.91%            0.215%           1.13% at 1.25 times the workload
-VSS       1.27%            0.184%           1.45% at 1.25 times the workload
+VDD       1.948% (open)                     1.948% at the workload
+VDD_TST   0.910%           0.316%           1.53% at 1.25 times the workload
+VSS       1.356%           0.319%           2.09% at 1.25 times the workload
 ========  ===============  ===============  =======================================
 
 ``ir_total.py`` adds the worst drops of the two levels wherever they lie. The
-hand-off maps are drawn by ``make ir-maps`` from runs TS8 and S16 at 1.25
-times the workload, and each names its runs and its worst point in its title.
+top's VDD drop is over its 1.9% at the stream input buffers by the north edge
+between the log banks (section 9). The maps in ``runs/`` are drawn by ``make
+ir-maps`` from runs TS10 and S18 at 1.25 times the workload, and each names
+its runs and its worst point in its title. The maps of the hand-off folder
+of run R7 were drawn by the same rule but name earlier runs in their titles.
 
 8. Sign-off figures
 ===================
@@ -343,22 +381,23 @@ the next table.
 =========================  =====================================================  ======================
 Check                      Result                                                 Run
 =========================  =====================================================  ======================
-Top setup, SS              +36.4 ps func, +33.3 ps tiles_off, +162.5 ps shift     TS8
-Top hold                   +9.4 ps at FF in func and shift, +10.7 ps tiles_off    TS8
-Tile setup, SS             +123.5 ps func, +341.5 ps shift                        S16
-Tile hold                  +11.1 ps                                               S16
-Flat timing, func          setup +50.5 ps at SS, hold +12.0 ps at FF              ``flat_timing.tcl``, R5
-Flat timing, shift         setup +173.1 ps, hold +15.7 ps                         ``flat_timing.tcl``, R5
-Clock-pin slew, TT         41.6 ps, 0 of 1,994 pins over 60 ps                    TS8
-Top DRC                    no marker beyond a stock block's, on 297 of the        TS8
+Top setup, SS              +10.3 ps func, +16.2 ps tiles_off, +166.1 ps shift     TS10
+Top hold                   +3.6 ps at FF in every mode                            TS10
+Tile setup, SS             +83.8 ps func, +413.4 ps shift                         S18
+Tile hold                  +12.5 ps                                               S18
+Flat timing, func          setup +41.0 ps at SS, hold +7.8 ps at FF               ``flat_timing.tcl``, R7
+Flat timing, shift         setup +313.8 ps, hold +9.1 ps                          ``flat_timing.tcl``, R7
+Clock-pin slew, TT         33.4 ps at the top, 37.2 ps in the tile (60 ps)        TS10, S18
+Top DRC                    no marker beyond a stock block's, on 297 of the        TS10
                            1,482 windows of 10 um (a fifth)
-Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S16
+Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S18
                            windows of 10 um
-V0 under M1                every V0 of both GDS files meets an M1 edge            ``v0_flush.py``, R5
-LVS, routing               pass at both levels                                    TS8, S16
-Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R5
-SLVT share of cells        top 5.36%, tile 0.03% (at most 35%)                    ``slvt_share.py``, R5
-Top mutants                23 of 30 (open), control 19 of 20                      TS8
+V0 under M1                every V0 of both GDS files meets an M1 edge            ``v0_flush.py``, R7
+LVS, routing               pass at both levels                                    TS10, S18
+Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R7
+SLVT share of cells        top 9.88%, tile 0.02% (at most 35%)                    ``slvt_share.py``, R7
+Top static IR, VDD         1.948% against 1.9% (open)                             TS10
+Top mutants                23 of 30 (open), control 19 of 20                      TS10
 =========================  =====================================================  ======================
 
 The sign-off command checks DRC on a sample of 10 um windows, as its ASAP7
@@ -370,9 +409,12 @@ windows, and the others are unchecked.
 
 The items below stay open at hand-off.
 
-1. The top is not signed off. Its mutant check in run TS8 caught 23 of 30
-   drawn mutants against 26 needed. Each of the seven survivors has a bench
-   test that reaches its state, and no port output differs from the
+1. The top is not signed off. Its sign-off TS10 failed on the static IR
+   drop of VDD, 1.948% at the workload against 1.9%, worst at the stream
+   input buffers by the north edge between the log banks, where the
+   ``st_data`` port and hold buffers gather. Its mutant check caught 23 of
+   30 drawn mutants against 26 needed. Each of the seven survivors has a
+   bench test that reaches its state, and no port output differs from the
    unmutated design in any bench run. The tile's port rules catch survivors
    2 and 20 when the assertions are simulated, which the check does not do,
    and survivor 7 is proved equal to the design after a reset
@@ -381,13 +423,13 @@ The items below stay open at hand-off.
    APB4 at 250 MHz removes at most one record in 18 ``clk`` cycles, so a
    sustained fail rate above that, though below one a cycle, fills the
    512-entry log and stalls the stream. No record is lost.
-3. DRC ran on a sample of windows only. Run TS8 checked 297 of the top's
-   1,482 windows of 10 um (a fifth), and run S16 checked 36 of the
+3. DRC ran on a sample of windows only. Run TS10 checked 297 of the top's
+   1,482 windows of 10 um (a fifth), and run S18 checked 36 of the
    tile's 98. The own V0 check reads every V0 of both GDS files, and no
    other rule is checked over the whole macro. The chip's own DRC should
    cover the whole macro.
 4. The log banks are the kit's ``fakeram_256x64``. Their cells in the GDS are
-   empty, the DRC of run TS8 took them as their LEF pins, and their timing
+   empty, the DRC of run TS10 took them as their LEF pins, and their timing
    view is typical only, which the constraints derate by 10%. The chip must
    supply a real memory with the same pins and timing.
 5. The manufacturer field of the IDCODE is 0 and must be set at chip

@@ -43,13 +43,14 @@ Record stage and fail FIFO (16 records)                        8,000
 ===========================================================  ===========
 
 The flat synthesis gives 25,732 cells against the planned 26,000. Layout adds
-about 3,200 more, which the plan leaves to the 12% growth allowance of the
-floorplan: a clock tree of about 360 buffers, 462 port buffers, one on each
-switching pin, about 1,700 repair buffers for slew and setup, and about 480
+about 3,000 more, within the 6.9% growth allowance of the floorplan (section
+4.1): a clock tree of about 440 buffers, 459 port buffers, one on each
+switching pin, about 1,670 repair buffers for slew and setup, and about 420
 hold buffers, which sit on paths into the response and stream input registers
-and on the clk ports. Hold on the scan links is met by stitching the chains
-along the clock tree's branches (section 7). The tile then places 28,710 cells
-(Cell counts, section 2, run R5).
+and on the clk ports. Hold on the scan links is met by the order in which the
+chains are stitched after the clock tree (section 7). With the 308 spare
+cells (section 7.1) the tile then places 29,012 cells (Cell counts,
+section 2).
 
 The stimulus side has no back-pressure. A beat passes the tile input register
 and the channel output registers and reaches every enabled core. When a shift
@@ -179,22 +180,23 @@ document, on M5, with the pin gap at the centre. The balance delays, queues and
 the FIFO are kept away from the edge by region, so that the fan-out and the
 channel registers have the rows behind the pins. The tile routes on M1 to M5.
 
-Since the chains follow the clock tree, layout adds 6.2% to the scan
-netlist's area rather than 12%, and the cells fill 53.4% of the core of
-133.488 by 66.960 um. Cores sized for 56% and 55% overflowed at global route
-(runs K1 to K3 of the hold recovery), so the tile keeps that outline, and its
-utilization stays below the plan.
+Layout adds 6.9% to the scan netlist's area, the growth that release 1.1's
+routed tile showed, which gives a core of 130.896 by 65.340 um (die 133.056
+by 67.500 um) in which the placed cells fill 55.9%, spare cells left out.
+At that outline the global route needs 65% of M2's tracks for wires, where
+the release 1.1 outline kept 55%, because the horizontal layers under the
+east half of the pin gap are the tile's densest place.
 
 4.2 Top
 -------
 
-The tiles sit in a row along the south edge, with channels of 6 um between them
-that hold no rows, so that the VDD_TST rails never meet the top's VDD rows.
+The tiles sit in a row along the south edge, with channels of 8.64 um between
+them that hold no rows, so that the VDD_TST rails never meet the top's VDD rows.
 The die (1,139.616 by 129.600 um), the tile pitch of 141.696 um and the strip
 are fixed, and the channels are the pitch less the tile's width, 6.048 to
-10 um, so that a change of the tile's outline moves no bump, grid or clock
-tap. The
-two SRAMs sit either side of the ingress at the centre of the strip, upright,
+10 um (8.640 um with the tile of release 1.2), so that a change of the
+tile's outline moves no bump, grid or clock tap. The two SRAMs sit either
+side of the ingress at the centre of the strip, upright,
 with their pin edge facing the ingress. The kit's ``fakeram_256x64`` has all its
 pins on M4 along one long edge, under an obstruction of M1 to M4. Turned with
 that edge along the strip, none of its 278 pins could be reached, because M4
@@ -265,14 +267,53 @@ budgets.
 
 Scan is full. Flops are swapped to SDFH cells after the floorplan and stitched
 by location after the first global placement. Once the clock tree is built,
-the chains are stitched again along its branches, so that consecutive flops
-share a leaf net wherever possible. Each chain holds flops of one clock and one
+the chains are stitched again, each link priced at its length and at the
+hold slack that the tree's arrivals give it, so that consecutive flops
+share a leaf net wherever a shorter link would cost hold. Each chain holds flops of one clock and one
 level only, at most 500 of them, and no chain ends on the first stage of a
 synchronizer. The tile has 20 chains and the top 8. Clock gates are
 ICG cells behind the wrapper ``tac_clock_gate``, with ``scan_en`` on their test
 enable. The scan ports stand in the RTL with their outputs tied low. The TAP's
 asynchronously reset flops have no scan twin in the kit and are tested through
 the TAP.
+
+7.1 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a logic change after the
+base layers are frozen can be made in metal alone. Each group holds the
+cells below, in one row, all RVT like nearly all of the logic around them
+(28,653 of 28,710 tile cells and 14,924 of 17,691 top cells in release
+1.1). The kit has no mux, so an AO22 with a spare inverter on its select
+serves as one. Each group has its own tie cells, every data input is tied
+and every output but the flop's is left open.
+
+==========================  =====  ===================================
+Cell                        Count  Use
+==========================  =====  ===================================
+INVx1                       2      inversion, mux select
+NAND2x1, NOR2x1             1, 1   gating, small decodes
+AOI21x1, OAI21x1            1, 1   enables and clears in one cell
+AO22x1                      1      two-input mux with an inverter
+BUFx2                       1      repeating, delay
+SDFHx1                      1      a register, on a scan chain
+TIELOx1, TIEHIx1            1, 1   the group's tied inputs
+==========================  =====  ===================================
+
+The groups stand on a grid over each level's rows, so that no register is
+farther from a group than half the pitch in each direction: 28 groups on a
+7 by 4 grid of about 19 by 16.7 um in the tile (308 cells, 1.1% of the
+tile's cells and 0.4% of its core), and 16 groups in one row along the
+middle of the strip at about 70.5 um in the top, two to each tile column,
+with three more beside the APB slave, the TAP and the drain (209 cells,
+1.1% of the top's cells). The farthest register lies 17.4 um from a group in
+the tile and 63 um in the top, whose rows lie only in the strip. The share
+is about 1% of each level's cells, set by this plan alone. The flow places
+the groups before the logic, fixes them and keeps them out of repair. Each
+spare flop is clocked from the nearest leaf of its clock (clk, and in the
+top pclk beside the APB slave and tck beside the TAP) and is stitched into
+that clock's chains, so that the scan shift checks reach it. Utilization is
+counted without the spare cells.
 
 8. Open conflict
 ================

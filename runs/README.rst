@@ -666,6 +666,194 @@ the run did not give.
      - 2,028
      - \-
      - ``release_1_1.rst``
+   * - H2
+     - tile tree stage of T9, release 1.0's location order and 1.1's tree order timed before hold repair
+     - tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst`` 6.1
+   * - O1
+     - tile, chains priced by skew on arrivals read without clock wires (on T9's placement)
+     - tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst`` 6.2
+   * - O2
+     - tile, chains priced by expected hold slack, aim 17 ps (on T9's placement)
+     - global route
+     - 0
+     - 0
+     - +13.7
+     - 14
+     - \-
+     - 4,776
+     - 28,701
+     - ``hold_recovery.rst`` 6.2
+   * - K4
+     - tile core for 56% (growth 0.069), O2's order
+     - global route
+     - 0
+     - 0
+     - +13.0
+     - 27
+     - \-
+     - 4,771
+     - 28,655
+     - ``hold_recovery.rst`` 6.3
+   * - K5
+     - K4 with the placer's routability mode
+     - global route
+     - 0
+     - 0
+     - +13.0
+     - 27
+     - \-
+     - 4,771
+     - 28,655
+     - ``hold_recovery.rst`` 6.3
+   * - K6
+     - K4 with a 45% placement blockage under the pin gap
+     - tree (stopped, taps under the blockage)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst`` 6.3
+   * - K7
+     - K4 with 35% of M2 in reserve at global route
+     - detailed route
+     - 0
+     - 0
+     - +12.3
+     - 3
+     - 0
+     - 4,771
+     - 28,649
+     - ``hold_recovery.rst`` 6.3
+   * - P0 to P11
+     - top alone to global route, one change each (1.1 flow and tile, spare groups, chain order, hold padding)
+     - global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst`` 6.4
+   * - P12 to P16
+     - top clock tree: grid spare flops on clk, skew limit 40 ps, spare flops hung on leaves
+     - global route, P13 and P16 routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst`` 6.4
+   * - O4 to O8
+     - tile chain prices on the 56% tile with spares, against 1.1's order (O4)
+     - tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_recovery.rst`` 6.2
+   * - T10
+     - tile, 56% core, spares, order O7, vias into pins on M1 (commits a63bbea and 251338e)
+     - GDS, views
+     - 0
+     - 0
+     - +13.0
+     - 7
+     - 0
+     - 4,813
+     - 29,012
+     - ``release_1_2.rst``
+   * - E11
+     - top on T10 (commit a63bbea, run R6)
+     - GDS, views
+     - 0
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - \-
+     - 16,322
+     - ``release_1_2.rst``
+   * - S17
+     - tile sign-off on T10 (run R6), PASS
+     - sign-off
+     - +83.8
+     - 0
+     - +12.5
+     - \-
+     - 0
+     - 4,781
+     - 29,012
+     - ``release_1_2.rst``
+   * - TS9
+     - top sign-off on E11 (run R6), stopped after its electrical check failed on four pins' slew
+     - sign-off (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - E12
+     - top on T10, held nets of test_mode repaired (commit 251338e, run R7, release 1.2)
+     - GDS, views
+     - 0
+     - 0
+     - +8.5
+     - \-
+     - 0
+     - \-
+     - 16,319
+     - ``release_1_2.rst``
+   * - S18
+     - tile sign-off on T10 (run R7), PASS, recorded
+     - sign-off
+     - +83.8
+     - 0
+     - +12.5
+     - \-
+     - 0
+     - 4,781
+     - 29,012
+     - ``release_1_2.rst``
+   * - TS10
+     - top sign-off on E12 (run R7), FAIL on the VDD drop (1.948%),
+       mutants open, recorded
+     - sign-off
+     - +10.3
+     - \-
+     - +3.6
+     - \-
+     - 0
+     - 1,927
+     - \-
+     - ``release_1_2.rst``
 
 2. Records
 ==========
@@ -677,16 +865,18 @@ records run R1, the clean run of release 1.0, ``release_1_0_1.rst`` run R2,
 the clean run of release 1.0.1 in a bare environment, ``hold_recovery.rst``
 the causes and fixes of the hold buffers with run R3 of the resulting layouts
 and the attempts that followed, ``release_1_1.rst`` runs R4 and R5, the
-latter the clean run of release 1.1, and ``top_mutants.rst`` the
-top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
+latter the clean run of release 1.1, ``release_1_2.rst`` runs R6 and R7,
+the latter the clean run of the release 1.2 candidate, and
+``top_mutants.rst`` the top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
-tile's port rules were added. The pictures are the routed top of layout E10
-(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S16 at the
+tile's port rules were added. The pictures are the routed top of layout E12
+(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S18 at the
 workload, and the maps of VDD, VDD_TST and VSS over the whole hub at 1.25
-times the workload from runs S16 and TS8 (``make ir-maps``, run R5). Release
+times the workload from runs S18 and TS10 (``make ir-maps``, run R7). Release
 1.0.1's layouts are those of E8 and T6. ``signoff.csv`` holds the figures that
-runs S16 and TS8 recorded; those of releases 1.0 and 1.0.1 (runs S10, TS3,
-S12, TS4, S13 and TS5) and of R3 (S14, TS6) are in their records. DRC figures of every run come from the
+runs S18 and TS10 recorded; those of releases 1.0, 1.0.1 and 1.1 (runs S10,
+TS3, S12, TS4, S13, TS5, S16 and TS8) and of R3 (S14, TS6) are in their
+records. DRC figures of every run come from the
 command's sample of 10 um windows (36 of the tile's 98, 297 of the top's
 1,482). TS1 failed only in shift mode for setup and hold; func setup was
 +12.3 ps and hold +17.3 ps.

@@ -415,3 +415,205 @@ No outline gets back to release 1.0's global route (2 tracks of overflow):
 the re-stitched chains' wiring already gives 13 at the release outline, and
 each shrink adds more. The tile keeps its outline, and its utilization stays
 below the specification's 56%.
+
+6. Release 1.2: chain order, outline and the top's hold
+=======================================================
+
+6.1 Two orders on one layout
+----------------------------
+
+Run H2 timed the scan links of release 1.1's tile (layout T9, run R5) with
+``scripts/hold_causes.tcl`` on the tree stage's database before hold repair,
+once with the chains as placement stitched them by location (release 1.0's
+order, the re-stitch left out in a scratch copy of the flow) and once with
+release 1.1's order along the tree. The script now also lists each link's
+length, the clock arrivals at its two flops and their names.
+
+=========================  ==========  ==========  ===========  ===========  ============
+Order (run H2)             Wiring      Links       Under 9 ps   Under 15 ps  Hold buffers
+                                       apart                                 at the tree
+=========================  ==========  ==========  ===========  ===========  ============
+1.0, by location           12,630 um   3,488       1,013        1,892        1,373
+1.1, along the tree        22,079 um   93          4            16           245
+=========================  ==========  ==========  ===========  ===========  ============
+
+The location order costs hold because a link's skew is the capture clock's
+late arrival less the launch clock's early arrival, less only the
+pessimism of their common path. Two neighbours on leaves whose common net
+is the root carry the 5% derates of nearly the whole latency on each side,
+about 15 ps at FF, on top of any difference of their arrivals. The tree
+order keeps almost every link on one leaf, where that credit returns all
+but a few tenths of a picosecond, and pays for it in wire, since a leaf's
+flops spread over about 16 um and interleave with other leaves.
+
+6.2 Order by wire and expected hold slack
+-----------------------------------------
+
+The tree stage now reads the built tree before it stitches again: the
+early and late clock arrival at every flop and at the driver of every tree
+net, at FF and at SS, and each flop's earliest output arrival.
+``scripts/scan_order.py`` prices each link at its length plus a charge for
+its expected hold slack in shift mode, which is the launch flop's earliest
+output arrival less the capture flop's late clock arrival, plus the common
+path's pessimism (the late less the early arrival at the driver of the
+lowest common net), less the scan input's hold and the 8 ps uncertainty,
+at whichever corner gives less. Below 19 ps each picosecond costs 2 um and
+below 11 ps 30 um more, above the 15 ps and 9 ps that judge an order, since
+the estimate leaves out the link's wire (the prices were first 17 ps and
+1 um, see below). Two starts are improved, one in tree
+order and one by location, by reversing stretches of up to 100 positions,
+moving runs of one to three flops within 30 and moving a leaf's run within
+100, and the cheaper result is kept. Each chain keeps its ports, its clock
+and its length, so lengths stay balanced and no chain crosses a domain.
+Window-by-window sorts, as first planned, were not built: a link between
+two windows joins flops whose arrivals the sort does not relate, so every
+link is priced instead, the boundaries among them.
+
+On T9's placement the estimate read 2.8 ps below the timer's slack on
+average (standard deviation 2.8 ps, 6,953 links). The arrivals must be
+read after the constraints are read again with the tree built; a first
+version (run O1) read them before, without the clock wires, and priced
+skew alone.
+
+=====  ==============================  ==========  ===========  ===========  ============
+Run    Order                           Wiring      Under 9 ps   Under 15 ps  Hold buffers
+                                                                             at the tree
+=====  ==============================  ==========  ===========  ===========  ============
+O1     skew priced, no clock wires     15,948 um   4            19           246
+O2     slack priced, tree start kept   15,076 um   0            16           247
+O2     location start, improved        15,477 um   \-           \-           \-
+=====  ==============================  ==========  ===========  ===========  ============
+
+O2 met the plan's test on T9: no link under 9 ps (release 1.1's order had
+4 on the same layout) and 16 under 15 ps (16), with 32% less wiring than
+1.1's order. On the release outline with the spare cells the same prices
+gave 24 links under 15 ps, where 1.1's order gave 18 on that layout (run
+O4), so the charge between the floor and the aim was raised:
+
+=====  ==============================  ==========  ===========  ===========  ============
+Run    Order (56% tile with spares)    Wiring      Under 9 ps   Under 15 ps  Hold buffers
+                                                                             at the tree
+=====  ==============================  ==========  ===========  ===========  ============
+O4     release 1.1's, along the tree   22,576 um   2            18           232
+O2     aim 17 ps, 1 um a ps            15,349 um   0            24           239
+O5     aim 17 ps, 2 um a ps            15,719 um   0            12           240
+O6     aim 19 ps, 1 um a ps            15,718 um   0            11           240
+O7     aim 19 ps, 2 um a ps (kept)     16,009 um   0            6            239
+O8     aim 21 ps, 1 um a ps            15,954 um   0            12           240
+=====  ==============================  ==========  ===========  ===========  ============
+
+O7 is kept: no link under 9 ps and 6 under 15 ps, fewer than release 1.1's
+order on the same layout (2 and 18) and than the 0 and 10 that it gave on
+its own layout, with 29% less wiring.
+From the location start the improvement could not undo the interleaved
+leaves: its result was longer and still expected 20 links under 9 ps. The
+plan's bound on wiring, 10% above 1.0's 12,633 um (13,896 um), is missed.
+Three orders aimed at it: the location start improved under the same
+prices (above, 15,477 um, with links still expected under 9 ps), the
+skew-priced order O1 (15,948 um), and the aim and floor lowered to 15 and
+9 ps, so that the charge starts just at the figures that judge an order,
+which gave 13,594 um on the clk chains alone in a run of the script on the
+56% tile's data (run O3), still above the bound with the tck chain's
+780 um, and would admit links that the estimate's spread puts under 9 ps.
+Only a tree whose leaves do not interleave would give both short wiring
+and few links across a leaf.
+
+6.3 The tile at 56%
+-------------------
+
+The growth allowance now is the 6.9% that T9 showed from the scan netlist to
+the routed cells. At that outline (core 130.896 x 65.340 um) the global route
+overflowed by 27 tracks (run K4), all horizontal on M2 and M4 under the pin
+gap's east half, while M2 was a third full over the tile. The placer's
+routability mode changed nothing (K5, the same 27), since the placer already
+makes room for wires without it, and a placement blockage of 45% density
+under the gap (K6) stopped at the tree stage, whose placement check found
+taps under it. A global-route reserve of 35% on M2 in place of 45% (K7) gave
+3 tracks of overflow, and detailed routing ended with no marker. The chain
+order has little to do with the overflow: at the release outline the new
+order gave 14 tracks against 13.
+
+=====  ===========================  ========  =============  ===========
+Run    Change (56% outline)         Overflow  Tightest area  Route
+=====  ===========================  ========  =============  ===========
+K4     growth 0.069                 27        92%            \-
+K5     K4, routability mode         27        92%            \-
+K6     K4, blockage under the gap   \-        \-             stopped
+K7     K4, M2 reserve 35%           3         94%            no marker
+=====  ===========================  ========  =============  ===========
+
+6.4 The top's hold with the new tile, order and spares
+------------------------------------------------------
+
+With the new tile, chain order and spare cells the top took 5,302 hold
+buffers at the tree stage, global route and routed repair, against release
+1.1's 2,442. Runs P0 to P11 repeated the top alone, to the end of global
+route, from the same synthesis and the tile views named, each with one
+change, and counted the hold buffers of the tree stage and global route
+(the routed repair added a few hundred more in the full layouts).
+
+=====  =======================================================  ==============  =========
+Run    Top flow                                                 Tile views      Hold
+=====  =======================================================  ==============  =========
+P0     release 1.1                                              1.1 (T9)        2,442
+P1     release 1.1                                              56%             2,723
+P2     new (priced order, spares, sizing-only after the tree)   1.1             4,394
+P3     P2 with the top's chains in tree order                   1.1             4,481
+P4     P2 with buffering in the setup repair after the tree     1.1             5,319
+P5     P2 stitched before the tile clock pins                   1.1             4,194
+P6     P3 without spare cells                                   1.1             2,246
+P7     P3 with spare groups without their flops                 1.1             4,135
+P8     P3 with one grid group and the three named groups        1.1             3,739
+P9     P3 with one grid group                                   1.1             4,833
+P10    P3 with the grid groups alone                            1.1             3,052
+P11    P2, curing only ends that miss the margin                1.1             902
+=====  =======================================================  ==============  =========
+
+No single change explains the spread. Adding one group of eleven fixed cells
+(P9) moved the count by as much as the full plan did, and P6 to P10 differ
+by 2,600 buffers with no order among them. What moves is the global route's
+hold repair, which took 1,600 to 4,500 buffers for 7 to 128 ends that missed
+the 5 ps margin: the router pads every end that meets hold narrowly, against
+coupling and variation, and the top's port classes put about 2,300 ends
+within a few picoseconds of it. Which of them fall inside depends on the
+tile clock pins' taps and on the setup repair at global route, both of
+which follow placement closely. The sign-off times hold with its derates
+and the 8 ps uncertainty, which the margin already covers (section 2.2), so
+the top's hold repair now cures only the ends that miss the margin
+(``-hold_missed_only`` in ``hold_repair_options``), at the tree, at global
+route and in the routed repair (P11). The tile keeps the padding, since its
+count stays within release 1.1's with it.
+
+On the first full layout with that setting the top took 1,687 hold buffers,
+ended the flow at +5.6 ps of hold, and sign-off's timing read +1.8 ps at FF,
+3.8 ps below the flow, where layouts E6 to E8 had read 2.5 to 3.2 ps above
+it. Flat timing of the hub read the same +1.8 ps. The routed repair of the
+top now aims at 8 ps in place of 5 ps. The release layout E12 ends the flow
+at +8.5 ps with 753 hold buffers.
+
+Reading the constraints before the tile clock pins are chosen moved those
+pins (P5 and the first layout of this release), so the top's chains are now
+stitched after the pins, on the constraints read for the port budgets.
+
+The top's clock tree grew with the new tile and the spare flops: 521 to 529
+buffers created by the tree builder, against 464 to 474 in P0, P1 and P6.
+The tap trees took most of it. Grid flops moved to tck by their nearest
+registers had stretched tck's tree from 44 to 81 buffers, so the top's grid
+flops stay on clk (run P12, tck 46). Three attempts aimed at the count:
+
+=====  ====================================================  =======  ======================
+Run    Change                                                Created  Result
+=====  ====================================================  =======  ======================
+P13    skew limit 40 ps in place of 30 ps                    436      setup -12.5 ps after
+                                                                      the routed repair
+P14    spare flops kept out of the tree and hung on the      479      flops hung up to
+       leaf of their nearest ungated register                         120 um from the leaf
+P15    as P14, on the nearest register's leaf, gated or not  479      global route hold
+                                                                      -7.3, setup -12.7 ps
+P16    as P15 for flops within 20 um of a register, the      503      flow setup +10.7 ps,
+       others stay sinks (whole layout)                               repair 5,339
+=====  ====================================================  =======  ======================
+
+None was kept: each either missed setup or left too little of it, or hung a
+flop on a long clock wire, and P16 still missed the count. The spare flops
+stay sinks of the tree, and the count stays open.

@@ -4,34 +4,34 @@ tac_tile,bench_stream_beats_per_kcycle,1000
 tac_tile,bench_stream_latency_cycles,5
 tac_tile,bench_workload_from_ns,491
 tac_tile,bench_workload_to_ns,2277
-tac_tile,cell_area_um2,4744.2
-tac_tile,core_area_um2,8938.36
-tac_tile,die_area_um2,9375.99
+tac_tile,cell_area_um2,4780.81
+tac_tile,core_area_um2,8552.74
+tac_tile,die_area_um2,8981.28
 tac_tile,excepted_endpoints,1136
 tac_tile,exceptions,14
-tac_tile,hold_slack_ns,0.011133
+tac_tile,hold_slack_ns,0.012467
 tac_tile,max_delays_ns,9.667
 tac_tile,period_ns,0.889
-tac_tile,power_mw,11.479
-tac_tile,setup_slack_ns,0.123499
+tac_tile,power_mw,11.6308
+tac_tile,setup_slack_ns,0.083829
 tac_tile,synth_cells,25732
-tac_tile,timed_endpoints,29640
-tac_tile,wire_length_um,162608
+tac_tile,timed_endpoints,29696
+tac_tile,wire_length_um,156251
 tomur_tac,bench_log_readout_clk_cycles_per_record,18
 tomur_tac,bench_stream_beats_per_kcycle,1000
 tomur_tac,bench_stream_latency_cycles,5
 tomur_tac,bench_workload_from_ns,491
 tomur_tac,bench_workload_to_ns,2277
-tomur_tac,cell_area_um2,2028.22
+tomur_tac,cell_area_um2,1926.59
 tomur_tac,core_area_um2,63930.4
 tomur_tac,die_area_um2,147694
-tomur_tac,excepted_endpoints,6559
+tomur_tac,excepted_endpoints,6560
 tomur_tac,exceptions,61
-tomur_tac,hold_slack_ns,0.009408
+tomur_tac,hold_slack_ns,0.003586
 tomur_tac,max_delays_ns,31.889
 tomur_tac,period_ns,0.889
-tomur_tac,power_mw,120.108
-tomur_tac,setup_slack_ns,0.033274
+tomur_tac,power_mw,120.394
+tomur_tac,setup_slack_ns,0.010297
 tomur_tac,synth_cells,6793
-tomur_tac,timed_endpoints,18928
-tomur_tac,wire_length_um,654759
+tomur_tac,timed_endpoints,18984
+tomur_tac,wire_length_um,659687
