@@ -42,10 +42,13 @@ add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins -nets {V
 add_pdn_stripe -grid core_grid -layer M5 {*}[dict_options $strap_m5] -nets {VDD VSS}
 
 # ---------------------------------------------------------------- ingress gap
-# The stream port buffers crowd the rows between the banks, which the core
-# M5 pitch crosses only once, so their rails fed cells up to 8 um from a
-# strap and the gap dropped 32 mV. Straps halfway between the core ones
-# bring every cell there within 3 um of one.
+# The stream port buffers, the banks' clock buffers and the ingress flops
+# crowd the rows between the banks, which the core M5 pitch crosses only
+# once. Their rails are 18 nm wide, so a cell's drop grows with the square
+# of its distance from an M5 strap: with pairs only halfway between the core
+# ones, cells at the gap's west edge were 3.1 um from one and that corner read
+# 1.95% of drop at the workload (run TS10). Pairs at a quarter of the core
+# pitch bring every cell there within about 1.8 um of one.
 set bank_edges  [lsort -real -index 0 [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] : [continue]}
 }]]
@@ -53,21 +56,29 @@ set gap_x0      [expr {[lindex $bank_edges 0 1] / double($dbu) + $sram_halo}]
 set gap_x1      [expr {[lindex $bank_edges 1 0] / double($dbu) - $sram_halo}]
 set core_x0     [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set m5_pitch    [dict get $strap_m5 pitch]
+set m5_offset   [dict get $strap_m5 offset]
 set m5_pair     [expr {2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing]}]
+set steps       [expr {round($m5_pitch / $gap_strap_pitch)}]
+if {abs($steps * $gap_strap_pitch - $m5_pitch) > 1e-6} {
+    error "power: the gap strap pitch $gap_strap_pitch um does not divide the M5 pitch $m5_pitch um"
+}
 set gap_straps  {}
-for {set x [expr {$core_x0 + [dict get $strap_m5 offset] + $m5_pitch / 2}]} {$x + $m5_pair <= $gap_x1} \
-    {set x [expr {$x + $m5_pitch}]} {
-    if {$x >= $gap_x0} {
+for {set step 1} {$core_x0 + $m5_offset + $step * $gap_strap_pitch + $m5_pair <= $gap_x1} {incr step} {
+    set x [expr {$core_x0 + $m5_offset + $step * $gap_strap_pitch}]
+    # Every steps-th position is a core strap already.
+    if {$x >= $gap_x0 && $step % $steps != 0} {
         lappend gap_straps $x
     }
 }
 if {[llength $gap_straps] == 0} {
     error "power: no M5 strap fits the ingress gap from $gap_x0 to $gap_x1 um"
 }
-add_pdn_stripe -grid core_grid -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
-    -pitch $m5_pitch -offset [expr {[lindex $gap_straps 0] - $core_x0}] -number_of_straps [llength $gap_straps] \
-    -nets {VDD VSS}
-puts [format "power: %d M5 pairs in the ingress gap from %.3f to %.3f um" [llength $gap_straps] $gap_x0 $gap_x1]
+foreach x $gap_straps {
+    add_pdn_stripe -grid core_grid -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+        -pitch $m5_pitch -offset [expr {$x - $core_x0}] -number_of_straps 1 -nets {VDD VSS}
+}
+puts [format "power: %d M5 pairs in the ingress gap from %.3f to %.3f um, at %s um" [llength $gap_straps] $gap_x0 $gap_x1 \
+    [join [lmap x $gap_straps {format %.3f $x}] {, }]]
 
 add_pdn_stripe -grid core_grid -layer M6 {*}[band_straps $strap_m6 $strip_y0 $core_y1] -nets {VDD VSS}
 add_pdn_stripe -grid core_grid -layer M7 {*}[dict_options $strap_m7] -nets {VDD VSS}

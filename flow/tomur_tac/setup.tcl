@@ -58,6 +58,8 @@ set strap_m8           {width 1.600 spacing 3.400 pitch 10.00 offset 2.000}
 # so its straps there are at the layer's 2 um maximum width and as close as
 # its wide-metal spacing allows.
 set strap_m8_strip     {width 2.000 spacing 1.000 pitch 6.000 offset 1.000}
+# Between the banks, M5 pairs stand at a quarter of the core pitch.
+set gap_strap_pitch    2.700
 # Over the banks, M5 straps cross their M4 rails.
 set strap_sram_m5      {width 0.120 spacing 0.072 pitch 5.400 offset 1.350}
 # M9 carries VDD, VDD_TST and VSS in turn, a set every 8.4 um, so that each
