@@ -437,8 +437,8 @@ port-rules:
 # 1.9%, both levels together 2.4%) and scale with the power. The tile's map
 # alone stays at the workload against its own 0.5%.
 IR_MAPS     := $(BUILD)/ir_maps
-IR_TOP_RUN  ?= TS9
-IR_TILE_RUN ?= S17
+IR_TOP_RUN  ?= TS11
+IR_TILE_RUN ?= S20
 IR_TILE     := --tile-ir build/signoff/tac_tile/ir --tile-def $(TILE)/final.def --tile-run $(IR_TILE_RUN)
 IR_TOP      := --top-ir build/signoff/tomur_tac/ir --top-def $(TOP)/final.def --top-run $(IR_TOP_RUN) \
                --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --supply 0.7 --scale 1.25

@@ -169,11 +169,15 @@ set route_via_in_pin   {M1 M1}
 # extraction that follows, so setup keeps a wider margin here. Sign-off
 # found the top's hold 2.5 to 3.2 ps above the repair's routed figure on
 # layouts E6 to E8, but 2.5 ps below it on E10 and 3.8 ps below it once the
-# narrowly met ends were no longer padded (+5.6 against +1.8 ps), so hold
-# keeps 8 ps on routed wires.
+# narrowly met ends were no longer padded (+5.6 against +1.8 ps). With only
+# missed ends cured, thousands of ends sit just above the margin, and the
+# worst of them read 9 ps below the repair's figure at FF on layout E13
+# (u_spine.g_half[1].record_q[8] to u_log.write_data[8], -0.1 against
+# +8.9 ps, run Q2) and 11 ps below on E14 (st_data[29] to the ingress flop,
+# -2.8 against +8.5 ps, run Q3), so hold keeps 14 ps on routed wires.
 set eco_rounds         3
 set eco_setup_margin   15
-set eco_hold_margin    8
+set eco_hold_margin    14
 
 # ---------------------------------------------------------------- fill
 set fill_cells         {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
