@@ -321,8 +321,8 @@ and ``runs/release_1_2.rst``.
        clock and stitched into that clock's chains, both at placement and
        after the tree. The floorplan check and the scan shift checks count
        them.
-     - R7 (scan shift checks, ``check-floorplan`` in ``make ci``), S18,
-       TS10
+     - R8 (scan shift checks, ``check-floorplan`` in ``make ci``), S20,
+       TS11
    * - P3
      - Spare cells that alone could meet the utilization target, since they
        fill the core without adding logic.
@@ -330,7 +330,7 @@ and ``runs/release_1_2.rst``.
      - Utilization is counted without the spare cells, whose area is stated
        beside it (``utilization.py``), and their share is set by the plan
        (about 1% of each level's cells), never by the target.
-     - R7 (``floorplan`` own check)
+     - R8 (``floorplan`` own check)
    * - P4
      - Targets that let release 1.1's gains go: a new base could meet its
        own aims with more hold buffers or more power than release 1.1.
@@ -338,7 +338,7 @@ and ``runs/release_1_2.rst``.
      - The targets bound the hold buffers and the power by release 1.1's
        figures (power plus the spare cells' own), and every target that
        release 1.1 met is carried over.
-     - R7 (``runs/release_1_2.rst``, section 3)
+     - R8 (``runs/release_1_2.rst``, section 4)
    * - P5
      - A mend step that moves vias off a buried V0 may find no legal spot on
        some pin, and a step that skips such a place leaves the marker in.
@@ -347,4 +347,4 @@ and ``runs/release_1_2.rst``.
        cause, and the mend step stays as a guard: it logs every place that
        it changes and stops the stage with the place named where no legal
        move exists. That stop was seen on a layout with a blocked track.
-     - R7 (``v0_flush.py`` on both GDS files)
+     - R8 (``v0_flush.py`` on both GDS files)

@@ -67,7 +67,7 @@ hierarchy, since the top's netlist instantiates ``tac_tile`` eight times.
 ---------------
 
 The pins are grouped by interface in the next table. Positions are pin
-centres from the macro's lower left corner, as the abstract of layout E12
+centres from the macro's lower left corner, as the abstract of layout E15
 gives them. The channel pins are 0.024 by 0.192 um,
 and the stream pins 0.032 by 0.192 um, the least width of M7.
 
@@ -104,7 +104,7 @@ since the tile's other pins there end inside the macro.
 ---------------
 
 VDD, VDD_TST and VSS are M9 straps 1.6 um wide, one of each net in every
-8.4 um, 134 straps of each in layout E12, each strap a pin shape. VDD straps run over the strip (y 71.0 to
+8.4 um, 134 straps of each in layout E15, each strap a pin shape. VDD straps run over the strip (y 71.0 to
 128.5 um), VDD_TST straps over the tile row (y 1.1 to 71.0 um), and VSS straps
 run the full height.
 
@@ -133,24 +133,24 @@ Each port budget counts from the clock edge at one reference register of its
 clock, the register whose arrival lies nearest the mean of all the level's
 registers at SS, TT and FF together. The arrival of the rising edge at that
 register after the edge at the macro's pin, midway between early and late,
-is given in the next table (``make handoff`` on layout E12, run R7).
+is given in the next table (``make handoff`` on layout E15, run R8).
 
 ======  ==========================================  ========  ========  ========
 Clock   Reference register                          SS (ps)   TT (ps)   FF (ps)
 ======  ==========================================  ========  ========  ========
-clk     ``u_spine.g_half[1].stream_q[26]``          707.0     515.4     405.3
-pclk    ``u_apb.read_data_q[5]``                    456.2     330.1     256.6
-tck     ``u_tap.idcode_shift[19]``                  988.9     720.1     561.2
+clk     ``u_spine.g_tile[0].stream_q[30]``          705.1     515.3     406.7
+pclk    ``u_power_seq.request``                     416.2     302.3     235.8
+tck     ``u_tap.idcode_shift[2]``                   819.3     599.7     471.7
 ======  ==========================================  ========  ========  ========
 
 The budgets hold as stated when the chip's tree delivers ``clk`` to the
 macro's pin earlier than to the neighbouring cluster channel registers by the
-arrival in the table, 707.0 ps at SS, which is 0.80 of the period. A pin that
+arrival in the table, 705.1 ps at SS, which is 0.79 of the period. A pin that
 sees the same latency as those registers leaves the channel and stream paths
 short by that amount. The same holds for ``pclk`` at the APB master and for
 ``tck`` at the tester. The timing views carry the insertion delay of the
-``clk`` pin as its clock tree paths, 611 to 745 ps at SS for a rising edge at
-the least input slew (E12).
+``clk`` pin as its clock tree paths, 624 to 749 ps at SS for a rising edge at
+the least input slew (E15).
 
 4.3 Port budgets
 ----------------
@@ -213,7 +213,7 @@ and ``shift``. The tile has ``func`` and ``shift``.
 ----------
 
 The macro has 168 chains with 60,255 flops, 243 of them spare flops
-(section 5.3), listed in the next table (layouts E12 and T10). Scan bit
+(section 5.3), listed in the next table (layouts E15 and T10). Scan bit
 20\ *t*\ +\ *k* is chain *k* of tile *t*, and bits 160 to 167 are the top's
 own chains.
 
@@ -240,7 +240,7 @@ polarity follows from the netlist. A tile chain reaches ``scan_out`` through
 its tile's clamp. The TAP controller, instruction register, SIBs, ``tdo``
 flop and POWER_LOST flop have an asynchronous reset and no scan twin in the
 kit, so they are not on a chain and are tested through the TAP. Every chain
-was shifted through the final netlists of E12 (run R7), the tile chains through the
+was shifted through the final netlists of E15 (run R8), the tile chains through the
 clamps (``scan_shift_sim.py``).
 
 5.2 Settings
@@ -358,19 +358,20 @@ power, which is 2.4% at the workload. The tile is held to 0.5% and the top to
 1.9% at the workload. The measured drops are given in the next table.
 
 ========  ===============  ===============  =======================================
-Net       Top, TS10        Tile, S18        Both levels, ``ir_total.py``, R7
+Net       Top, TS11        Tile, S20        Both levels, ``ir_total.py``, R8
 ========  ===============  ===============  =======================================
-VDD       1.948% (open)                     1.948% at the workload
+VDD       1.295%                            1.295% at the workload
 VDD_TST   0.910%           0.316%           1.53% at 1.25 times the workload
-VSS       1.356%           0.319%           2.09% at 1.25 times the workload
+VSS       1.097%           0.319%           1.77% at 1.25 times the workload
 ========  ===============  ===============  =======================================
 
 ``ir_total.py`` adds the worst drops of the two levels wherever they lie. The
-top's VDD drop is over its 1.9% at the stream input buffers by the north edge
-between the log banks (section 9). The maps in ``runs/`` are drawn by ``make
-ir-maps`` from runs TS10 and S18 at 1.25 times the workload, and each names
-its runs and its worst point in its title. The maps of the hand-off folder
-of run R7 were drawn by the same rule but name earlier runs in their titles.
+top's worst VDD point lies at the stream input buffers by the north edge
+between the log banks, whose rows take M5 pairs every 2.7 um (release 1.2's
+candidate read 1.948% there with pairs every 5.4 um, run TS10). The maps in
+``runs/`` and in the hand-off folder are drawn by ``make ir-maps`` from runs
+TS11 and S20 at 1.25 times the workload, and each names its runs and its
+worst point in its title.
 
 8. Sign-off figures
 ===================
@@ -381,23 +382,23 @@ the next table.
 =========================  =====================================================  ======================
 Check                      Result                                                 Run
 =========================  =====================================================  ======================
-Top setup, SS              +10.3 ps func, +16.2 ps tiles_off, +166.1 ps shift     TS10
-Top hold                   +3.6 ps at FF in every mode                            TS10
-Tile setup, SS             +83.8 ps func, +413.4 ps shift                         S18
-Tile hold                  +12.5 ps                                               S18
-Flat timing, func          setup +41.0 ps at SS, hold +7.8 ps at FF               ``flat_timing.tcl``, R7
-Flat timing, shift         setup +313.8 ps, hold +9.1 ps                          ``flat_timing.tcl``, R7
-Clock-pin slew, TT         33.4 ps at the top, 37.2 ps in the tile (60 ps)        TS10, S18
-Top DRC                    no marker beyond a stock block's, on 297 of the        TS10
+Top setup, SS              +60.0 ps func, +60.0 ps tiles_off, +146.4 ps shift     TS11
+Top hold                   +3.2 ps func and shift, +5.3 ps tiles_off              TS11
+Tile setup, SS             +83.8 ps func, +413.4 ps shift                         S20
+Tile hold                  +12.5 ps                                               S20
+Flat timing, func          setup +49.8 ps at SS, hold +9.7 ps at FF               ``flat_timing.tcl``, R8
+Flat timing, shift         setup +412.0 ps, hold +12.8 ps                         ``flat_timing.tcl``, R8
+Clock-pin slew, TT         34.6 ps at the top, 37.2 ps in the tile (60 ps)        TS11, S20
+Top DRC                    no marker beyond a stock block's, on 297 of the        TS11
                            1,482 windows of 10 um (a fifth)
-Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S18
+Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S20
                            windows of 10 um
-V0 under M1                every V0 of both GDS files meets an M1 edge            ``v0_flush.py``, R7
-LVS, routing               pass at both levels                                    TS10, S18
-Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R7
-SLVT share of cells        top 9.88%, tile 0.02% (at most 35%)                    ``slvt_share.py``, R7
-Top static IR, VDD         1.948% against 1.9% (open)                             TS10
-Top mutants                23 of 30 (open), control 19 of 20                      TS10
+V0 under M1                every V0 of both GDS files meets an M1 edge            ``v0_flush.py``, R8
+LVS, routing               pass at both levels                                    TS11, S20
+Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R8
+SLVT share of cells        top 6.57%, tile 0.02% (at most 35%)                    ``slvt_share.py``, R8
+Top static IR, VDD         1.295% (at most 1.9%)                                  TS11
+Top mutants                23 of 30 (open), control 19 of 20                      TS11
 =========================  =====================================================  ======================
 
 The sign-off command checks DRC on a sample of 10 um windows, as its ASAP7
@@ -409,11 +410,9 @@ windows, and the others are unchecked.
 
 The items below stay open at hand-off.
 
-1. The top is not signed off. Its sign-off TS10 failed on the static IR
-   drop of VDD, 1.948% at the workload against 1.9%, worst at the stream
-   input buffers by the north edge between the log banks, where the
-   ``st_data`` port and hold buffers gather. Its mutant check caught 23 of
-   30 drawn mutants against 26 needed. Each of the seven survivors has a
+1. The top is not signed off. Its sign-off TS11 is OPEN on the mutant
+   check alone, which caught 23 of 30 drawn mutants against 26 needed.
+   Each of the seven survivors has a
    bench test that reaches its state, and no port output differs from the
    unmutated design in any bench run. The tile's port rules catch survivors
    2 and 20 when the assertions are simulated, which the check does not do,
@@ -423,13 +422,13 @@ The items below stay open at hand-off.
    APB4 at 250 MHz removes at most one record in 18 ``clk`` cycles, so a
    sustained fail rate above that, though below one a cycle, fills the
    512-entry log and stalls the stream. No record is lost.
-3. DRC ran on a sample of windows only. Run TS10 checked 297 of the top's
-   1,482 windows of 10 um (a fifth), and run S18 checked 36 of the
+3. DRC ran on a sample of windows only. Run TS11 checked 297 of the top's
+   1,482 windows of 10 um (a fifth), and run S20 checked 36 of the
    tile's 98. The own V0 check reads every V0 of both GDS files, and no
    other rule is checked over the whole macro. The chip's own DRC should
    cover the whole macro.
 4. The log banks are the kit's ``fakeram_256x64``. Their cells in the GDS are
-   empty, the DRC of run TS10 took them as their LEF pins, and their timing
+   empty, the DRC of run TS11 took them as their LEF pins, and their timing
    view is typical only, which the constraints derate by 10%. The chip must
    supply a real memory with the same pins and timing.
 5. The manufacturer field of the IDCODE is 0 and must be set at chip

@@ -100,11 +100,11 @@ about 4,800 cells in all that only layout adds. It also put the control units
 at three times their size, since the TAP, the 1687 network, the APB slave, the
 power sequencer and the power controller synthesize to 732 cells against
 2,200. The data path came within 5% of its estimate. Layout adds the clock
-tree (489 buffers with the trunk), a port buffer on each of 2,737 switching
-ports, about 5,300 repair buffers on the long runs along the strip, and about
-2,400 hold buffers, 1,763 of them on the channel ports, behind the clamps and
-on ``st_data``, which bring the top to 17,691 placed cells in run R5 (Cell
-counts, section 2).
+tree (444 buffers with the trunk), a port buffer on each of 2,719 switching
+ports, about 5,300 repair buffers on the long runs along the strip, and 649
+hold buffers, 300 of them on the channel ports and on ``st_data``, which
+with the 209 spare cells (section 7.1) bring the top to 16,090 placed cells
+in run R8 (Cell counts, section 2).
 
 The ingress register sits at the centre of the strip's north edge. Spine stage
 A, one for each half, lies a quarter of the die's width from the centre, and
@@ -224,7 +224,10 @@ site is a 16 um pad on M9, and its sources are points on the M9 straps under
 it. The tile's grid has M1 and M2 followpins and straps on M5 and M6, and its M6
 straps are its supply pins. The top has followpins in the strip rows, straps on
 M5 to M7, and M8 and M9 meshes with separate VDD and VDD_TST straps and one
-joined VSS.
+joined VSS. In the rows between the banks, where the stream port buffers and
+the banks' clock buffers crowd, the M5 pairs stand every 2.7 um, a quarter of
+the core pitch, so that no cell there is more than 1.8 um of 18 nm rail from
+a strap.
 
 The static drop must stay within 3% at 1.25 times the workload's power, so
 within 2.4% at the workload's power. The drops of the two levels add on VDD_TST,

@@ -854,6 +854,171 @@ the run did not give.
      - 1,927
      - \-
      - ``release_1_2.rst``
+   * - E13
+     - top with M5 pairs at a quarter pitch between the banks, placement ending legalized (commit 2532759)
+     - GDS, views
+     - 0
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - \-
+     - 16,058
+     - ``release_1_2.rst``
+   * - Q1
+     - ``signoff run --only ir`` on E13: VDD 1.29%, VSS 1.06%, both under 1.9%
+     - sign-off (ir)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - Q2
+     - ``--only slack,electrical`` on E13: hold -0.1 ps at FF (record_q[8] to write_data[8])
+     - sign-off (slack)
+     - +60.4
+     - \-
+     - -0.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - T11
+     - tile with leaves of up to 40 registers (set_cts_config -sink_clustering_size 40), 345 clock buffers against 439; not taken
+     - GDS, views
+     - 0
+     - 0
+     - +11.0
+     - 11
+     - 0
+     - 4,804
+     - 28,955
+     - ``release_1_2.rst``
+   * - S19
+     - tile sign-off on T11, outside the repository's folder (no lock compared): every check passes but record (setup moved); power 11.518 mW
+     - sign-off
+     - +128.7
+     - 0
+     - +12.0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - E14
+     - top on T11, 1,197 hold buffers against 607
+     - GDS, views
+     - 0
+     - 0
+     - +8.5
+     - \-
+     - 0
+     - \-
+     - 16,828
+     - ``release_1_2.rst``
+   * - Q3
+     - ``--only slack,electrical`` on E14: hold -2.8 ps at FF on st_data[29] to the ingress flop
+     - sign-off (slack)
+     - +48.2
+     - \-
+     - -2.8
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - Q4
+     - ``--only power`` on E14: hub 119.63 mW
+     - sign-off (power)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - E15
+     - E13 with 14 ps of hold in the routed repair (commit 5b56250), 649 hold buffers
+     - GDS, views
+     - 0
+     - 0
+     - +14.0
+     - \-
+     - 0
+     - \-
+     - 16,100
+     - ``release_1_2.rst``
+   * - Q5
+     - ``--only slack,electrical`` on E15: both pass
+     - sign-off (slack)
+     - +60.0
+     - \-
+     - +3.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - E16
+     - E14 with 14 ps of hold in the routed repair
+     - GDS, views
+     - 0
+     - 0
+     - +15.1
+     - \-
+     - 0
+     - \-
+     - 16,855
+     - ``release_1_2.rst``
+   * - Q6
+     - ``--only slack,electrical`` on E16: hold -2.8 ps at FF on st_data[30]
+     - sign-off (slack)
+     - \-
+     - \-
+     - -2.8
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - H3
+     - st_data[30] hold at FF on E16 in the layout tool: +15.2 ps with SS and FF loaded, -8.5 ps with FF alone (reference register 403.6 against 380.0 ps)
+     - timing probe
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_2.rst``
+   * - S20
+     - tile sign-off on T10 (run R8, release 1.2), PASS, recorded
+     - sign-off
+     - +83.8
+     - 0
+     - +12.5
+     - \-
+     - 0
+     - 4,781
+     - 29,012
+     - ``release_1_2.rst``
+   * - TS11
+     - top sign-off on E15 (run R8, release 1.2), OPEN on the mutants alone, recorded
+     - sign-off
+     - +60.0
+     - \-
+     - +3.2
+     - \-
+     - 0
+     - 1,896
+     - \-
+     - ``release_1_2.rst``
 
 2. Records
 ==========
@@ -865,18 +1030,19 @@ records run R1, the clean run of release 1.0, ``release_1_0_1.rst`` run R2,
 the clean run of release 1.0.1 in a bare environment, ``hold_recovery.rst``
 the causes and fixes of the hold buffers with run R3 of the resulting layouts
 and the attempts that followed, ``release_1_1.rst`` runs R4 and R5, the
-latter the clean run of release 1.1, ``release_1_2.rst`` runs R6 and R7,
-the latter the clean run of the release 1.2 candidate, and
+latter the clean run of release 1.1, ``release_1_2.rst`` runs R6 and R7 of
+the release 1.2 candidate, the runs that followed it and R8, the clean run of
+release 1.2, and
 ``top_mutants.rst`` the top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
-tile's port rules were added. The pictures are the routed top of layout E12
-(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S18 at the
+tile's port rules were added. The pictures are the routed top of layout E15
+(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S20 at the
 workload, and the maps of VDD, VDD_TST and VSS over the whole hub at 1.25
-times the workload from runs S18 and TS10 (``make ir-maps``, run R7). Release
+times the workload from runs S20 and TS11 (``make ir-maps``, run R8). Release
 1.0.1's layouts are those of E8 and T6. ``signoff.csv`` holds the figures that
-runs S18 and TS10 recorded; those of releases 1.0, 1.0.1 and 1.1 (runs S10,
-TS3, S12, TS4, S13, TS5, S16 and TS8) and of R3 (S14, TS6) are in their
-records. DRC figures of every run come from the
+runs S20 and TS11 recorded; those of releases 1.0, 1.0.1 and 1.1 (runs S10,
+TS3, S12, TS4, S13, TS5, S16 and TS8), of R3 (S14, TS6) and of the release
+1.2 candidate (S18, TS10) are in their records. DRC figures of every run come from the
 command's sample of 10 um windows (36 of the tile's 98, 297 of the top's
 1,482). TS1 failed only in shift mode for setup and hold; func setup was
 +12.3 ps and hold +17.3 ps.

@@ -51,7 +51,7 @@ after the prefix of its step, and the script takes the kind from that prefix,
 checks it against the master, and sorts the cells of synthesis by master. A
 cell that fits no rule is listed and fails the count. Spare cells and their
 tie cells, named with the prefix ``spare_``, are a kind of their own. The
-next table gives release 1.2 (tile layout T10, top layout E12, run R7)
+next table gives release 1.2 (tile layout T10, top layout E15, run R8)
 beside release 1.1 (T9, E10, run R5, commit 670c463) and release 1.0 (T6
 and E7, whose cells E8 and the 1.0.1 rebuild repeat). The counts of the
 first layouts of the hold recovery (T7 and E9, run R3) are in
@@ -61,18 +61,18 @@ first layouts of the hold recovery (T7 and E9, run R3) are in
 Kind                                       Tile     Tile     Tile     Top      Top      Top      Hub       Hub
                                            1.0      1.1      1.2      1.0      1.1      1.2      1.1       1.2
 =========================================  =======  =======  =======  =======  =======  =======  ========  ========
-Logic from synthesis                       18,341   18,317   17,960   4,599    4,547    4,610    151,083   148,290
-Logic remapped by setup repair             0        0        386      54       71       35       71        3,123
+Logic from synthesis                       18,341   18,317   17,960   4,599    4,547    4,565    151,083   148,245
+Logic remapped by setup repair             0        0        386      54       71       94       71        3,182
 Tie cells                                  29       28       28       118      117      117      341       341
 Scan flops                                 7,257    7,257    7,257    1,956    1,956    1,956    60,012    60,012
 Flops with asynchronous set and reset      0        0        0        38       38       38       38        38
 Clock gates                                82       82       82       26       26       26       682       682
-Clock tree buffers                         494      364      439      493      489      556      3,401     4,068
-Hold buffers                               3,725    475      410      6,223    2,442    753      6,242     4,033
-Port buffers                               462      462      459      2,735    2,737    2,682    6,433     6,354
-Repair buffers                             1,765    1,725    1,683    5,124    5,268    5,337    19,068    18,801
+Clock tree buffers                         494      364      439      493      489      444      3,401     3,956
+Hold buffers                               3,725    475      410      6,223    2,442    649      6,242     3,929
+Port buffers                               462      462      459      2,735    2,737    2,719    6,433     6,391
+Repair buffers                             1,765    1,725    1,683    5,124    5,268    5,273    19,068    18,737
 Spare cells                                0        0        308      0        0        209      0         2,673
-Placed cells                               32,155   28,710   29,012   21,366   17,691   16,319   247,371   248,415
+Placed cells                               32,155   28,710   29,012   21,366   17,691   16,090   247,371   248,186
 Taps and end caps                          1,121    1,121    1,094    5,828    5,828    5,851    14,796    14,603
 =========================================  =======  =======  =======  =======  =======  =======  ========  ========
 
@@ -93,13 +93,13 @@ through the flow's buffers.
 Hold buffers between                                   Tile    Tile    Tile    Top     Top     Top
                                                        1.0     1.1     1.2     1.0     1.1     1.2
 =====================================================  ======  ======  ======  ======  ======  ======
-Registers and the scan inputs of registers             3,420   20      11      1,108   18      10
-``ch_so`` ports and the tiles' ``ch_so`` pins                                  2,114   429     15
-Clamps and the ``ch_si`` and ``ch_wrp`` ports                                  1,601   1,100   131
-``st_data`` ports and the ingress register                                     414     234     288
-Logic and the SRAM inputs                                                      118     102     104
-Registers, ports and logic otherwise                   305     455     399     868     559     205
-Total                                                  3,725   475     410     6,223   2,442   753
+Registers and the scan inputs of registers             3,420   20      11      1,108   18      6
+``ch_so`` ports and the tiles' ``ch_so`` pins                                  2,114   429     10
+Clamps and the ``ch_si`` and ``ch_wrp`` ports                                  1,601   1,100   0
+``st_data`` ports and the ingress register                                     414     234     290
+Logic and the SRAM inputs                                                      118     102     25
+Registers, ports and logic otherwise                   305     455     399     868     559     318
+Total                                                  3,725   475     410     6,223   2,442   649
 =====================================================  ======  ======  ======  ======  ======  ======
 
 The scan links lost nearly all of theirs once the chains follow the clock
@@ -110,13 +110,14 @@ in release 1.1 against 4,129 in 1.0, and the buffers outside them 679 against
 2,094. Their split moved again: 429 of them now sit on ``ch_so``. In
 release 1.2 the top's hold repair cures only the ends that miss its margin
 and pads none that meet it narrowly (``hold_recovery.rst``, section 6.4),
-and the port classes fall to 434 and the rest to 319.
+and the port classes fall to 300 and the rest to 349 (release 1.2's
+layout E15, whose routed repair keeps 14 ps of hold).
 
 3. Hub against the estimate
 ===========================
 
-The hub places 248,415 cells in run R7 (release 1.2), 2,673 of them spare
-cells, so 245,742 without them, 24,242 (10.9%) above the estimate of 221,500,
+The hub places 248,186 cells in run R8 (release 1.2), 2,673 of them spare
+cells, so 245,513 without them, 24,013 (10.8%) above the estimate of 221,500,
 which is eight tiles of 26,000 and a top of 13,500. Release 1.1 placed
 247,371 and release 1.0 278,606. The comparison is given in the next table,
 without the spare cells.
@@ -126,8 +127,8 @@ Level   Estimate     Flat        Placed     Added in    Above the
                      synthesis              layout      estimate
 ======  ===========  ==========  =========  ==========  ==========
 Tile    26,000       25,732      28,704     2,972       2,704
-Top     13,500       6,793       16,110     9,317       2,610
-Hub     221,500      212,649     245,742    33,093      24,242
+Top     13,500       6,793       15,881     9,088       2,381
+Hub     221,500      212,649     245,513    32,864      24,013
 ======  ===========  ==========  =========  ==========  ==========
 
 Both levels came under their estimate at synthesis, the top by half, because
@@ -135,7 +136,7 @@ its estimate held about 4,800 cells of port buffers and clock tree, which only
 layout adds, and about 1,500 more cells of control than synthesis gives
 (specification, section 2.2). The whole difference lies in the cells that
 layout adds: in the tile the clock tree (439), repair (1,683), port (459) and
-hold buffers (410), and in the top mostly repair (5,337) and the port
-buffers of its 2,682 switching ports, with 753 hold buffers. The top's repair
+hold buffers (410), and in the top mostly repair (5,273) and the port
+buffers of its 2,719 switching ports, with 649 hold buffers. The top's repair
 buffers come from the electrical repair of the long runs along the strip at
 placement and from setup repair at placement and after the tree.

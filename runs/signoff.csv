@@ -22,16 +22,16 @@ tomur_tac,bench_stream_beats_per_kcycle,1000
 tomur_tac,bench_stream_latency_cycles,5
 tomur_tac,bench_workload_from_ns,491
 tomur_tac,bench_workload_to_ns,2277
-tomur_tac,cell_area_um2,1926.59
+tomur_tac,cell_area_um2,1895.76
 tomur_tac,core_area_um2,63930.4
 tomur_tac,die_area_um2,147694
-tomur_tac,excepted_endpoints,6560
+tomur_tac,excepted_endpoints,6561
 tomur_tac,exceptions,61
-tomur_tac,hold_slack_ns,0.003586
+tomur_tac,hold_slack_ns,0.003165
 tomur_tac,max_delays_ns,31.889
 tomur_tac,period_ns,0.889
-tomur_tac,power_mw,120.394
-tomur_tac,setup_slack_ns,0.010297
+tomur_tac,power_mw,120.088
+tomur_tac,setup_slack_ns,0.060023
 tomur_tac,synth_cells,6793
-tomur_tac,timed_endpoints,18984
-tomur_tac,wire_length_um,659687
+tomur_tac,timed_endpoints,18981
+tomur_tac,wire_length_um,664240
