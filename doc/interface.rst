@@ -24,6 +24,12 @@ VDD_TST. The top ``tomur_tac`` is on VDD and holds the stream ingress, the
 spine, the record drain and log, the APB slave, the power sequencer, the
 isolation clamps and the TAP with its 1687 network.
 
+The hub exists in two revisions. Revision 0 is the layout of release 1.2.
+Revision 1 changes it in metal and vias alone: it adds the sticky LOG_FILLED
+bit to STATUS and its clear to POWER_CLEAR (section 8.5), and its ID and
+IDCODE values tell the two apart (sections 8.5 and 9.1). Everything else is the
+same in both, and where the text gives no revision it holds for both.
+
 This document gives everything that can be seen at the ports and registers.
 Times are given in ``clk`` edges unless stated. Edge *n* is the rising edge at
 which a value is sampled. A value "after edge *n*" is driven from a register
@@ -386,12 +392,14 @@ use ``apb_pstrb``, and only byte 0 holds writable bits.
 =======  ==============  ====  =============================================================
 Offset   Name            Type  Contents
 =======  ==============  ====  =============================================================
-0x000    ID              RO    0x5441_4301
-0x004    STATUS          RO    bit 0 RECORD_READY, bit 1 LOG_FULL, bits 5:4 POWER_STATE,
+0x000    ID              RO    0x5441_4301 in revision 0, 0x5441_4302 in revision 1
+0x004    STATUS          RO    bit 0 RECORD_READY, bit 1 LOG_FULL, bit 2 LOG_FILLED
+                               (revision 1; 0 in revision 0), bits 5:4 POWER_STATE,
                                bit 8 POWER_LOST, bit 9 POWER_GOOD
 0x008    POWER_CTRL      RW    bit 0 ON, reset 0
 0x00C    POWER_CLEAR     WO    writing 1 to bit 0 clears POWER_LOST while POWER_GOOD is 1
-                               and POWER_STATE is OFF, and reads return 0
+                               and POWER_STATE is OFF; in revision 1, writing 1 to bit 1
+                               clears LOG_FILLED. Reads return 0
 0x010    LOG_LO          RO    bits 31:0 of the oldest record
 0x014    LOG_HI          RO    bits 63:32 of the oldest record, and the read removes it
 =======  ==============  ====  =============================================================
@@ -400,6 +408,29 @@ RECORD_READY is 1 when the read buffer holds a record. LOG_FULL is the
 synchronized full flag of the log. POWER_STATE is 0 OFF, 1 POWERING_UP, 3 ON and
 2 POWERING_DOWN, in Gray code. POWER_GOOD is ``tst_pwr_good`` through a
 two-stage synchronizer.
+
+LOG_FULL falls as soon as one record is removed, so a reader that polls now and
+then can miss a full log. Revision 1 adds LOG_FILLED (STATUS bit 2), which
+records that the log filled:
+
+- LOG_FILLED reads 1 in every STATUS read in which LOG_FULL reads 1, and from
+  then on until software clears it. Read data is taken in the setup phase, so
+  the bit is the sticky flag ORed with the synchronized full flag, and the
+  first read that shows LOG_FULL shows LOG_FILLED too.
+- The sticky flag is set at every ``pclk`` edge at which the synchronized full
+  flag is 1.
+- A write to POWER_CLEAR with ``apb_pstrb[0]`` = 1 and ``apb_pwdata[1]`` = 1
+  clears it at the end of the access phase, in any power state and whatever
+  bit 0 holds. A clear in a cycle in which the synchronized full flag is 1
+  leaves it at 1.
+- Bit 0 of POWER_CLEAR keeps its meaning and its conditions, and a write with
+  both bits set does both. A write with ``apb_pstrb[0]`` = 0 does neither.
+  Writes to every other address, listed or not, end as in revision 0 and never
+  change LOG_FILLED.
+- ``presetn`` clears it. ``rst_n`` alone does not, so software still learns that
+  the log filled before a ``clk`` reset emptied it.
+
+In revision 0, STATUS bit 2 reads 0 and POWER_CLEAR bit 1 has no effect.
 
 9. Test access
 ==============
@@ -415,7 +446,8 @@ other code selects the bypass register. ``tdo`` changes on the falling edge of
 ========  ========  ==========  ======================================================
 Code      Name      DR length   Data register
 ========  ========  ==========  ======================================================
-0001      IDCODE    32          0x0A7C_0001, the default after reset
+0001      IDCODE    32          0x0A7C_0001 in revision 0, 0x1A7C_0001 in revision 1
+                                (version field, bits 31:28, 1); the default after reset
 0010      SELECT    4           bits 2:0 cluster ID, bit 3 deselect-all (reset 1)
 0011      NETWORK   8 + S       the SIB chain, S = segment bits inserted
 1111      BYPASS    1           captures 0
@@ -544,12 +576,13 @@ rst_n       The ``clk`` domain of the top and the tiles returns to reset: beats 
             cleared, and records in them are lost. The controller goes to OFF and
             then follows the sequencer's request again. ``st_ready`` is 0 from the
             assertion on. The read buffer is emptied on the ``pclk`` side, and
-            RECORD_READY is 0.
+            RECORD_READY is 0. In revision 1, LOG_FILLED is kept.
 presetn     The APB registers and the ``pclk`` side of the read buffer are reset.
             Neither read-buffer pointer moves, so records in the read buffer
             stay in the log and are read again.
             POWER_CTRL.ON reloads from the controller's state, so the tiles are
-            not disturbed. POWER_LOST is kept.
+            not disturbed. POWER_LOST is kept. In revision 1, LOG_FILLED is
+            cleared, and a log that is still full sets it again.
 trst_n      The TAP, SELECT and the SIBs reset as in section 9.1, and the tile
             segments reset their shift registers. The tile configuration, which
             lives in the ``clk`` domain, is kept.
