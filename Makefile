@@ -160,6 +160,16 @@ define run_stage
 	    || { tail -20 $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
 endef
 
+# run_stage_at LEVEL FOLDER STAGE [CORNER]: a stage of a level whose
+# databases lie in another folder, such as a revision's.
+define run_stage_at
+	@mkdir -p $(2)/logs
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(3) FLOW_OUT=$(2) FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) \
+	FLOW_NETLIST=$(2)/final.v FLOW_CORNER=$(4) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	$(LAYOUT) flow/run.tcl > $(2)/logs/$(3)$(if $(4),_$(4)).log 2>&1 \
+	    || { tail -20 $(2)/logs/$(3)$(if $(4),_$(4)).log; exit 1; }
+endef
+
 TILE_COMMON := flow/tac_tile/setup.tcl constraints/tac_tile.func.sdc $(FLOW_SCRIPTS)
 TOP_COMMON  := flow/tomur_tac/setup.tcl constraints/tomur_tac.func.sdc $(FLOW_SCRIPTS) \
                $(TILE)/tac_tile.lef $(TILE)/tac_tile_ss.lib $(TILE)/tac_tile_tt.lib $(TILE)/tac_tile_ff.lib
@@ -298,6 +308,131 @@ top-bumps: $(TOP)/3_power.odb flow/tomur_tac/bumps.tcl
 # The die follows the tile's size, so sign-off never starts on old points.
 signoff-tomur_tac: top-bumps
 
+# ---------------------------------------------------------------- revision 1 of the top
+# Revision 1 changes release 1.2's routed top in metal alone. Its patches
+# apply to a copy of the design, which synthesis, the bench and the checks
+# of the revision read. The stage resolves the change onto spare cells,
+# routes the touched nets again and ends with its census.
+REV         := $(BUILD)/tomur_tac-r1
+REV_TREE    := $(REV)/tree
+REV_PATCHES := eco/r1/model.patch eco/r1/bench.patch eco/r1/rtl.patch eco/r1/checks.patch
+REV_RTL     := $(addprefix $(REV_TREE)/,$(RTL))
+REV_SOURCES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/*.sv)) design.json
+REV_TILE_LIB = $(TILE)/tac_tile_ss.lib
+
+.PHONY: eco revision-tree equivalence-r1 signoff-tomur_tac-r1 tomur_tac-r1-layout r1-bench-breaks
+
+$(REV)/tree.sha: $(REV_PATCHES) $(REV_SOURCES) scripts/revision_tree.py FORCE
+	$(stamp)
+$(REV_TREE)/design.json: $(REV)/tree.sha
+	$(PYTHON) scripts/revision_tree.py --out $(REV_TREE) $(REV_PATCHES) > $(REV)/tree.log 2>&1 \
+	    || { cat $(REV)/tree.log; exit 1; }
+	@cat $(REV)/tree.log
+
+revision-tree: $(REV_TREE)/design.json
+
+$(REV)/sources.f: $(REV_TREE)/design.json
+	@printf '%s\n' $(REV_RTL) > $@
+
+$(REV)/synth.sha: $(REV)/sources.f $(REV_TREE)/design.json constraints/tomur_tac.func.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(REV)/synth/netlist.v: $(REV)/synth.sha
+	@mkdir -p $(REV)/synth $(REV)/logs
+	FLOW_THREADS=$(THREADS) $(call SYNTHESIS,$(REV)/synth/run) tomur_tac $(REV)/synth constraints/tomur_tac.func.sdc $(REV)/sources.f \
+	    > $(REV)/logs/synth.log 2>&1 || { tail -20 $(REV)/logs/synth.log; exit 1; }
+
+ECO_PLAN_INPUTS := --plan eco/r1/plan.json --changed $(REV)/synth/netlist.v --tile-liberty $(REV_TILE_LIB)
+
+$(REV)/plan.sha: eco/r1/plan.json $(REV)/synth/netlist.v $(TOP)/final.v $(TOP)/final.def $(REV_TILE_LIB) \
+                 scripts/eco_plan.py scripts/netlist_logic.py FORCE
+	$(stamp)
+$(REV)/plan.tcl: $(REV)/plan.sha
+	$(PYTHON) scripts/eco_plan.py resolve $(ECO_PLAN_INPUTS) --frozen $(TOP)/final.v --frozen-def $(TOP)/final.def \
+	    --output $@ > $(REV)/logs/plan.log 2>&1 || { cat $(REV)/logs/plan.log; exit 1; }
+	@cat $(REV)/logs/plan.log
+
+$(REV)/final.sha: $(TOP)/final.odb $(TOP)/cell_v0.txt $(REV)/plan.tcl flow/metal_eco.tcl flow/v0_mend.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+$(REV)/final.odb: $(REV)/final.sha
+	@mkdir -p $(REV)/logs
+	FLOW_LEVEL=tomur_tac FLOW_OUT=$(REV) FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	ECO_BASE=$(TOP)/final.odb ECO_PLAN=$(REV)/plan.tcl ECO_NAME=eco_r1 ECO_CELL_V0=$(TOP)/cell_v0.txt \
+	    $(LAYOUT) flow/metal_eco.tcl > $(REV)/logs/eco.log 2>&1 || { tail -20 $(REV)/logs/eco.log; exit 1; }
+	@grep -E '^eco: (census|spare|[0-9])' $(REV)/logs/eco.log
+
+# The routed netlist against the changed design on random patterns, before
+# the proof.
+$(REV)/verified: $(REV)/final.odb
+	$(PYTHON) scripts/eco_plan.py verify $(ECO_PLAN_INPUTS) --result $(REV)/final.v > $(REV)/logs/verify.log 2>&1 \
+	    || { cat $(REV)/logs/verify.log; exit 1; }
+	@cat $(REV)/logs/verify.log
+	@touch $@
+
+$(REV)/gds.sha: $(REV)/final.odb flow/merge_gds.py $(TILE)/final.gds FORCE
+	$(stamp)
+$(REV)/final.gds: $(REV)/gds.sha
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(REV)/final.def -rd output=$@ \
+	    -rd blocks="$(TILE)/tac_tile.lef" -rd block_gds="$(TILE)/final.gds" > $(REV)/logs/gds.log 2>&1 \
+	    || { tail -20 $(REV)/logs/gds.log; exit 1; }
+
+$(REV)/final_picture.sha: $(REV)/final.odb flow/picture.tcl FORCE
+	$(stamp)
+$(REV)/tomur_tac-r1_final.png: $(REV)/final_picture.sha
+	FLOW_DEF=$(REV)/final.def FLOW_IMAGE=$@ FLOW_ABSTRACTS="$(TILE)/tac_tile.lef" QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(REV)/logs/final_picture.log 2>&1
+
+$(REV)/abstract.sha: $(REV)/final.odb flow/abstract.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+$(REV)/tomur_tac.lef: $(REV)/abstract.sha
+	$(call run_stage_at,tomur_tac,$(REV),abstract)
+
+$(REV)/views.sha: $(REV)/final.odb flow/timing_view.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+$(REV)/tomur_tac_ss.lib $(REV)/tomur_tac_tt.lib $(REV)/tomur_tac_ff.lib &: $(REV)/views.sha
+	$(call run_stage_at,tomur_tac,$(REV),timing_view,ss)
+	$(call run_stage_at,tomur_tac,$(REV),timing_view,tt)
+	$(call run_stage_at,tomur_tac,$(REV),timing_view,ff)
+
+eco: $(REV)/final.gds $(REV)/verified
+
+tomur_tac-r1-layout: eco $(REV)/tomur_tac-r1_final.png $(REV)/tomur_tac.lef $(REV)/tomur_tac_ss.lib \
+                     $(REV)/tomur_tac_tt.lib $(REV)/tomur_tac_ff.lib
+
+signoff-tomur_tac-r1: tomur_tac-r1-layout
+	signoff run signoff/tomur_tac-r1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The routed revision against its RTL, proved with scan shift held off.
+REV_EQUIVALENCE = $(REV)/equivalence
+
+equivalence-r1: $(REV_EQUIVALENCE)/passed
+
+$(REV_EQUIVALENCE)/reference.sha: $(REV)/sources.f $(REV_TREE)/design.json FORCE
+	$(stamp)
+$(REV_EQUIVALENCE)/in/reference.v: $(REV_EQUIVALENCE)/reference.sha
+	@mkdir -p $(@D)
+	$(call SYNTHESIS_REFERENCE,tomur_tac,scan_out,$(KIT_LIBS),$@) --blackbox tac_tile $(REV_RTL) > $(REV)/logs/reference.log 2>&1 \
+	    || { tail -20 $(REV)/logs/reference.log; exit 1; }
+
+$(REV_EQUIVALENCE)/netlist.sha: $(REV)/final.odb scripts/drop_port.py FORCE
+	$(stamp)
+$(REV_EQUIVALENCE)/in/netlist.v: $(REV_EQUIVALENCE)/netlist.sha
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/drop_port.py scan_out < $(REV)/final.v > $@
+	rm -rf $(@D)/stages && cp -r $(REV)/synth/stages $(@D)/stages
+
+$(REV_EQUIVALENCE)/job.sha: $(REV_EQUIVALENCE)/in/reference.v $(REV_EQUIVALENCE)/in/netlist.v tools/tools.mk FORCE
+	$(stamp)
+$(REV_EQUIVALENCE)/passed: $(REV_EQUIVALENCE)/job.sha
+	$(call equivalence_job,$(REV_EQUIVALENCE)/job.yaml,tomur_tac,clk pclk tck,$(KIT_LIBS))
+	cd $(realpath $(REV_EQUIVALENCE)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	@touch $@
+
+# The revision's bench on release 1.2's RTL and on wrong copies of the RTL
+# patch, each of which must fail, and on the patch itself, which must pass.
+r1-bench-breaks:
+	SIMULATOR_VERILATE="$(SIMULATOR_VERILATE)" $(PYTHON) scripts/r1_bench_breaks.py --work $(CHECKS)/r1_bench
+
 # ---------------------------------------------------------------- hold causes
 # Scan links of both levels in shift mode, and the top's port classes in
 # func mode, at FF on the tree stage's database from before its hold repair.
@@ -341,55 +476,75 @@ check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
 
 # ---------------------------------------------------------------- landing checks
 # The test command: the locked limits, the design and bench at both levels
-# with coverage and mutants, the tile through global placement held to its
-# constraints, equivalence of that netlist with the RTL, early sign-off of
-# both levels on their placed layouts, and the floorplan check.
+# and of the top's revision 1 with coverage and mutants, the revision's
+# bench on wrong copies of its RTL patch, the tile through global placement
+# held to its constraints, equivalence of that netlist with the RTL, early
+# sign-off of both levels on their placed layouts, and the floorplan check.
 CHECKS := build/checks
 
-.PHONY: ci ci-function ci-early signoff own-checks handoff
-ci: ci-function ci-flow equivalence-tile bypass-proof port-rules ci-early check-floorplan v0-flush-cases
+.PHONY: ci ci-function ci-early signoff own-checks own-checks-r1 handoff
+ci: ci-function ci-flow equivalence-tile bypass-proof port-rules r1-bench-breaks ci-early check-floorplan v0-flush-cases
 
-ci-function:
+ci-function: $(REV_TREE)/design.json
 	signoff lock
 	signoff run signoff/tac_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.function
 	signoff run signoff/tomur_tac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.function
+	signoff run signoff/tomur_tac-r1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(CHECKS)/tomur_tac-r1.function
 
 ci-early: $(TILE)/5_place.odb $(TOP)/5_place.odb
 	signoff run signoff/tac_tile.toml --early $(TILE)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.early
 	signoff run signoff/tomur_tac.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.early
 
 # ---------------------------------------------------------------- sign-off
-# Both levels to GDS, a whole sign-off run of each, tile first, then the
-# project's own checks. Every check runs, and any failure fails the target.
-signoff: signoff-tac_tile signoff-tomur_tac own-checks
+# Both levels of release 1.2 to GDS, then revision 1 of the top, a whole
+# sign-off run of each, tile first, then the project's own checks of both
+# tops. Every check runs, and any failure fails the target.
+signoff: signoff-tac_tile signoff-tomur_tac signoff-tomur_tac-r1 own-checks own-checks-r1
 
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TILE_NETLIST=$(TILE)/final.v \
               FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_TILE_SPEF=$(TILE)/final.spef
 
-own-checks:
+# own_checks TOP_FOLDER NAME SIMULATION_OPTIONS XPROP_OPTIONS: the project's
+# own checks of one revision of the top with the tile, each run to its end.
+define own_checks
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	run clamps     $(PYTHON) scripts/clamp_count.py $(TOP)/final.v --tile-view $(TILE)/tac_tile.lef; \
+	run clamps     $(PYTHON) scripts/clamp_count.py $(1)/final.v --tile-view $(TILE)/tac_tile.lef; \
 	run slvt_tile  $(PYTHON) scripts/slvt_share.py $(TILE)/final.v; \
-	run slvt_top   $(PYTHON) scripts/slvt_share.py $(TOP)/final.v; \
-	run floorplan  $(PYTHON) scripts/utilization.py --tile-def $(TILE)/final.def --top-def $(TOP)/final.def --tile-lef $(TILE)/tac_tile.lef; \
-	run ir_total   $(PYTHON) scripts/ir_total.py; \
+	run slvt_top   $(PYTHON) scripts/slvt_share.py $(1)/final.v; \
+	run floorplan  $(PYTHON) scripts/utilization.py --tile-def $(TILE)/final.def --top-def $(1)/final.def --tile-lef $(TILE)/tac_tile.lef; \
+	run ir_total   $(PYTHON) scripts/ir_total.py --top-report build/signoff/$(2)/report.json --top-limits signoff/$(2).limits.toml; \
 	run v0_tile    $(PYTHON) scripts/v0_flush.py $(TILE)/final.gds tac_tile; \
-	run v0_top     $(PYTHON) scripts/v0_flush.py $(TOP)/final.gds tomur_tac; \
+	run v0_top     $(PYTHON) scripts/v0_flush.py $(1)/final.gds tomur_tac; \
 	for memory in kit write; do \
-	    run xprop_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py $(TOP)/final.v --memory $$memory; \
-	    run known_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/reset_known_sim.py $(TOP)/final.v \
-	        --tile-netlist $(TILE)/final.v --memory $$memory; \
+	    run xprop_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py $(1)/final.v --memory $$memory $(3) $(4) \
+	        --work $(CHECKS)/$(2)/xprop_$$memory; \
+	    run known_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/reset_known_sim.py $(1)/final.v \
+	        --tile-netlist $(TILE)/final.v --memory $$memory $(3) --work $(CHECKS)/$(2)/known_$$memory; \
 	done; \
 	run scan_tile  env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TILE)/final.v \
 	                   --chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/scan_tile; \
-	run scan_top   env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TOP)/final.v --tile-netlist $(TILE)/final.v \
-	                   --chains $(TOP)/scan_chains_cts.txt --tile-chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/scan_top; \
+	run scan_top   env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(1)/final.v --tile-netlist $(TILE)/final.v \
+	                   --chains $(TOP)/scan_chains_cts.txt --tile-chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/$(2)/scan_top; \
 	for mode in func tiles_off shift; do \
-	    run flat_$$mode env FLAT_MODE=$$mode FLAT_WORK=$(CHECKS)/flat_$$mode $(FLAT_INPUTS) sta -no_init -exit scripts/flat_timing.tcl; \
+	    run flat_$$mode env FLAT_MODE=$$mode FLAT_WORK=$(CHECKS)/$(2)/flat_$$mode FLAT_TOP_NETLIST=$(1)/final.v \
+	        FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TOP_SPEF=$(1)/final.spef FLAT_TILE_SPEF=$(TILE)/final.spef \
+	        sta -no_init -exit scripts/flat_timing.tcl; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	if [ -n "$$failed" ]; then echo "own checks of $(2) failed:$$failed"; exit 1; fi; \
+	echo "own checks of $(2) passed"
+endef
+
+# Revision 1's own checks read the changed RTL where they run it.
+REV_SIMULATION = --replace $(REV_TREE)/rtl/tac_apb.sv --replace $(REV_TREE)/rtl/tac_tap.sv
+REV_XPROP      = --bench $(REV_TREE)/tests/xprop_tb.sv
+
+own-checks:
+	$(call own_checks,$(TOP),tomur_tac,,)
+
+own-checks-r1: $(REV_TREE)/design.json
+	$(call own_checks,$(REV),tomur_tac-r1,$(REV_SIMULATION),$(REV_XPROP))
 
 # The flat timing check on its bad input: the top's parasitics less one net
 # that has a load must fail the func run on that driver.
