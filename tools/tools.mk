@@ -80,3 +80,30 @@ define equivalence_job
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" > $(1)
 endef
+
+# reset_equivalence_job FILE TOP CLOCKS LIBERTY RESETS: as equivalence_job,
+# for a level whose registers relate to the reference only after its resets
+# (RESETS as name: 0, joined by commas), with scan and test mode held off.
+define reset_equivalence_job
+	@printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: '$(2)'" \
+	    "verilog_design2_top: '$(2)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+	    "mode: reset" \
+	    "reset: {$(5)}" \
+	    "reset_cycles: 4" \
+	    "unset_registers: chosen_after_reset" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(3),'$(clock)'))]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 3600" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" > $(1)
+endef
