@@ -401,7 +401,9 @@ tomur_tac-r1-layout: eco $(REV)/tomur_tac-r1_final.png $(REV)/tomur_tac.lef $(RE
 signoff-tomur_tac-r1: tomur_tac-r1-layout
 	signoff run signoff/tomur_tac-r1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The routed revision against its RTL, proved with scan shift held off.
+# The routed revision against its RTL, proved from the resets with scan
+# and test mode held off. The proof pairs registers by name, so its copy of
+# the netlist names the used spare flop as the RTL's register.
 REV_EQUIVALENCE = $(REV)/equivalence
 
 equivalence-r1: $(REV_EQUIVALENCE)/passed
@@ -413,20 +415,34 @@ $(REV_EQUIVALENCE)/in/reference.v: $(REV_EQUIVALENCE)/reference.sha
 	$(call SYNTHESIS_REFERENCE,tomur_tac,scan_out,$(KIT_LIBS),$@) --blackbox tac_tile $(REV_RTL) > $(REV)/logs/reference.log 2>&1 \
 	    || { tail -20 $(REV)/logs/reference.log; exit 1; }
 
-$(REV_EQUIVALENCE)/netlist.sha: $(REV)/final.odb scripts/drop_port.py FORCE
+$(REV_EQUIVALENCE)/netlist.sha: $(REV)/final.odb scripts/drop_port.py scripts/eco_plan.py eco/r1/plan.json FORCE
 	$(stamp)
 $(REV_EQUIVALENCE)/in/netlist.v: $(REV_EQUIVALENCE)/netlist.sha
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/drop_port.py scan_out < $(REV)/final.v > $@
+	$(PYTHON) scripts/drop_port.py scan_out < $(REV)/final.v > $(@D)/netlist_spares.v
+	$(PYTHON) scripts/eco_plan.py rename $(ECO_PLAN_INPUTS) --result $(@D)/netlist_spares.v --output $@
+	rm -f $(@D)/netlist_spares.v
 	rm -rf $(@D)/stages && cp -r $(REV)/synth/stages $(@D)/stages
 
 $(REV_EQUIVALENCE)/job.sha: $(REV_EQUIVALENCE)/in/reference.v $(REV_EQUIVALENCE)/in/netlist.v tools/tools.mk FORCE
 	$(stamp)
 $(REV_EQUIVALENCE)/passed: $(REV_EQUIVALENCE)/job.sha
-	$(call equivalence_job,$(REV_EQUIVALENCE)/job.yaml,tomur_tac,clk pclk tck,$(KIT_LIBS))
+	$(call reset_equivalence_job,$(REV_EQUIVALENCE)/job.yaml,tomur_tac,clk pclk tck,$(KIT_LIBS),presetn: 0$(comma) rst_n: 0$(comma) trst_n: 0)
 	cd $(realpath $(REV_EQUIVALENCE)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
 	    || { tail -20 run.log; exit 1; }
 	@touch $@
+
+# Setup and hold of the paths through the change's cells, one corner a
+# session, in both functional modes.
+.PHONY: eco-timing
+eco-timing: $(REV)/final.odb
+	@mkdir -p $(REV)/eco_timing
+	@status=0; for mode in func tiles_off; do for corner in ss ff; do \
+	    ECO_CORNER=$$corner ECO_MODE=$$mode ECO_NETLIST=$(REV)/final.v ECO_SPEF=$(REV)/final.spef \
+	    ECO_TILE_VIEW=$(TILE)/tac_tile_$$corner.lib ECO_NET_PREFIX=eco_r1_ \
+	        sta -no_init -exit scripts/eco_timing.tcl > $(REV)/eco_timing/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep '^eco_timing: \(setup\|hold\|error\)' $(REV)/eco_timing/$$mode.$$corner.log; \
+	done; done; exit $$status
 
 # The revision's bench on release 1.2's RTL and on wrong copies of the RTL
 # patch, each of which must fail, and on the patch itself, which must pass.
@@ -545,6 +561,7 @@ own-checks:
 
 own-checks-r1: $(REV_TREE)/design.json
 	$(call own_checks,$(REV),tomur_tac-r1,$(REV_SIMULATION),$(REV_XPROP))
+	$(MAKE) --no-print-directory eco-timing
 
 # The flat timing check on its bad input: the top's parasitics less one net
 # that has a load must fail the func run on that driver.
@@ -591,11 +608,25 @@ port-rules:
 # map to the top's drop at its pins. Limits are given at the workload (VDD
 # 1.9%, both levels together 2.4%) and scale with the power. The tile's map
 # alone stays at the workload against its own 0.5%.
+# The hand-off and the maps take revision 1 of the top unless REVISION=r0
+# asks for release 1.2's.
+REVISION ?= r1
+ifeq ($(REVISION),r0)
+HANDOFF_TOP        := $(TOP)
+HANDOFF_TOP_NAME   := tomur_tac
+HANDOFF_TOP_LAYOUT := tomur_tac-layout
+IR_TOP_RUN         ?= TS11
+else
+HANDOFF_TOP        := $(REV)
+HANDOFF_TOP_NAME   := tomur_tac-r1
+HANDOFF_TOP_LAYOUT := tomur_tac-r1-layout
+IR_TOP_RUN         ?= MS1
+endif
+
 IR_MAPS     := $(BUILD)/ir_maps
-IR_TOP_RUN  ?= TS11
 IR_TILE_RUN ?= S20
 IR_TILE     := --tile-ir build/signoff/tac_tile/ir --tile-def $(TILE)/final.def --tile-run $(IR_TILE_RUN)
-IR_TOP      := --top-ir build/signoff/tomur_tac/ir --top-def $(TOP)/final.def --top-run $(IR_TOP_RUN) \
+IR_TOP      := --top-ir build/signoff/$(HANDOFF_TOP_NAME)/ir --top-def $(HANDOFF_TOP)/final.def --top-run $(IR_TOP_RUN) \
                --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --supply 0.7 --scale 1.25
 
 .PHONY: ir-maps
@@ -625,15 +656,16 @@ HANDOFF_VIEWS   := $(foreach level,tac_tile tomur_tac,$(level).gds $(level).lef 
 # each port budget. The timer therefore loads each routed level with its
 # parasitics, reads them and writes them out again, with the reference
 # registers named, so that the hand-off SDC stands alone.
-handoff: tac_tile-layout tomur_tac-layout ir-maps
+handoff: tac_tile-layout $(HANDOFF_TOP_LAYOUT) ir-maps
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	set -e; for level in tac_tile tomur_tac; do \
-	    cp $(BUILD)/$$level/final.gds   $(HANDOFF)/$$level.gds; \
-	    cp $(BUILD)/$$level/final.v     $(HANDOFF)/$$level.v; \
-	    cp $(BUILD)/$$level/final.spef  $(HANDOFF)/$$level.spef; \
-	    cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
-	    for corner in ss tt ff; do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/; done; \
+	    folder=$(BUILD)/$$level; [ $$level = tac_tile ] || folder=$(HANDOFF_TOP); \
+	    cp $$folder/final.gds   $(HANDOFF)/$$level.gds; \
+	    cp $$folder/final.v     $(HANDOFF)/$$level.v; \
+	    cp $$folder/final.spef  $(HANDOFF)/$$level.spef; \
+	    cp $$folder/$$level.lef $(HANDOFF)/$$level.lef; \
+	    for corner in ss tt ff; do cp $$folder/$${level}_$$corner.lib $(HANDOFF)/; done; \
 	done
 	cp upf/tomur_tac.upf $(HANDOFF)/
 	@for map in $(HANDOFF_IR_MAPS); do \
@@ -641,13 +673,14 @@ handoff: tac_tile-layout tomur_tac-layout ir-maps
 	done
 	cp $(HANDOFF_IR_MAPS) $(HANDOFF)/
 	set -e; for view in $(HANDOFF_MODES); do \
-	    level=$${view%%.*}; \
-	    FLOW_LEVEL=$$level FLOW_MODE=$${view#*.} FLOW_SDC=$(HANDOFF)/$$view.sdc FLOW_OUT=$(BUILD)/$$level \
+	    level=$${view%%.*}; folder=$(BUILD)/$$level; [ $$level = tac_tile ] || folder=$(HANDOFF_TOP); \
+	    FLOW_LEVEL=$$level FLOW_MODE=$${view#*.} FLOW_SDC=$(HANDOFF)/$$view.sdc FLOW_OUT=$$folder \
 	    FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$$view.log 2>&1 \
 	        || { tail -20 $(HANDOFF_LOGS)/$$view.log; exit 1; }; \
 	    grep '^handoff_sdc:' $(HANDOFF_LOGS)/$$view.log; \
 	done
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_VIEWS)
+	@echo "handoff: the top is $(HANDOFF_TOP_NAME) (REVISION=$(REVISION))"
 
 clean:
 	rm -rf $(BUILD) $(CHECKS)

@@ -348,3 +348,66 @@ and ``runs/release_1_2.rst``.
        it changes and stops the stage with the place named where no legal
        move exists. That stop was seen on a layout with a blocked track.
      - R8 (``v0_flush.py`` on both GDS files)
+
+5. Review of revision 1's plan
+==============================
+
+The plan of revision 1 (a sticky LOG_FILLED bit, its clear, and the new ID
+and IDCODE values, made in metal on release 1.2's spare cells) was read before
+any of it was built. Five faults were found, and the plan answers each as the
+table shows. Run R9 is the release run of release 1.3 (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - The four-state check's bench states release 1.2's ID and IDCODE, so it
+       fails on revision 1, or passes only if it is left on the old values.
+     - medium
+     - Every file that states the revision's values is patched in the
+       revision's copy (``eco/r1/checks.patch`` for the four-state bench), and
+       revision 1's own checks run from that copy.
+     - ``xprop_kit`` and ``xprop_write`` of ``make own-checks-r1`` (R9)
+   * - V2
+     - A sticky flop alone reads 0 in the first STATUS read that shows
+       LOG_FULL, since read data is taken in the setup phase and the flop is
+       set one edge later.
+     - high
+     - STATUS bit 2 is the sticky flop ORed with the synchronized full flag.
+       The bench checks on every STATUS read that bit 2 is at least bit 1.
+     - ``make r1-bench-breaks``: the copy without the flag term fails on
+       that check
+   * - V3
+     - Bench cases that write POWER_CLEAR alone pass a clear that lacks its
+       address term.
+     - high
+     - The bench writes ``apb_pwdata[1]`` = 1 to ID, STATUS, POWER_CTRL,
+       LOG_LO and an unlisted address while LOG_FILLED is 1 and requires it
+       to stay 1.
+     - ``make r1-bench-breaks``: the copy without the address term fails on
+       the write to ID
+   * - V4
+     - The flow's spare census and its keep on the spare cells stop any stage
+       that uses a spare, so the change could not run without editing the
+       frozen flow, which would change release 1.2's layout.
+     - high
+     - The change runs as a stage of its own (``flow/metal_eco.tcl``). It
+       lifts the keep from the spares that it uses only, puts it back after
+       the edit, and ends with its own census: the used spares as logged,
+       every other spare as built, and every cell in its place. The frozen
+       flow and its census are unchanged.
+     - ``make eco``, and release 1.2's layouts rebuilt byte for byte (R9)
+   * - V5
+     - A CI that runs only release 1.2's configurations leaves the revision's
+       lock, bench, coverage and mutants unchecked on every landing.
+     - high
+     - ``make ci`` runs the revision's configuration with
+       ``--only lock,design,bench,coverage,mutants`` on the patched copy, and
+       the bench on the wrong copies of the RTL patch.
+     - ``make ci`` (R9 and the clean-clone CI run)

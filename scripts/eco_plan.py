@@ -322,9 +322,26 @@ def command_verify(arguments, plan, cells):
     return 0
 
 
+def command_rename(arguments, plan, cells):
+    """The netlist with each used spare register named as the changed
+    design names it, for a proof that pairs registers by name."""
+    changed = Netlist(arguments.changed, cells, arguments.top)
+    with open(arguments.result) as stream:
+        text = stream.read()
+    for spare, register in plan["registers"].items():
+        target = instance_of(changed, register)
+        text, count = re.subn(rf"(\s){re.escape(spare)}(\s+\()", rf"\1\\{target} \2", text)
+        if count != 1:
+            raise PlanError(f"{arguments.result}: instance {spare} found {count} times")
+        print(f"eco_plan: {spare} named {target}", file=sys.stderr)
+    with open(arguments.output, "w") as stream:
+        stream.write(text)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Resolve a metal-only change onto spare cells, or check its result.")
-    parser.add_argument("mode", choices=["resolve", "verify"])
+    parser.add_argument("mode", choices=["resolve", "verify", "rename"])
     parser.add_argument("--plan", required=True)
     parser.add_argument("--changed", required=True, help="netlist of the changed RTL")
     parser.add_argument("--tile-liberty", required=True)
@@ -346,7 +363,11 @@ def main():
                     raise PlanError(f"resolve needs --{option.replace('_', '-')}")
             return command_resolve(arguments, plan, cells)
         if not arguments.result:
-            raise PlanError("verify needs --result")
+            raise PlanError(f"{arguments.mode} needs --result")
+        if arguments.mode == "rename":
+            if not arguments.output:
+                raise PlanError("rename needs --output")
+            return command_rename(arguments, plan, cells)
         return command_verify(arguments, plan, cells)
     except PlanError as error:
         print(f"eco_plan: FAIL {error}")
