@@ -381,6 +381,17 @@ $(REV)/tomur_tac-r1_final.png: $(REV)/final_picture.sha
 	FLOW_DEF=$(REV)/final.def FLOW_IMAGE=$@ FLOW_ABSTRACTS="$(TILE)/tac_tile.lef" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(REV)/logs/final_picture.log 2>&1
 
+# The change's new wires in red over the region's cells and other wires.
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(KIT_LEF_DIR)/fakeram_256x64.lef $(abspath $(TILE)/tac_tile.lef)
+
+$(REV)/eco_picture.sha: $(REV)/final.odb flow/eco_picture.py FORCE
+	$(stamp)
+$(REV)/eco_region.png: $(REV)/eco_picture.sha
+	$(KLAYOUT) -zz -r flow/eco_picture.py -rd def_file=$(REV)/final.def -rd lefs="$(PICTURE_LEFS)" \
+	    -rd prefix=eco_r1_ -rd output=$@ > $(REV)/logs/eco_picture.log 2>&1 || { tail -20 $(REV)/logs/eco_picture.log; exit 1; }
+
 $(REV)/abstract.sha: $(REV)/final.odb flow/abstract.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(REV)/tomur_tac.lef: $(REV)/abstract.sha
@@ -395,7 +406,7 @@ $(REV)/tomur_tac_ss.lib $(REV)/tomur_tac_tt.lib $(REV)/tomur_tac_ff.lib &: $(REV
 
 eco: $(REV)/final.gds $(REV)/verified
 
-tomur_tac-r1-layout: eco $(REV)/tomur_tac-r1_final.png $(REV)/tomur_tac.lef $(REV)/tomur_tac_ss.lib \
+tomur_tac-r1-layout: eco $(REV)/tomur_tac-r1_final.png $(REV)/eco_region.png $(REV)/tomur_tac.lef $(REV)/tomur_tac_ss.lib \
                      $(REV)/tomur_tac_tt.lib $(REV)/tomur_tac_ff.lib
 
 signoff-tomur_tac-r1: tomur_tac-r1-layout
