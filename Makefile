@@ -368,6 +368,14 @@ $(REV)/verified: $(REV)/final.odb
 	@cat $(REV)/logs/verify.log
 	@touch $@
 
+# Rerouted nets, the wire of the new ones and the layers that the change
+# touches, which are the masks of a metal respin. A moved cell fails it.
+$(REV)/changes.txt: $(REV)/final.odb scripts/def_changes.py
+	$(PYTHON) scripts/def_changes.py $(TOP)/final.def $(REV)/final.def \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --prefix eco_r1_ > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
 $(REV)/gds.sha: $(REV)/final.odb flow/merge_gds.py $(TILE)/final.gds FORCE
 	$(stamp)
 $(REV)/final.gds: $(REV)/gds.sha
@@ -404,7 +412,7 @@ $(REV)/tomur_tac_ss.lib $(REV)/tomur_tac_tt.lib $(REV)/tomur_tac_ff.lib &: $(REV
 	$(call run_stage_at,tomur_tac,$(REV),timing_view,tt)
 	$(call run_stage_at,tomur_tac,$(REV),timing_view,ff)
 
-eco: $(REV)/final.gds $(REV)/verified
+eco: $(REV)/final.gds $(REV)/verified $(REV)/changes.txt
 
 tomur_tac-r1-layout: eco $(REV)/tomur_tac-r1_final.png $(REV)/eco_region.png $(REV)/tomur_tac.lef $(REV)/tomur_tac_ss.lib \
                      $(REV)/tomur_tac_tt.lib $(REV)/tomur_tac_ff.lib

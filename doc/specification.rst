@@ -318,6 +318,60 @@ top pclk beside the APB slave and tck beside the TAP) and is stitched into
 that clock's chains, so that the scan shift checks reach it. Utilization is
 counted without the spare cells.
 
+7.2 Revision 1
+--------------
+
+Revision 1 adds LOG_FILLED to STATUS, its clear to POWER_CLEAR and the new ID
+and IDCODE values (interface, sections 8.5 and 9.1) in metal and vias alone, on
+release 1.2's routed top. The tile does not change. The RTL, constraints and
+flow of release 1.2 stay as they are, so that its layout is rebuilt byte for
+byte, and the revision's patches in ``eco/r1`` apply to a copy of the design.
+
+The change is mapped by hand onto the spare kinds in ``eco/r1/plan.json``.
+Its stage reads that plan, finds the registers whose next state differs
+between release 1.2's routed netlist and the synthesized revision, and stops
+unless they are the five that the plan changes: the new LOG_FILLED flop,
+``u_apb.read_data_q[0]`` to ``[2]`` and ``u_tap.idcode_shift[28]``. Each net to
+tap is found by its function on random patterns, with the APB inputs biased
+toward transfers, and the nearest equal net to the group that uses it is
+taken. The gates are given in the next table, where ``f`` is the LOG_FILLED
+flop and D\ :sub:`n` the old next state of ``read_data_q[n]``.
+
+=====================  ==========  =======  ============================================
+Gate                   Cell        Group    Function
+=====================  ==========  =======  ============================================
+``bit1_buffer``        BUFx2       apb      port buffer of ``apb_pwdata[1]``
+``strobe_access``      NAND2x1     apb      not (access and ``apb_pstrb[0]``)
+``clear_select``       NOR2x1      apb      access, ``apb_pstrb[0]`` and POWER_CLEAR
+``filled_kept``        AOI21x1     apb      ``f`` and not the clear
+``filled_kept_n``      INVx1       apb      its complement
+``filled_next``        AOI21x1     c0r0     (full or kept) and not in reset
+``filled``             SDFHx1      apb      the LOG_FILLED flop, on the pclk chain
+``filled_q``           INVx1       apb      ``f`` from the flop's QN
+``status_flag_n``      AOI21x1     tap      not (D\ :sub:`1` or STATUS read and ``f``)
+``status_flag``        INVx1       tap      its complement
+``data2_next``         AO22x1      apb      D\ :sub:`2` or STATUS decode and the flag
+``data0_n``            INVx1       tap      not D\ :sub:`0`
+``data0_next``         NOR2x1      tap      D\ :sub:`0` without the ID term
+``data1_next``         AO22x1      c0r0     D\ :sub:`1` with the ID term
+``idcode28_next``      AO22x1      tap      bit 28 or capture with IDCODE
+=====================  ==========  =======  ============================================
+
+STATUS bit 2 reuses bit 1's term: the STATUS decode ANDed with D\ :sub:`1`
+is the STATUS read with LOG_FULL, so only the read with ``f`` is new. The ID
+term of bits 0 and 1 is D\ :sub:`0` ANDed with a net of the ID decode. The
+register data nets are driven about 110 to 140 um east of their flops, where
+the read buffer lies, and the gates sit at the flops' end.
+
+The stage lifts the keep from the used spares alone, reconnects their pins
+and the four data pins, and routes the touched nets again with the router's
+incremental global and detailed routing. The router also patches and moves
+wires outside the change. Those are written back as release 1.2 had them,
+except where the old wire would then break a rule against the change's,
+and the router's own check has to find no violation. The stage then mends
+V0s, as the fill stage does, and ends with a census: every cell in its place
+and of its master, the used spares as logged, every other spare as built.
+
 8. Open conflict
 ================
 

@@ -116,6 +116,47 @@ proc reconnect {iterm net} {
         [expr {$old eq "NULL" ? "(open)" : [$old getName]}] [$net getName]]
 }
 
+# ---------------------------------------------------------------- wires to write back
+# A net's wire as the list of its elements (flow/lib.tcl), so that the
+# wires which the router moves or patches outside the change can be put
+# back as they were.
+proc write_wire {net elements} {
+    set tech [[ord::get_db] getTech]
+    set wire [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach element $elements {
+        if {[llength $element] == 5} {
+            lassign $element layer x1 y1 x2 y2
+            $encoder newPath [$tech findLayer $layer] ROUTED
+            $encoder addPoint $x1 $y1
+            $encoder addPoint $x2 $y2
+        } elseif {[llength $element] == 3} {
+            lassign $element via x y
+            set tech_via [$tech findVia $via]
+            $encoder newPath [$tech_via getBottomLayer] ROUTED
+            $encoder addPoint $x $y
+            $encoder addTechVia $tech_via
+        } else {
+            lassign $element layer x y - dx1 dy1 dx2 dy2
+            $encoder newPath [$tech findLayer $layer] ROUTED
+            $encoder addPoint $x $y
+            $encoder addRect $dx1 $dy1 $dx2 $dy2
+        }
+    }
+    $encoder end
+}
+
+set base_wires {}
+set base_unread 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[catch {dict set base_wires [$net getName] [wire_elements $net]}]} {
+        incr base_unread
+    }
+}
+puts "eco: [dict size $base_wires] wires kept for writing back, $base_unread of another form"
+
 # ---------------------------------------------------------------- before
 set base_places {}
 set base_masters {}
@@ -204,6 +245,60 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/route_drc.rpt \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -via_in_pin_bottom_layer [lindex $route_via_in_pin 0] -via_in_pin_top_layer [lindex $route_via_in_pin 1]
+# The router patches and moves wires outside the change too. Those go back
+# to release 1.2's, but for the nets whose old wires then break a rule
+# against the change's, which keep the router's. The router's own check
+# has to find the layout clean.
+proc violation_nets {report} {
+    set nets {}
+    set count 0
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set nets $name 1
+        }
+    }
+    close $stream
+    return [list $count [dict keys $nets]]
+}
+
+set router_wires {}
+dict for {name elements} $base_wires {
+    if {[dict exists $eco_touched $name]} continue
+    set net [$block findNet $name]
+    set now [wire_elements $net]
+    if {$now ne $elements} {
+        dict set router_wires $name $now
+        write_wire $net $elements
+    }
+}
+puts "eco: [dict size $router_wires] wires outside the change written back as they were"
+set kept {}
+for {set round 1} {1} {incr round} {
+    set report $report_dir/check_drc_$round.rpt
+    detailed_route -check_only -output_drc $report \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -via_in_pin_bottom_layer [lindex $route_via_in_pin 0] -via_in_pin_top_layer [lindex $route_via_in_pin 1]
+    lassign [violation_nets $report] count nets
+    puts "eco: check $round, $count violations"
+    if {$count == 0} break
+    set back 0
+    foreach name $nets {
+        if {[dict exists $router_wires $name] && ![dict exists $kept $name]} {
+            write_wire [$block findNet $name] [dict get $router_wires $name]
+            dict set kept $name 1
+            incr back
+        }
+    }
+    if {$back == 0} {
+        error "eco: $count violations that no written-back wire explains, see $report"
+    }
+}
+puts "eco: [dict size $kept] nets outside the change keep the router's wires: [lsort [dict keys $kept]]"
+
 set antenna_count [check_antennas -report_file $report_dir/antenna.rpt]
 puts "eco: $antenna_count antenna violations"
 puts "eco: [dict size $eco_touched] nets routed again: [lsort [dict keys $eco_touched]]"

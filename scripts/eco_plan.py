@@ -191,6 +191,18 @@ def resolve(plan, designs, places, prefix):
             cell, pins = frozen.instances[instance_of(frozen, instance)]
             taps[name] = pins[pin]
             report.append(f"{name}: {pins[pin]}, now on {tap['pin']}")
+        elif "and_with" in tap:
+            value = designs.evaluate(tap["equal"])
+            other = taps.get(tap["and_with"])
+            if other is None or isinstance(other, tuple):
+                raise PlanError(f"tap {name}: '{tap['and_with']}' is not a net resolved before it")
+            base = designs.old.value(other)
+            nets = [net for net, signature in designs.old.values.items()
+                    if net not in excluded and net in frozen.drivers and base & signature == value]
+            if not nets or value == 0:
+                raise PlanError(f"tap {name}: no net that ANDs with {other} to '{tap['equal']}'")
+            taps[name] = nearest(nets, designs, places, target)
+            report.append(f"{name}: {taps[name]} of {len(nets)} nets that AND with {other}, ones {bin(value).count('1')}")
         elif "equal" in tap:
             value = designs.evaluate(tap["equal"])
             if value in (0, MASK):
