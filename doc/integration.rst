@@ -17,26 +17,47 @@ banks, the APB slave, the power sequencer, the isolation clamps and the TAP.
 The macro's north edge faces the cluster channel field. Signals are routed on
 M1 to M7, and M8 and M9 carry power only.
 
-This is release 1.2 (run R6). The tile is signed off (run S17). The top is
-routed to GDS (layout E11) and its whole run TS9 is given in section 9. The
-views below are those of layout E11 with tile layout T10, which runs TS9 and
-S17 checked. The tile's outline is 133.056 by 67.500 um (core 130.896 by
-65.340 um), 2.592 um narrower and 1.620 um shorter than in release 1.1, so
-that its placed cells fill 56% of the core. The macro keeps its die, tile
-pitch, strip, bump array, grids and clock trunk, and the channels between
-the tiles widen from 6.048 to 8.640 um. Each cluster channel pin still lies
-directly above its tile pin, since the tile's pins keep their order and
-spacing rule along its north edge and the macro's pins follow them.
+This is release 1.3 (run R9). The tile is release 1.2's (layout T10), signed
+off in run S21. The delivered top is revision 1 (layout M2), a change of
+release 1.2's routed top (layout E15, revision 0) in metal and vias alone. The
+views below are revision 1's with tile layout T10, and revision 0's can still
+be made (section 2). The tile's outline is 133.056 by 67.500 um (core 130.896
+by 65.340 um). The macro keeps its die, tile pitch, strip, bump array, grids
+and clock trunk, with channels of 8.640 um between the tiles. Each cluster
+channel pin lies directly above its tile pin, since the tile's pins keep
+their order and spacing rule along its north edge and the macro's pins follow
+them.
 
 Both levels carry groups of spare cells for changes in metal alone
 (section 5.3).
 
+1.1 Revisions
+-------------
+
+Revision 1 adds the sticky LOG_FILLED bit to STATUS and its clear to
+POWER_CLEAR (interface, section 8.5). Software and the tester tell the
+revisions apart by the values in the next table.
+
+==========  ======  ===============  ===============  ==========================
+Revision    Layout  ID               IDCODE           STATUS bit 2
+==========  ======  ===============  ===============  ==========================
+0 (1.2)     E15     ``0x5441_4301``  ``0x0A7C_0001``  0
+1 (1.3)     M2      ``0x5441_4302``  ``0x1A7C_0001``  LOG_FILLED
+==========  ======  ===============  ===============  ==========================
+
+Both revisions have the same cells, fill and taps in the same places, the
+same pins, outline, supply wiring and clock tree. Revision 1 differs from
+revision 0 in the wiring of 42 nets, 14 of them new, on the signal layers M1
+to M7 and the cuts V1 to V6. A metal respin from revision 0 to revision 1
+needs those 13 masks, and the base layers, M8, M9, V7 and V8 stay.
+
 2. Hand-off views
 =================
 
-``make handoff`` writes the views of both levels into ``build/handoff``
-together with ``MANIFEST.txt``, which gives the size in bytes and the SHA-256
-of every file. The rule fails if any view is missing or empty, if an IR map is
+``make handoff`` writes the views of both levels, the top at revision 1,
+into ``build/handoff`` together with ``MANIFEST.txt``, and ``make handoff
+REVISION=r0`` writes them with release 1.2's top. ``MANIFEST.txt`` gives the
+size in bytes and the SHA-256 of every file. The rule fails if any view is missing or empty, if an IR map is
 missing, or if a hand-off SDC still sources a file or calls the sign-off
 helper. The files are listed in the next table.
 
@@ -287,6 +308,27 @@ Top        3       ``apb`` beside the APB slave, ``tap`` beside     1 pclk,
 
 The hub holds 2,673 spare cells. No register of a tile is farther than
 17.4 um from a group, and none of the top farther than 63 um.
+
+Revision 1 uses 15 of the top's spares, in three groups, as the next table
+gives. The used cells keep their keep from repair and their places, and the
+used flop keeps its clock leaf and its place on the pclk chain.
+
+=========  ===================================================  ===========
+Group      Used                                                 Left free
+=========  ===================================================  ===========
+``apb``    BUFx2, NAND2x1, NOR2x1, AOI21x1, AO22x1, both        OAI21x1
+           INVx1, SDFHx1 (the LOG_FILLED flop)
+``tap``    AOI21x1, AO22x1, NOR2x1, both INVx1                  NAND2x1,
+                                                                OAI21x1,
+                                                                BUFx2,
+                                                                SDFHx1
+``c0r0``   AOI21x1, AO22x1                                      the other 7
+others     none                                                 all 9 of each
+                                                                of 16 groups
+=========  ===================================================  ===========
+
+The top keeps 156 of its 171 spare logic cells and flops free (ties aside),
+and every tile keeps all of its own.
 
 6. Resets
 =========
