@@ -634,16 +634,16 @@ ifeq ($(REVISION),r0)
 HANDOFF_TOP        := $(TOP)
 HANDOFF_TOP_NAME   := tomur_tac
 HANDOFF_TOP_LAYOUT := tomur_tac-layout
-IR_TOP_RUN         ?= TS11
+IR_TOP_RUN         ?= TS12
 else
 HANDOFF_TOP        := $(REV)
 HANDOFF_TOP_NAME   := tomur_tac-r1
 HANDOFF_TOP_LAYOUT := tomur_tac-r1-layout
-IR_TOP_RUN         ?= MS1
+IR_TOP_RUN         ?= MS2
 endif
 
 IR_MAPS     := $(BUILD)/ir_maps
-IR_TILE_RUN ?= S20
+IR_TILE_RUN ?= S21
 IR_TILE     := --tile-ir build/signoff/tac_tile/ir --tile-def $(TILE)/final.def --tile-run $(IR_TILE_RUN)
 IR_TOP      := --top-ir build/signoff/$(HANDOFF_TOP_NAME)/ir --top-def $(HANDOFF_TOP)/final.def --top-run $(IR_TOP_RUN) \
                --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --supply 0.7 --scale 1.25
