@@ -368,11 +368,11 @@ $(REV)/verified: $(REV)/final.odb
 	@cat $(REV)/logs/verify.log
 	@touch $@
 
-# Rerouted nets, the wire of the new ones and the layers that the change
+# Rerouted nets, the spares' reach and the layers that the change
 # touches, which are the masks of a metal respin. A moved cell fails it.
 $(REV)/changes.txt: $(REV)/final.odb scripts/def_changes.py
 	$(PYTHON) scripts/def_changes.py $(TOP)/final.def $(REV)/final.def \
-	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --prefix eco_r1_ > $@.new \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef > $@.new \
 	    || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@ && cat $@
 

@@ -44,7 +44,7 @@ def sections(path):
 def wiring(text):
     """The routed part of a net: every ROUTED/NEW segment, with its layer."""
     body = text.split("+ ROUTED", 1)
-    return body[1] if len(body) > 1 else ""
+    return "ROUTED" + body[1] if len(body) > 1 else ""
 
 
 def layers_of(text, via_layers):
@@ -72,22 +72,6 @@ def via_table(lef_paths, def_path):
                 if cuts:
                     table.setdefault(match.group(1), cuts)
     return table
-
-
-def wire_length(text):
-    total = 0.0
-    for segment in re.findall(r"(?:ROUTED|NEW)\s+M\d+\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\)\s*(?:\w+\s*)?)+)", text):
-        points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", segment)
-        previous = None
-        for x, y in points:
-            if previous is not None:
-                x = previous[0] if x == "*" else int(x)
-                y = previous[1] if y == "*" else int(y)
-                total += abs(x - previous[0]) + abs(y - previous[1])
-                previous = (x, y)
-            else:
-                previous = (int(x), int(y))
-    return total
 
 
 def places(components):
@@ -129,7 +113,6 @@ def main():
     parser.add_argument("start")
     parser.add_argument("changed")
     parser.add_argument("--lef", nargs="*", default=[], help="technology LEF, for the vias' cut layers")
-    parser.add_argument("--prefix", default="eco_", help="start of the new nets' names")
     parser.add_argument("--dbu", type=float, default=1000.0)
     parser.add_argument("--spare-prefix", default="spare_")
     arguments = parser.parse_args()
@@ -158,9 +141,6 @@ def main():
         layers |= layers_of(wiring(start_nets.get(name, "")), vias)
         layers |= layers_of(wiring(nets.get(name, "")), vias)
     new = [name for name in nets if name not in start_nets]
-    length = sum(wire_length(wiring(nets[name])) for name in new if name.startswith(arguments.prefix))
-    old = [name for name in rerouted if name in start_nets]
-    added = sum(wire_length(wiring(nets[name])) - wire_length(wiring(start_nets[name])) for name in old)
 
     def order(layer):
         return (int(layer[1:]), layer[0] == "V")
@@ -169,8 +149,6 @@ def main():
           f"{'unchanged' if start_specials == specials else 'changed'}")
     print(f"def_changes: {len(rerouted)} nets routed differently, {len(new)} of them new")
     print(f"def_changes: layers changed {' '.join(sorted(layers, key=order))}")
-    print(f"def_changes: new nets' wire {length / arguments.dbu:.1f} um, "
-          f"other rerouted nets {added / arguments.dbu:+.1f} um")
     print(f"FIGURE nets_rerouted {len(rerouted)}")
     for cell, items in sorted(reach(cells, nets, start_nets, arguments.spare_prefix, arguments.dbu).items()):
         far = max(distance for _, distance in items)
