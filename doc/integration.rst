@@ -400,7 +400,7 @@ power, which is 2.4% at the workload. The tile is held to 0.5% and the top to
 1.9% at the workload. The measured drops are given in the next table.
 
 ========  ===============  ===============  =======================================
-Net       Top, TS11        Tile, S20        Both levels, ``ir_total.py``, R8
+Net       Top, MS2         Tile, S21        Both levels, ``ir_total.py``, R9
 ========  ===============  ===============  =======================================
 VDD       1.295%                            1.295% at the workload
 VDD_TST   0.910%           0.316%           1.53% at 1.25 times the workload
@@ -418,29 +418,30 @@ worst point in its title.
 8. Sign-off figures
 ===================
 
-The figures of the last whole runs and the project's own checks are given in
-the next table.
+The figures of the last whole runs of release 1.3 (run R9) and the project's
+own checks are given in the next table, for revision 1 of the top (MS2) and
+the tile (S21). Release 1.2's top gave the same figures in TS12.
 
 =========================  =====================================================  ======================
 Check                      Result                                                 Run
 =========================  =====================================================  ======================
-Top setup, SS              +60.0 ps func, +60.0 ps tiles_off, +146.4 ps shift     TS11
-Top hold                   +3.2 ps func and shift, +5.3 ps tiles_off              TS11
-Tile setup, SS             +83.8 ps func, +413.4 ps shift                         S20
-Tile hold                  +12.5 ps                                               S20
-Flat timing, func          setup +49.8 ps at SS, hold +9.7 ps at FF               ``flat_timing.tcl``, R8
-Flat timing, shift         setup +412.0 ps, hold +12.8 ps                         ``flat_timing.tcl``, R8
-Clock-pin slew, TT         34.6 ps at the top, 37.2 ps in the tile (60 ps)        TS11, S20
-Top DRC                    no marker beyond a stock block's, on 297 of the        TS11
+Top setup, SS              +60.0 ps func, +60.0 ps tiles_off, +146.3 ps shift     MS2
+Top hold                   +3.2 ps func and shift, +5.3 ps tiles_off              MS2
+Tile setup, SS             +83.8 ps func, +413.4 ps shift                         S21
+Tile hold                  +12.5 ps                                               S21
+Flat timing, func          setup +49.8 ps at SS, hold +9.7 ps at FF               ``flat_timing.tcl``, R9
+Flat timing, shift         setup +412.0 ps, hold +12.8 ps                         ``flat_timing.tcl``, R9
+Clock-pin slew, TT         34.6 ps at the top, 37.2 ps in the tile (60 ps)        MS2, S21
+Top DRC                    no marker beyond a stock block's, on 297 of the        MS2
                            1,482 windows of 10 um (a fifth)
-Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S20
+Tile DRC                   no marker beyond a stock block's, on 36 of the 98      S21
                            windows of 10 um
-V0 under M1                every V0 of both GDS files meets an M1 edge            ``v0_flush.py``, R8
-LVS, routing               pass at both levels                                    TS11, S20
-Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R8
-SLVT share of cells        top 6.57%, tile 0.02% (at most 35%)                    ``slvt_share.py``, R8
-Top static IR, VDD         1.295% (at most 1.9%)                                  TS11
-Top mutants                23 of 30 (open), control 19 of 20                      TS11
+V0 under M1                every V0 of both GDS files meets an M1 edge            ``v0_flush.py``, R9
+LVS, routing               pass at both levels                                    MS2, S21
+Unclamped tile outputs     0 of 2,016                                             ``clamp_count.py``, R9
+SLVT share of cells        top 6.57%, tile 0.02% (at most 35%)                    ``slvt_share.py``, R9
+Top static IR, VDD         1.295% (at most 1.9%)                                  MS2
+Top mutants                23 of 30 (open), control 19 of 20                      MS2
 =========================  =====================================================  ======================
 
 The sign-off command checks DRC on a sample of 10 um windows, as its ASAP7
@@ -452,8 +453,8 @@ windows, and the others are unchecked.
 
 The items below stay open at hand-off.
 
-1. The top is not signed off. Its sign-off TS11 is OPEN on the mutant
-   check alone, which caught 23 of 30 drawn mutants against 26 needed.
+1. The top is not signed off. Its sign-off MS2 (revision 1) is OPEN on the
+   mutant check alone, as is TS12 (revision 0), which caught 23 of 30 drawn mutants against 26 needed.
    Each of the seven survivors has a
    bench test that reaches its state, and no port output differs from the
    unmutated design in any bench run. The tile's port rules catch survivors
@@ -464,13 +465,15 @@ The items below stay open at hand-off.
    APB4 at 250 MHz removes at most one record in 18 ``clk`` cycles, so a
    sustained fail rate above that, though below one a cycle, fills the
    512-entry log and stalls the stream. No record is lost.
-3. DRC ran on a sample of windows only. Run TS11 checked 297 of the top's
-   1,482 windows of 10 um (a fifth), and run S20 checked 36 of the
-   tile's 98. The own V0 check reads every V0 of both GDS files, and no
+3. DRC ran on a sample of windows only. Run MS2 checked 297 of the top's
+   1,482 windows of 10 um (a fifth), and run S21 checked 36 of the
+   tile's 98. The sample holds revision 1's spares beside the APB slave and
+   the TAP, but not the two in group ``c0r0`` nor the change's long
+   branches, which only the router's own check covered. The own V0 check reads every V0 of both GDS files, and no
    other rule is checked over the whole macro. The chip's own DRC should
    cover the whole macro.
 4. The log banks are the kit's ``fakeram_256x64``. Their cells in the GDS are
-   empty, the DRC of run TS11 took them as their LEF pins, and their timing
+   empty, the DRC of run MS2 took them as their LEF pins, and their timing
    view is typical only, which the constraints derate by 10%. The chip must
    supply a real memory with the same pins and timing.
 5. The manufacturer field of the IDCODE is 0 and must be set at chip

@@ -1019,6 +1019,83 @@ the run did not give.
      - 1,896
      - \-
      - ``release_1_2.rst``
+   * - M1
+     - revision 1 of the top on E15, first plan: read terms tapped 400 um east; the router patched or moved 2,081 nets; not taken
+     - metal change
+     - 0
+     - 0
+     - +14.0
+     - \-
+     - 0
+     - 1,896
+     - 16,100
+     - ``release_1_3.rst``
+   * - MS1a
+     - revision 1 sign-off on M1, stopped after lvs, crossings and placement passed, once M1 was replaced
+     - sign-off (part)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_3.rst``
+   * - M2
+     - revision 1 with local taps and the router's stray edits written back: 40 nets rerouted, 15 spares used
+     - metal change
+     - 0
+     - 0
+     - +14.0
+     - \-
+     - 0
+     - 1,896
+     - 16,100
+     - ``release_1_3.rst``
+   * - MS1
+     - revision 1 sign-off on M2 in the working build: every check passed but levels (no tile run in that build) and record (no row yet), mutants open
+     - sign-off
+     - +60.0
+     - \-
+     - +3.2
+     - \-
+     - 0
+     - 1,896
+     - \-
+     - ``release_1_3.rst``
+   * - S21
+     - tile sign-off on T10 (run R9, release 1.3), PASS, recorded
+     - sign-off
+     - +83.8
+     - \-
+     - +12.5
+     - \-
+     - 0
+     - 4,781
+     - \-
+     - ``release_1_3.rst``
+   * - TS12
+     - release 1.2's top on E15 (run R9), OPEN on the mutants alone, recorded
+     - sign-off
+     - +60.0
+     - \-
+     - +3.2
+     - \-
+     - 0
+     - 1,896
+     - \-
+     - ``release_1_3.rst``
+   * - MS2
+     - revision 1 on M2 (run R9, release 1.3), OPEN on the mutants alone, frozen passed, recorded
+     - sign-off
+     - +60.0
+     - \-
+     - +3.2
+     - \-
+     - 0
+     - 1,896
+     - \-
+     - ``release_1_3.rst``
 
 2. Records
 ==========
@@ -1032,15 +1109,17 @@ the causes and fixes of the hold buffers with run R3 of the resulting layouts
 and the attempts that followed, ``release_1_1.rst`` runs R4 and R5, the
 latter the clean run of release 1.1, ``release_1_2.rst`` runs R6 and R7 of
 the release 1.2 candidate, the runs that followed it and R8, the clean run of
-release 1.2, and
+release 1.2, ``release_1_3.rst`` the layouts M1 and M2 of the top's revision
+1 and R9, the clean run of release 1.3, and
 ``top_mutants.rst`` the top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
 tile's port rules were added. The pictures are the routed top of layout E15
-(``tomur_tac.png``), the IR drop map of the tile's VDD_TST from run S20 at the
-workload, and the maps of VDD, VDD_TST and VSS over the whole hub at 1.25
-times the workload from runs S20 and TS11 (``make ir-maps``, run R8). Release
+(``tomur_tac.png``), the region of revision 1's change on layout M2
+(``eco_region.png``), the IR drop map of the tile's VDD_TST from run S21 at
+the workload, and the maps of VDD, VDD_TST and VSS over the whole hub at
+1.25 times the workload from runs S21 and MS2 (``make ir-maps``, run R9). Release
 1.0.1's layouts are those of E8 and T6. ``signoff.csv`` holds the figures that
-runs S20 and TS11 recorded; those of releases 1.0, 1.0.1 and 1.1 (runs S10,
+runs S21, TS12 and MS2 recorded (S21 and TS12 gave those of S20 and TS11); those of releases 1.0, 1.0.1 and 1.1 (runs S10,
 TS3, S12, TS4, S13, TS5, S16 and TS8), of R3 (S14, TS6) and of the release
 1.2 candidate (S18, TS10) are in their records. DRC figures of every run come from the
 command's sample of 10 um windows (36 of the tile's 98, 297 of the top's

@@ -35,3 +35,21 @@ tomur_tac,setup_slack_ns,0.060023
 tomur_tac,synth_cells,6793
 tomur_tac,timed_endpoints,18981
 tomur_tac,wire_length_um,664240
+tomur_tac-r1,bench_log_readout_clk_cycles_per_record,18
+tomur_tac-r1,bench_stream_beats_per_kcycle,1000
+tomur_tac-r1,bench_stream_latency_cycles,5
+tomur_tac-r1,bench_workload_from_ns,491
+tomur_tac-r1,bench_workload_to_ns,2277
+tomur_tac-r1,cell_area_um2,1895.76
+tomur_tac-r1,core_area_um2,63930.4
+tomur_tac-r1,die_area_um2,147694
+tomur_tac-r1,excepted_endpoints,6561
+tomur_tac-r1,exceptions,61
+tomur_tac-r1,hold_slack_ns,0.003165
+tomur_tac-r1,max_delays_ns,31.889
+tomur_tac-r1,period_ns,0.889
+tomur_tac-r1,power_mw,120.088
+tomur_tac-r1,setup_slack_ns,0.060023
+tomur_tac-r1,synth_cells,6719
+tomur_tac-r1,timed_endpoints,18984
+tomur_tac-r1,wire_length_um,664762
