@@ -177,17 +177,17 @@ was not tried; the full flag's branch and the data nets run on M4 to M6.
   ===========================  ====================================================
   Version                      First failing check
   ===========================  ====================================================
-  release 1.2's RTL            ``ID: read of 0x000 gave 54414301, expected 54414302``
-  clear without address term   ``LOG_FILLED after a write to ID``
-  clear wins over the set      ``LOG_FILLED after a clear in the last cycle with
-                               LOG_FULL at 1``
-  ``rst_n`` clears the bit     ``LOG_FILLED after rst_n alone``
-  ``pwdata[0]`` for            ``LOG_FILLED and POWER_LOST after a POWER_CLEAR write
-  ``pwdata[1]``                of bit 0 alone``
-  ``pstrb[0]`` ignored         ``LOG_FILLED and POWER_LOST after a POWER_CLEAR write
-                               with pstrb[0] = 0``
-  bit 2 without the flag term  ``LOG_FILLED below LOG_FULL in a STATUS read, presetn
-                               with a full log``
+  release 1.2's RTL            ID read gave ``54414301``, expected ``54414302``
+  clear without address term   LOG_FILLED after a write to ID
+  clear wins over the set      LOG_FILLED after a clear in the last cycle with
+                               LOG_FULL at 1
+  ``rst_n`` clears the bit     LOG_FILLED after ``rst_n`` alone
+  ``pwdata[0]`` for            LOG_FILLED and POWER_LOST after a POWER_CLEAR write
+  ``pwdata[1]``                of bit 0 alone
+  ``pstrb[0]`` ignored         LOG_FILLED and POWER_LOST after a POWER_CLEAR write
+                               with ``pstrb[0]`` = 0
+  bit 2 without the flag term  LOG_FILLED below LOG_FULL in a STATUS read, presetn
+                               with a full log
   revision 1's RTL patch       passes every run
   ===========================  ====================================================
 
