@@ -42,3 +42,10 @@ proc repair_routed {rounds setup hold rules bottom top via_in_pin hold_options} 
 proc skip_noise_cures {} {
     set_signoff_parts -noise_cures 0
 }
+
+# ---------------------------------------------------------------- net layers
+# Nets that the routers and repairs keep to a range of layers, as far as
+# pin access allows. The setting is kept in the database.
+proc keep_routing_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
