@@ -53,21 +53,27 @@ $(BUILD)/sources.f: FORCE
 # level NAME FOLDER SETTINGS ABSTRACTS BLOCK_GDS: synthesis, floorplan, power
 # grid, scan swap, placement, clock tree, global and detailed routing,
 # routed repair and fill, each leaving a database and a DEF, then the GDS,
-# pictures and the block's own views.
+# pictures and the block's own views. A speed grade's level is named after
+# its design, as tac_tile-g1250, and may read its own sources
+# (SOURCES_NAME, the list first) and tile views (TILE_FOR_NAME).
+design_of = $(firstword $(subst -, ,$(1)))
+sources_of = $(or $(SOURCES_$(1)),$(BUILD)/sources.f $(RTL))
+tile_for = $(or $(TILE_FOR_$(1)),$(TILE))
+
 define level
-$(2)/synth.sha: $(BUILD)/sources.f $(RTL) constraints/$(1).func.sdc tools/synth.tcl FORCE
+$(2)/synth.sha: $(call sources_of,$(1)) constraints/$(1).func.sdc tools/synth.tcl FORCE
 	$$(stamp)
 $(2)/synth/netlist.v: $(2)/synth.sha
 	@mkdir -p $(2)/synth $(2)/logs
-	FLOW_THREADS=$$(THREADS) $$(call SYNTHESIS,$(2)/synth/run) $(1) $(2)/synth constraints/$(1).func.sdc $(BUILD)/sources.f \
-	    > $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
+	FLOW_THREADS=$$(THREADS) $$(call SYNTHESIS,$(2)/synth/run) $(call design_of,$(1)) $(2)/synth constraints/$(1).func.sdc \
+	    $(firstword $(call sources_of,$(1))) > $(2)/logs/synth.log 2>&1 || { tail -20 $(2)/logs/synth.log; exit 1; }
 
-$(2)/2_floorplan.sha: $(2)/synth/netlist.v flow/$(1)/floorplan.tcl $(3) FORCE
+$(2)/2_floorplan.sha: $(2)/synth/netlist.v $(wildcard flow/$(1)/floorplan.tcl) $(3) FORCE
 	$$(stamp)
 $(2)/2_floorplan.odb: $(2)/2_floorplan.sha
 	$$(call run_stage,$(1),floorplan)
 
-$(2)/3_power.sha: $(2)/2_floorplan.odb flow/$(1)/power.tcl $(3) FORCE
+$(2)/3_power.sha: $(2)/2_floorplan.odb $(wildcard flow/$(1)/power.tcl) $(3) FORCE
 	$$(stamp)
 $(2)/3_power.odb: $(2)/3_power.sha
 	$$(call run_stage,$(1),power)
@@ -133,17 +139,18 @@ $(2)/$(1)_final.png: $(2)/final_picture.sha
 # own, so that no corner's clock-to-output leaks into another's view.
 $(2)/abstract.sha: $(2)/final.odb flow/abstract.tcl $(3) FORCE
 	$$(stamp)
-$(2)/$(1).lef: $(2)/abstract.sha
+$(2)/$(call design_of,$(1)).lef: $(2)/abstract.sha
 	$$(call run_stage,$(1),abstract)
 
 $(2)/views.sha: $(2)/final.odb flow/timing_view.tcl $(3) FORCE
 	$$(stamp)
-$(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib &: $(2)/views.sha
+$(foreach corner,ss tt ff,$(2)/$(call design_of,$(1))_$(corner).lib) &: $(2)/views.sha
 	$$(call run_stage,$(1),timing_view,ss)
 	$$(call run_stage,$(1),timing_view,tt)
 	$$(call run_stage,$(1),timing_view,ff)
 
-$(1)-layout: $(2)/final.gds $(2)/$(1)_final.png $(2)/$(1).lef $(2)/$(1)_ss.lib $(2)/$(1)_tt.lib $(2)/$(1)_ff.lib
+$(1)-layout: $(2)/final.gds $(2)/$(1)_final.png $(2)/$(call design_of,$(1)).lef \
+             $(foreach corner,ss tt ff,$(2)/$(call design_of,$(1))_$(corner).lib)
 
 # One whole sign-off run of the level, which empties its own report folder.
 # SIGNOFF_FLAGS = --record writes the run's figures into runs/signoff.csv.
@@ -154,7 +161,7 @@ endef
 # run_stage LEVEL STAGE [CORNER]
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(BUILD)/$(1) FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) \
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_OUT=$(BUILD)/$(1) FLOW_TILE=$(call tile_for,$(1)) FLOW_THREADS=$(THREADS) \
 	FLOW_NETLIST=$(BUILD)/$(1)/synth/netlist.v FLOW_CORNER=$(3) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(LAYOUT) flow/run.tcl > $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
@@ -334,7 +341,11 @@ revision-tree: $(REV_TREE)/design.json
 $(REV)/sources.f: $(REV_TREE)/design.json
 	@printf '%s\n' $(REV_RTL) > $@
 
-$(REV)/synth.sha: $(REV)/sources.f $(REV_TREE)/design.json constraints/tomur_tac.func.sdc tools/synth.tcl FORCE
+# The copies of the RTL are stamped too, since a changed patch can leave
+# the tree's design file as it was.
+$(REV_RTL): $(REV_TREE)/design.json ;
+
+$(REV)/synth.sha: $(REV)/sources.f $(REV_TREE)/design.json $(REV_RTL) constraints/tomur_tac.func.sdc tools/synth.tcl FORCE
 	$(stamp)
 $(REV)/synth/netlist.v: $(REV)/synth.sha
 	@mkdir -p $(REV)/synth $(REV)/logs
@@ -468,6 +479,105 @@ eco-timing: $(REV)/final.odb
 r1-bench-breaks:
 	SIMULATOR_VERILATE="$(SIMULATOR_VERILATE)" $(PYTHON) scripts/r1_bench_breaks.py --work $(CHECKS)/r1_bench
 
+# ---------------------------------------------------------------- speed grade G1250
+# The tile and revision 1 of the top again with clk at 800 ps, on the base's
+# outlines, pins, bumps and grids. The grade's levels read their own
+# constraints and settings, and the grade top reads the grade tile's views.
+GRADE        := g1250
+GRADE_TILE   := $(BUILD)/tac_tile-$(GRADE)
+GRADE_TOP    := $(BUILD)/tomur_tac-$(GRADE)
+GRADE_TREE   := $(GRADE_TOP)/tree
+GRADE_PERIOD := 0.800
+
+TILE_FOR_tomur_tac-$(GRADE) := $(GRADE_TILE)
+SOURCES_tomur_tac-$(GRADE)  := $(GRADE_TOP)/sources.f $(GRADE_TREE)/design.json $(addprefix $(GRADE_TREE)/,$(RTL))
+
+GRADE_TILE_COMMON := flow/tac_tile-$(GRADE)/setup.tcl $(TILE_COMMON) constraints/tac_tile-$(GRADE).func.sdc
+GRADE_TOP_COMMON  := flow/tomur_tac-$(GRADE)/setup.tcl flow/tomur_tac/setup.tcl constraints/tomur_tac-$(GRADE).func.sdc \
+                     $(FLOW_SCRIPTS) $(GRADE_TILE)/tac_tile.lef $(GRADE_TILE)/tac_tile_ss.lib \
+                     $(GRADE_TILE)/tac_tile_tt.lib $(GRADE_TILE)/tac_tile_ff.lib
+
+.PHONY: grade-tree grade-tile grade-top-groute signoff-grade-tile
+
+$(GRADE_TOP)/tree.sha: $(REV_PATCHES) $(REV_SOURCES) scripts/revision_tree.py FORCE
+	$(stamp)
+$(GRADE_TREE)/design.json: $(GRADE_TOP)/tree.sha
+	$(PYTHON) scripts/revision_tree.py --out $(GRADE_TREE) --clock clk=$(GRADE_PERIOD) --level tomur_tac-$(GRADE) \
+	    $(REV_PATCHES) > $(GRADE_TOP)/tree.log 2>&1 || { cat $(GRADE_TOP)/tree.log; exit 1; }
+	@cat $(GRADE_TOP)/tree.log
+
+grade-tree: $(GRADE_TREE)/design.json
+
+$(addprefix $(GRADE_TREE)/,$(RTL)): $(GRADE_TREE)/design.json ;
+
+$(GRADE_TOP)/sources.f: $(GRADE_TREE)/design.json
+	@printf '%s\n' $(addprefix $(GRADE_TREE)/,$(RTL)) > $@
+
+$(eval $(call level,tac_tile-$(GRADE),$(GRADE_TILE),$(GRADE_TILE_COMMON),))
+$(eval $(call level,tomur_tac-$(GRADE),$(GRADE_TOP),$(GRADE_TOP_COMMON),$(GRADE_TILE)/tac_tile.lef,$(GRADE_TILE)/final.gds))
+
+$(GRADE_TILE)/2_floorplan.sha: flow/tac_tile/floorplan.tcl
+$(GRADE_TILE)/3_power.sha: flow/tac_tile/power.tcl
+$(GRADE_TOP)/2_floorplan.sha: flow/tomur_tac/floorplan.tcl flow/tomur_tac/regions.tcl $(TOP)/2_floorplan.def
+$(GRADE_TOP)/3_power.sha: flow/tomur_tac/power.tcl
+$(GRADE_TOP)/5_place.sha: flow/tomur_tac/place.tcl flow/tomur_tac/chain_ends.tcl
+$(GRADE_TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl
+
+grade-tile: tac_tile-$(GRADE)-layout
+signoff-grade-tile: signoff-tac_tile-$(GRADE)
+
+# Hold is repaired again on the global routes, in a session of each corner.
+$(GRADE_TOP)/7_hold_ss.sha: $(GRADE_TOP)/7_groute.odb flow/hold.tcl $(GRADE_TOP_COMMON) FORCE
+	$(stamp)
+$(GRADE_TOP)/7_hold_ss.odb: $(GRADE_TOP)/7_hold_ss.sha
+	$(call run_stage,tomur_tac-$(GRADE),hold,ss)
+
+$(GRADE_TOP)/7_hold.sha: $(GRADE_TOP)/7_hold_ss.odb flow/hold.tcl $(GRADE_TOP_COMMON) FORCE
+	$(stamp)
+$(GRADE_TOP)/7_hold.odb: $(GRADE_TOP)/7_hold.sha
+	$(call run_stage,tomur_tac-$(GRADE),hold,ff)
+
+# The trial of the grade top stops at global routing.
+grade-top-groute: $(GRADE_TOP)/7_hold.odb $(GRADE_TOP)/tomur_tac-$(GRADE).png
+
+# Worst paths of a stage, setup and hold at SS and at FF in every mode, one
+# mode and corner a session, grouped by start, end and class.
+TIMING_LEVEL      ?= tomur_tac-$(GRADE)
+TIMING_STAGE      ?= 7_groute
+TIMING_PARASITICS ?= global_routing
+timing_modes = $(if $(findstring tomur_tac,$(1)),func tiles_off shift,func shift)
+
+.PHONY: stage-timing
+stage-timing:
+	@mkdir -p $(BUILD)/$(TIMING_LEVEL)/timing
+	@status=0; for mode in $(call timing_modes,$(TIMING_LEVEL)); do for corner in ss ff; do \
+	    out=$(BUILD)/$(TIMING_LEVEL)/timing/$(TIMING_STAGE).$$mode.$$corner; \
+	    FLOW_LEVEL=$(TIMING_LEVEL) FLOW_OUT=$(BUILD)/$(TIMING_LEVEL) FLOW_TILE=$(call tile_for,$(TIMING_LEVEL)) \
+	    FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=$$mode \
+	    TIMING_CORNER=$$corner TIMING_COUNT=50 TIMING_PARASITICS=$(TIMING_PARASITICS) TIMING_OUT=$$out.txt \
+	        $(LAYOUT) scripts/stage_timing.tcl > $$out.log 2>&1 || { tail -5 $$out.log; status=1; }; \
+	done; done; exit $$status
+	$(PYTHON) scripts/path_classes.py $(BUILD)/$(TIMING_LEVEL)/timing/$(TIMING_STAGE).*.txt
+
+# Flat timing of the grade top's trial stage with the routed grade tile, on
+# the global routes' estimated wires, in every mode.
+GRADE_FLAT = $(GRADE_TOP)/flat_$(TIMING_STAGE)
+
+.PHONY: grade-flat-timing
+grade-flat-timing:
+	@mkdir -p $(GRADE_FLAT)
+	FLOW_LEVEL=tomur_tac-$(GRADE) FLOW_OUT=$(GRADE_TOP) FLOW_TILE=$(GRADE_TILE) FLOW_THREADS=$(THREADS) \
+	FLOW_HOOKS=$(LAYOUT_HOOKS) VIEWS_STAGE=$(TIMING_STAGE) VIEWS_SPEF=$(GRADE_FLAT)/tomur_tac.spef \
+	VIEWS_NETLIST=$(GRADE_FLAT)/tomur_tac.v $(LAYOUT) scripts/stage_views.tcl > $(GRADE_FLAT)/views.log 2>&1 \
+	    || { tail -20 $(GRADE_FLAT)/views.log; exit 1; }
+	@status=0; for mode in func tiles_off shift; do \
+	    env FLAT_MODE=$$mode FLAT_WORK=$(GRADE_FLAT)/$$mode FLAT_SDC=constraints/tomur_tac-$(GRADE).$$mode.sdc \
+	        FLAT_TOP_NETLIST=$(GRADE_FLAT)/tomur_tac.v FLAT_TILE_NETLIST=$(GRADE_TILE)/final.v \
+	        FLAT_TOP_SPEF=$(GRADE_FLAT)/tomur_tac.spef FLAT_TILE_SPEF=$(GRADE_TILE)/final.spef \
+	        sta -no_init -exit scripts/flat_timing.tcl > $(GRADE_FLAT)/$$mode.log 2>&1 || status=1; \
+	    grep '^flat_timing' $(GRADE_FLAT)/$$mode.log; \
+	done; exit $$status
+
 # ---------------------------------------------------------------- hold causes
 # Scan links of both levels in shift mode, and the top's port classes in
 # func mode, at FF on the tree stage's database from before its hold repair.
@@ -501,35 +611,54 @@ spare-power:
 	    grep '^spare_power' $(TOP)/logs/spare_power.log; exit $$status
 
 # ---------------------------------------------------------------- floorplan checks
-check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb
-	@for level in tac_tile tomur_tac; do \
+# Each placed level against its floorplan, and the grade's floorplans
+# against the base's die, rows and pins, which they must keep.
+check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb $(GRADE_TILE)/5_place.odb $(GRADE_TOP)/2_floorplan.odb
+	@for level in tac_tile tomur_tac tac_tile-$(GRADE); do \
 	    FLOW_LEVEL=$$level FLOW_TILE=$(TILE) FLOW_THREADS=$(THREADS) CHECK_DB=$(BUILD)/$$level/5_place.odb \
 	    $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/$$level/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep '^check_floorplan' $(BUILD)/$$level/logs/check_floorplan.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+	$(PYTHON) scripts/same_outline.py $(TILE)/5_place.def $(GRADE_TILE)/5_place.def
+	$(PYTHON) scripts/same_outline.py $(TOP)/2_floorplan.def $(GRADE_TOP)/2_floorplan.def
+	@$(PYTHON) scripts/same_outline.py tests/cases/same_outline/base.def tests/cases/same_outline/moved_pin.def; \
+	status=$$?; if [ $$status -eq 1 ]; then echo "check-floorplan: the moved pin was found, as it must be"; \
+	else echo "check-floorplan: the moved pin gave status $$status, not 1"; exit 1; fi
 
 # ---------------------------------------------------------------- landing checks
-# The test command: the locked limits, the design and bench at both levels
-# and of the top's revision 1 with coverage and mutants, the revision's
-# bench on wrong copies of its RTL patch, the tile through global placement
-# held to its constraints, equivalence of that netlist with the RTL, early
-# sign-off of both levels on their placed layouts, and the floorplan check.
+# The test command: the locked limits, the design and bench of both levels,
+# of the top's revision 1 and of grade G1250's levels, coverage, and the
+# tile's mutants, the revision's bench on wrong copies of its RTL patch, the
+# tile through global placement held to its constraints, equivalence of that
+# netlist with the RTL, early sign-off of both levels on their placed
+# layouts, of the grade tile on its placement and of the grade top on its
+# synthesized netlist, and the floorplan checks. The mutant checks of the
+# tops, whose RTL is frozen in releases 1.2 and 1.3, run in make signoff.
 CHECKS := build/checks
 
 .PHONY: ci ci-function ci-early signoff own-checks own-checks-r1 handoff
 ci: ci-function ci-flow equivalence-tile bypass-proof port-rules r1-bench-breaks ci-early check-floorplan v0-flush-cases
 
-ci-function: $(REV_TREE)/design.json
+ci-function: $(REV_TREE)/design.json $(GRADE_TREE)/design.json
 	signoff lock
 	signoff run signoff/tac_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.function
-	signoff run signoff/tomur_tac.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.function
-	signoff run signoff/tomur_tac-r1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/tomur_tac.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.function
+	signoff run signoff/tomur_tac-r1.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
 	    --out $(CHECKS)/tomur_tac-r1.function
+	signoff run signoff/tac_tile-$(GRADE).toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	    --out $(CHECKS)/tac_tile-$(GRADE).function
+	signoff run signoff/tomur_tac-$(GRADE).toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	    --out $(CHECKS)/tomur_tac-$(GRADE).function
 
-ci-early: $(TILE)/5_place.odb $(TOP)/5_place.odb
+ci-early: $(TILE)/5_place.odb $(TOP)/5_place.odb $(GRADE_TILE)/5_place.odb tac_tile-$(GRADE)-layout \
+          $(GRADE_TOP)/synth/netlist.v
 	signoff run signoff/tac_tile.toml --early $(TILE)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.early
 	signoff run signoff/tomur_tac.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.early
+	signoff run signoff/tac_tile-$(GRADE).toml --early $(GRADE_TILE)/5_place.def -j $(SIGNOFF_CORES) \
+	    --out $(CHECKS)/tac_tile-$(GRADE).early
+	signoff run signoff/tomur_tac-$(GRADE).toml --early $(GRADE_TOP)/synth/netlist.v -j $(SIGNOFF_CORES) \
+	    --out $(CHECKS)/tomur_tac-$(GRADE).early
 
 # ---------------------------------------------------------------- sign-off
 # Both levels of release 1.2 to GDS, then revision 1 of the top, a whole

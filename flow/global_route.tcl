@@ -16,6 +16,10 @@ set report_dir $::env(FLOW_OUT)/reports/7_groute
 file mkdir $report_dir
 global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
+# A grade picks the port budgets' reference registers again on the routes.
+if {[info exists port_references_by_corner]} {
+    split_port_references $timing_corners
+}
 
 set report_stage 7_groute_before
 source flow/report.tcl

@@ -78,8 +78,69 @@ proc open_stage {stage {corners ss}} {
     read_kit_views $corners
     read_db [stage_file $stage odb]
     read_sdc $::sdc_file
+    if {[info exists ::port_references_by_corner] && [llength $corners] > 1} {
+        split_port_references $corners
+    }
     wire_values
     bar_cells
+}
+
+# ---------------------------------------------------------------- port references
+# With several corners loaded, a port budget counts from one reference
+# register, chosen near the mean arrival at every corner, while sign-off
+# loads one corner at a time and takes the register nearest that corner's
+# mean. A grade may have the late budgets count from the register nearest
+# the slow corner's mean and the early ones from the fast corner's, so that
+# setup at the one and hold at the other read as sign-off reads them. The
+# constraints are read again through commands that swap the reference.
+proc split_port_references {corners} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return
+    }
+    set slow [lindex $corners 0]
+    set fast [lindex $corners end]
+    set ::port_references {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set found [::clock_arrival::sinks $name]
+        foreach {side corner} [list max $slow min $fast] {
+            if {![dict exists $found $corner]} {
+                error "split_port_references: no arrivals of $name at $corner"
+            }
+            set pins [dict get $found $corner]
+            set mean [::clock_arrival::mean $pins]
+            set best ""
+            set best_gap inf
+            dict for {pin time} $pins {
+                set gap [expr {abs($time - $mean)}]
+                if {$gap < $best_gap} {
+                    set best $pin
+                    set best_gap $gap
+                }
+            }
+            dict set ::port_references $name $side $best
+        }
+    }
+
+    foreach command {set_input_delay set_output_delay} {
+        if {[info commands ::flow_$command] eq ""} {
+            rename ::$command ::flow_$command
+            proc ::$command {args} [string map [list COMMAND $command] {
+                set at [lsearch -exact $args -reference_pin]
+                set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+                set side [expr {"-min" in $args ? "min" : ("-max" in $args ? "max" : "")}]
+                if {$at >= 0 && $side ne "" && [dict exists $::port_references $clock $side]} {
+                    lset args [expr {$at + 1}] [dict get $::port_references $clock $side]
+                }
+                ::flow_COMMAND {*}$args
+            }]
+        }
+    }
+    read_sdc $::sdc_file
+    dict for {clock sides} $::port_references {
+        puts "ports: $clock budgets count from [get_full_name [dict get $sides max]] (late)\
+              and [get_full_name [dict get $sides min]] (early)"
+    }
 }
 
 proc save_stage {stage} {

@@ -12,8 +12,12 @@ source $::env(FLOW_HOOKS)
 source flow/$level/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
+# A grade's level takes the stage scripts of the level that it is built
+# from, unless it has one of its own.
 if {[file exists flow/$level/$stage.tcl]} {
     source flow/$level/$stage.tcl
+} elseif {[info exists base_level] && [file exists flow/$base_level/$stage.tcl]} {
+    source flow/$base_level/$stage.tcl
 } else {
     source flow/$stage.tcl
 }

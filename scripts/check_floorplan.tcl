@@ -104,7 +104,7 @@ foreach row [$block getRows] {
 set utilization [expr {$cell_area / $row_area}]
 note [format "utilization %.3f of the rows (%.0f um2 of cells in %.0f um2)" $utilization $cell_area $row_area]
 
-if {$level eq "tac_tile"} {
+if {$design eq "tac_tile"} {
     set projected [expr {$utilization * (1 + $growth)}]
     note [format "projected final utilization %.3f against %.2f" $projected $target_utilization]
     if {$utilization > $target_utilization} {
@@ -132,7 +132,7 @@ foreach inst [standard_cells] {
     }
 }
 
-if {$level eq "tomur_tac"} {
+if {$design eq "tomur_tac"} {
     set tiles {}
     set srams {}
     foreach inst [$block getInsts] {
@@ -326,7 +326,7 @@ proc bus_pins {name width} {
     return $pins
 }
 
-if {$level eq "tac_tile"} {
+if {$design eq "tac_tile"} {
     # Every pin on the north edge, on M5, west to east in the fixed order.
     set order {}
     for {set c 0} {$c < 4} {incr c} {

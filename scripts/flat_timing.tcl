@@ -146,7 +146,22 @@ array set kinds {}
 foreach name $bare {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || $pin eq "NULL"} {
-        fail "driver $name of $annotation not found"
+        # An input port that drives nothing has no wire to estimate.
+        set port [get_ports -quiet $name]
+        if {$port eq "" || $port eq "NULL"} {
+            fail "driver $name of $annotation not found"
+        }
+        set net [get_nets -quiet $name]
+        if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 0} {
+            lappend unlisted "$name (input port with loads)"
+            continue
+        }
+        set key "no_load port"
+        if {![info exists kinds($key)]} {
+            set kinds($key) 0
+        }
+        incr kinds($key)
+        continue
     }
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set port [lindex [split $name /] end]

@@ -32,6 +32,9 @@ def main():
     parser = argparse.ArgumentParser(description="Copy the design, apply a revision's patches and point its "
                                                  "design.json at the copy.")
     parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock, for a speed grade")
+    parser.add_argument("--level", help="flow level whose settings and constraints the design names")
     parser.add_argument("patches", nargs="+", help="patches for patch -p1, in order")
     arguments = parser.parse_args()
 
@@ -53,6 +56,28 @@ def main():
 
     with open(os.path.join(tree, "design.json")) as stream:
         config = json.load(stream)
+
+    periods = {}
+    for item in arguments.clock:
+        port, _, value = item.partition("=")
+        try:
+            periods[port] = float(value)
+        except ValueError:
+            print(f"revision_tree: {item} is not PORT=NS")
+            return 2
+    for clock in config["clocks"]:
+        if clock["port"] in periods:
+            clock["period_ns"] = clock["target_ns"] = periods.pop(clock["port"])
+    if periods:
+        print(f"revision_tree: the design has no clock {', '.join(periods)}")
+        return 2
+    if arguments.level:
+        config["flow"] = {"config": f"flow/{arguments.level}/setup.tcl",
+                          "sdc": [f"constraints/{arguments.level}.func.sdc"]}
+        for path in config["flow"]["sdc"] + [config["flow"]["config"]]:
+            if not os.path.exists(os.path.join(ROOT, path)):
+                print(f"revision_tree: {path} is missing")
+                return 2
     with open(os.path.join(tree, "design.json"), "w") as stream:
         json.dump(rewrite(config, tree), stream, indent=2)
         stream.write("\n")

@@ -13,10 +13,15 @@ bar_cells
 # A 2:1 core from the area of the scan netlist. The height is an even
 # number of rows, so that both rails close the core, and the width keeps
 # sites and M5 tracks in step.
+# A grade that keeps the base's outline gives its core instead.
 set cell_area   [scan_cell_area]
-set core_area   [expr {$cell_area * (1.0 + $growth) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] 0.54]
-set core_width  [snap [expr {$core_area / $core_height}] 0.432]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area   [expr {$cell_area * (1.0 + $growth) / $target_utilization}]
+    set core_height [snap [expr {sqrt($core_area / $aspect)}] 0.54]
+    set core_width  [snap [expr {$core_area / $core_height}] 0.432]
+}
 set die_width   [expr {$core_width  + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: scan cell area %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]

@@ -53,6 +53,7 @@ proc trunk_buffer {name x input} {
     set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
+    lappend ::trunk_nets [$output getName]
     return $output
 }
 
@@ -90,7 +91,17 @@ foreach iterm [$clk_net getITerms] {
     lappend sinks $iterm
     $iterm disconnect
 }
+set trunk_nets [list [$clk_net getName]]
 set taps [trunk_branch clk_trunk $tiles $clk_net]
+
+# A grade may hold the trunk to the upper layers, whose wires are wider.
+# The taps' own nets stay free, since the local trees grow from them.
+if {[info exists clock_trunk_layers]} {
+    set tap_names  [lmap {tile net} $taps { $net getName }]
+    set trunk_nets [lmap net $trunk_nets { expr {$net in $tap_names ? [continue] : $net} }]
+    keep_routing_layers $trunk_nets $clock_trunk_layers
+    puts "cts: [llength $trunk_nets] trunk nets kept to $clock_trunk_layers"
+}
 
 # ---------------------------------------------------------------- sinks on the taps
 set columns {}
@@ -111,6 +122,15 @@ foreach iterm $sinks {
         }
     }
     $iterm connect $best
+}
+
+# A grade may leave the tiles' clock pins off the local trees while they
+# are built, since each tree would otherwise grow as deep as a tile's
+# insertion delay to balance the registers against the tile's own.
+if {[info exists clock_tiles_after_tree] && $clock_tiles_after_tree} {
+    foreach {tile tap} $taps {
+        [[$block findInst $tile] findITerm clk] disconnect
+    }
 }
 
 # ---------------------------------------------------------------- trees
@@ -208,9 +228,11 @@ foreach {tile tap} $taps {
         }
     }
     set old [$pin getNet]
-    $pin disconnect
+    if {$old ne "NULL"} {
+        $pin disconnect
+    }
     $pin connect $best
-    if {$old ne $best} {
+    if {$old ne "NULL" && $old ne $best} {
         lappend left $old
     }
     puts [format "cts: %s clock pin on %s, at most %.1f ps from its aims" $tile [$best getName] $best_gap]
@@ -292,6 +314,9 @@ foreach {iterm root_name} $sram_pins {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+if {[info exists port_references_by_corner]} {
+    split_port_references $timing_corners
+}
 
 # ---------------------------------------------------------------- chains on the trees
 # The chains are stitched again on the built trees' arrivals, as in the

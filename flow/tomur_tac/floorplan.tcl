@@ -212,8 +212,41 @@ foreach port [get_ports *] {
         lappend side_pins $name
     }
 }
-set_io_pin_constraint -pin_names $side_pins -region left:[expr {$strip_y0 + 1}]-[expr {$strip_y1 - 1}]
-place_pins -hor_layers $side_pin_layers -ver_layers $channel_pin_layer -min_distance 2 -min_distance_in_tracks
+
+# A grade keeps the base's side pins, which the pin placer would otherwise
+# order by the grade's own netlist.
+proc place_pins_as {pins def_file} {
+    set stream [open $def_file]
+    set text [read $stream]
+    close $stream
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    foreach pin $pins {
+        set pattern "\n\\s*- [regsub -all {[][]} $pin {\\&}] \\+ NET"
+        if {![regexp -indices $pattern $text match]} {
+            error "floorplan: $def_file has no pin $pin"
+        }
+        set entry [string range $text [lindex $match 1] [string first ";" $text [lindex $match 1]]]
+        if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+            ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $entry -> x y]} {
+            error "floorplan: pin $pin of $def_file is not placed upright"
+        }
+        set bterm [$block findBTerm $pin]
+        foreach old [$bterm getBPins] {
+            odb::dbBPin_destroy $old
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus PLACED
+    }
+}
+
+if {[info exists side_pins_level]} {
+    place_pins_as $side_pins [file join [file dirname $::env(FLOW_OUT)] $side_pins_level 2_floorplan.def]
+} else {
+    set_io_pin_constraint -pin_names $side_pins -region left:[expr {$strip_y0 + 1}]-[expr {$strip_y1 - 1}]
+    place_pins -hor_layers $side_pin_layers -ver_layers $channel_pin_layer -min_distance 2 -min_distance_in_tracks
+}
 
 # ---------------------------------------------------------------- repair limits
 # Each tile output net reaches its clamps alone. A buffer there would sit on
