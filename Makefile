@@ -474,6 +474,12 @@ eco-timing: $(REV)/final.odb
 	    grep '^eco_timing: \(setup\|hold\|error\)' $(REV)/eco_timing/$$mode.$$corner.log; \
 	done; done; exit $$status
 
+# The bench on a clk period between the grades, which must fail, and on
+# each grade's period, which must pass.
+.PHONY: bench-period-break
+bench-period-break:
+	SIMULATOR_VERILATE="$(SIMULATOR_VERILATE)" $(PYTHON) scripts/bench_period_break.py --work $(CHECKS)/bench_period
+
 # The revision's bench on release 1.2's RTL and on wrong copies of the RTL
 # patch, each of which must fail, and on the patch itself, which must pass.
 r1-bench-breaks:
@@ -638,7 +644,8 @@ check-floorplan: $(TILE)/5_place.odb $(TOP)/5_place.odb $(GRADE_TILE)/5_place.od
 CHECKS := build/checks
 
 .PHONY: ci ci-function ci-early signoff own-checks own-checks-r1 handoff
-ci: ci-function ci-flow equivalence-tile bypass-proof port-rules r1-bench-breaks ci-early check-floorplan v0-flush-cases
+ci: ci-function ci-flow equivalence-tile bypass-proof port-rules r1-bench-breaks bench-period-break ci-early \
+    check-floorplan v0-flush-cases
 
 ci-function: $(REV_TREE)/design.json $(GRADE_TREE)/design.json
 	signoff lock

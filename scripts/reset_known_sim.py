@@ -5,7 +5,8 @@
 import argparse
 import os
 
-from simulation import MEMORY_MODELS, ROOT, SimulationError, NETLIST_OPTIONS, kit_models, main_guard, rtl_sources, run
+from simulation import (GRADE_PERIODS, MEMORY_MODELS, ROOT, SimulationError, NETLIST_OPTIONS, grade_period, kit_models,
+                        main_guard, period_plusarg, rtl_sources, run)
 
 BENCH = os.path.join(ROOT, "tests/reset_known_tb.sv")
 
@@ -19,19 +20,23 @@ def main():
     parser.add_argument("--replace", action="append", default=[], help="file that stands in for the RTL file defining the same modules")
     parser.add_argument("--memory", choices=MEMORY_MODELS, default="kit",
                         help="model of the log SRAM: the kit's, which ORs writes, or one that writes plainly")
+    parser.add_argument("--period-ns", type=grade_period, default=GRADE_PERIODS[0],
+                        help="clk period, that of a speed grade")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for each run")
     arguments = parser.parse_args()
 
     suffix = "" if arguments.memory == "kit" else "_" + arguments.memory
     models = kit_models(arguments.work, arguments.memory)
-    print(f"reset_known_sim: log SRAM model {arguments.memory}", flush=True)
-    runs = [("rtl", rtl_sources(replace=arguments.replace), [])]
+    print(f"reset_known_sim: log SRAM model {arguments.memory}, clk period {arguments.period_ns:.3f} ns",
+          flush=True)
+    plusarg = period_plusarg(arguments.period_ns)
+    runs = [("rtl", rtl_sources(replace=arguments.replace), [plusarg])]
     if arguments.netlist:
         design = [arguments.netlist] + ([arguments.tile_netlist] if arguments.tile_netlist else [])
         for path in design:
             if not os.path.isfile(path):
                 raise SimulationError(f"no netlist {path}")
-        runs.append(("netlist", design, NETLIST_OPTIONS.split()))
+        runs.append(("netlist", design, NETLIST_OPTIONS.split() + [plusarg]))
 
     failed = []
     for name, design, options in runs:

@@ -2,6 +2,7 @@
 # simulation.py  kit models and simulator runs for the sign-off benches
 # ---------------------------------------------------------------------------
 
+import argparse
 import glob
 import os
 import re
@@ -26,6 +27,28 @@ def flow_home():
     if not home:
         raise SimulationError("FLOW_HOME is not set")
     return home
+
+
+# clk periods of the speed grades, the base grade first
+GRADE_PERIODS = (0.889, 0.800)
+
+
+def grade_period(text):
+    """A clk period that is one of the speed grades', for argparse, which exits 2 on any other."""
+    try:
+        value = float(text)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not a number")
+    for period in GRADE_PERIODS:
+        if abs(value - period) < 1e-6:
+            return period
+    raise argparse.ArgumentTypeError(f"{text} ns is not the clk period of a speed grade "
+                                     f"({', '.join(f'{period:.3f}' for period in GRADE_PERIODS)})")
+
+
+def period_plusarg(period):
+    """The benches read the clk period from this plusarg."""
+    return f"+period_ns={period:.3f}"
 
 
 # Models of the log SRAM: the kit's, which ORs each written word into the old

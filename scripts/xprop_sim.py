@@ -5,7 +5,8 @@
 import argparse
 import os
 
-from simulation import MEMORY_MODELS, ROOT, SimulationError, NETLIST_OPTIONS, kit_models, main_guard, rtl_sources, run
+from simulation import (GRADE_PERIODS, MEMORY_MODELS, ROOT, SimulationError, NETLIST_OPTIONS, grade_period, kit_models,
+                        main_guard, period_plusarg, rtl_sources, run)
 
 BENCH = os.path.join(ROOT, "tests/xprop_tb.sv")
 STAND_IN = os.path.join(ROOT, "tests/cases/xprop_sim/tac_tile_unknown.sv")
@@ -19,13 +20,15 @@ def main():
     parser.add_argument("--replace", action="append", default=[], help="file that stands in for the RTL file defining the same modules")
     parser.add_argument("--memory", choices=MEMORY_MODELS, default="kit",
                         help="model of the log SRAM: the kit's, which ORs writes, or one that writes plainly")
+    parser.add_argument("--period-ns", type=grade_period, default=GRADE_PERIODS[0],
+                        help="clk period, that of a speed grade")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds")
     arguments = parser.parse_args()
 
     suffix = "" if arguments.memory == "kit" else "_" + arguments.memory
     work = os.path.join(arguments.work, ("netlist" if arguments.netlist else "rtl") + suffix)
     models = kit_models(work, arguments.memory)
-    print(f"xprop_sim: log SRAM model {arguments.memory}", flush=True)
+    print(f"xprop_sim: log SRAM model {arguments.memory}, clk period {arguments.period_ns:.3f} ns", flush=True)
     if arguments.netlist:
         if not os.path.isfile(arguments.netlist):
             raise SimulationError(f"no netlist {arguments.netlist}")
@@ -34,6 +37,7 @@ def main():
     else:
         design = rtl_sources(exclude={"tac_tile.sv"}, replace=arguments.replace)
         options = []
+    options.append(period_plusarg(arguments.period_ns))
     files = models + design + [STAND_IN, arguments.bench]
     return 0 if run("xprop_sim", work, files, "xprop_tb", options, "xprop_sim: pass",
                     arguments.timeout) else 1
