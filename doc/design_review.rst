@@ -411,3 +411,108 @@ table shows. Run R9 is the release run of release 1.3 (``runs/release_1_3.rst``)
        ``--only lock,design,bench,coverage,mutants`` on the patched copy, and
        the bench on the wrong copies of the RTL patch.
      - ``make ci`` (R9 and the clean-clone CI run)
+
+6. Review of speed grade G1250's plan
+=====================================
+
+The plan of speed grade G1250 (the tile and revision 1 of the top again with
+``clk`` at 800 ps, on the base's outlines, pins, bumps and grids) was read
+against the bench's clocks, the flow's tile views, the tile's floorplan, the
+lock and CI. Five faults were found, and the plan answers each as the table
+shows. The figures named in the last column are those of the trial record of
+grade G1250.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - At 800 ps the bench meets every crossing at one phase. ``pclk``
+       (4 ns) is exactly 5 ``clk`` periods and ``tck`` (20 ns) exactly 25,
+       and the bench's clock stops are whole multiples of 0.8 ns, so every
+       ``pclk`` edge lands on a ``clk`` edge and every ``tck`` edge 0.2 or
+       0.6 ns after one for the whole run. The read buffer pointers, the
+       power request, the controller state, the log-full flag and the
+       tiles-usable bit are then tested at one phase only. At 0.889 ns the
+       phase sweeps the period every 3.5 us.
+     - high
+     - At each grade the ``pclk`` and ``tck`` periods are slightly longer
+       than 4 and 20 ns (within 1%), so that their edges sweep the ``clk``
+       period, in the main bench and in the four-state and reset-known
+       benches. The handshake and reset runs print the range of phases
+       met. The bench takes the ``clk`` period from ``+period_ns`` for each
+       grade listed (0.889 and 0.800 ns, within 1%) and fails on any other.
+     - The phase ranges met at both grades (trial record, section 2)
+   * - G2
+     - The grade top had no grade tile views. The top's floorplan, trunk and
+       repair read the tile's LEF and Liberty views, which the build writes
+       from a routed tile, and the flow, the own checks, ``ir_total``'s tile
+       report and the sign-off command's macro figures all defaulted to the
+       base tile. A grade top would be balanced to the base tile's insertion
+       delay of about 245 ps and repaired against views closed at 889 ps,
+       and its IR figure would add the base tile's drop at the power of
+       1.125 GHz.
+     - high
+     - The grade tile is routed and signed off and its views are written
+       before the top's trial. The grade top's flow, its own checks and its
+       ``tac_tile`` macro read the grade tile's files and report.
+     - The hashes of the views read (trial record, section 3), and the
+       grade top's sign-off, which comes with the grade's closure
+   * - G3
+     - The tile's floorplan formula would move its outline and pins. The
+       core is sized from the scan netlist's area at 56% and snapped to rows
+       and sites, so a tile synthesized at 800 ps takes a new outline and
+       new pin places from an area change of about 0.3%, while the top
+       keeps its tile pitch and the locked die goal is 9,400 um2.
+     - medium
+     - The grade sets the core at release 1.2's 130.896 by 65.340 um, and
+       the base keeps the formula. 56% stays the target, and a grade tile
+       more than half a point off it is listed with its figure and cause.
+     - The grade tile's utilization, outline and pin places beside the
+       base's (trial record, section 3)
+   * - G4
+     - The lock cannot hold patched copies at the root's paths. The root's
+       ``tb/`` and ``model/`` judge the tile and release 1.2's top, which run
+       revision 0's RTL. Patched copies locked there make those benches fail
+       on the ID read, and revision 1's patch then no longer applies.
+       Locking the root files alone leaves revision 1's bench and model
+       patches free to change.
+     - high
+     - The lock holds ``tb/*.sv`` and the model as they stand at the root,
+       with the bench, model and check patches of ``eco/r1``. The model
+       patch is locked now, and the rest when the bench is locked again for
+       the grade's closure. The trial record lists every change to ``tb/``,
+       ``tests/`` and ``eco/r1``.
+     - The lock check in CI (``make ci``, ``signoff lock``)
+   * - G5
+     - CI grew with no budget and left out the grade's early checks.
+       ``make ci`` took 1,599 s in run R9 of release 1.3, the top's mutant
+       check takes about 11 minutes a configuration, and each of the two new
+       configurations adds a whole-hub bench build and twelve runs. The
+       early check and the floorplan check would not see the grade's levels.
+     - medium
+     - CI stays within 45 minutes. It runs the lock, design and bench checks
+       on both grade configurations, the early check (``--early``) on the
+       grade tile's placement and the grade top's synthesized netlist, and
+       the grade tile's floorplan check. The mutant checks of the revisions
+       whose RTL is frozen run in ``make signoff`` instead, as the README
+       lists.
+     - CI's time (trial record, section 5)
+
+The plan also took in lesser points. The constraints derived from the period
+are named (Tomur-TAC specification, section 8.2). The scan shift run stays at
+the shift clock, and flat timing joins the trial. The top's clock latency is
+named by its measure and corner, 867 ps as the sign-off figure at TT (run
+TS11) and 705.1 ps as the mean arrival at the reference register at SS
+(run R8). Flow changes are switched on by grade, and the DEF and GDS hashes of
+the released layouts were taken before any of them. An RTL change for the
+grade would be a patch on a copy, and a regenerated patch of revision 1 keeps
+its changed lines. The grade keeps revision 1's ID and IDCODE, and the IR
+margins scaled to the faster clock are stated (Tomur-TAC specification,
+section 8.5). The grade top inherits revision 1's mutant survivors, so its
+sign-off can at best be open on them.

@@ -137,12 +137,14 @@ run the full height.
 
 The clocks are given in the next table. They are asynchronous to each other,
 and every crossing lies inside the macro. In shift mode all three run at
-5 ns.
+5 ns. Speed grade G1250, which runs ``clk`` at 800 ps, is in progress and
+not delivered; its views and arrivals will come with its release.
 
 ======  ==========  ===============================================
 Clock   Period      Reaches
 ======  ==========  ===============================================
 clk     889 ps      spine, drain, log, SRAMs, controller, tiles
+        (800 ps)    (speed grade G1250, in progress)
 pclk    4 ns        APB slave, sequencer, read side of the log
 tck     20 ns       TAP, SIBs, tile segments
 ======  ==========  ===============================================
@@ -166,7 +168,7 @@ tck     ``u_tap.idcode_shift[2]``                   819.3     599.7     471.7
 
 The budgets hold as stated when the chip's tree delivers ``clk`` to the
 macro's pin earlier than to the neighbouring cluster channel registers by the
-arrival in the table, 705.1 ps at SS, which is 0.79 of the period. A pin that
+arrival in the table, 705.1 ps at SS, which is 0.79 of the 889 ps period. A pin that
 sees the same latency as those registers leaves the channel and stream paths
 short by that amount. The same holds for ``pclk`` at the APB master and for
 ``tck`` at the tester. The timing views carry the insertion delay of the
@@ -462,7 +464,8 @@ The items below stay open at hand-off.
    and survivor 7 is proved equal to the design after a reset
    (``runs/top_mutants.rst``).
 2. The APB readout conflicts with the stall rule of the requirements (R3).
-   APB4 at 250 MHz removes at most one record in 18 ``clk`` cycles, so a
+   APB4 at 250 MHz removes at most one record every four ``pclk`` cycles
+   (16 ns, 18 ``clk`` cycles, 20 in grade G1250), so a
    sustained fail rate above that, though below one a cycle, fills the
    512-entry log and stalls the stream. No record is lost.
 3. DRC ran on a sample of windows only. Run MS2 checked 297 of the top's

@@ -9,14 +9,15 @@ Tomur-TAC interface
 1. Design
 =========
 
-Tomur-TAC takes one 64-bit test beat a cycle on ``clk`` (1.125 GHz), broadcasts
-its stimulus to the 16 compressed scan-in channels of each of 64 cores, and
-compares the 16 scan-out channels of every core against the expected and mask
-bits of the same beat. Failing channels set sticky bits and count in 12-bit
-saturating counters, and every failing core-beat becomes a 64-bit fail record.
-Records are drained into a 512-entry log that software reads over APB4 on
-``pclk``. An IEEE 1149.1 TAP on ``tck`` selects a cluster and reaches its tile's
-IEEE 1687 segment, which holds the configuration and the status of the cores.
+Tomur-TAC takes one 64-bit test beat a cycle on ``clk`` (1.125 GHz or 1.25 GHz,
+by speed grade), broadcasts its stimulus to the 16 compressed scan-in channels
+of each of 64 cores, and compares the 16 scan-out channels of every core
+against the expected and mask bits of the same beat. Failing channels set
+sticky bits and count in 12-bit saturating counters, and every failing
+core-beat becomes a 64-bit fail record. Records are drained into a 512-entry
+log that software reads over APB4 on ``pclk``. An IEEE 1149.1 TAP on ``tck``
+selects a cluster and reaches its tile's IEEE 1687 segment, which holds the
+configuration and the status of the cores.
 
 The hub has two levels. Eight copies of ``tac_tile`` (``u_tile0`` to
 ``u_tile7``) each serve one cluster of eight cores on the switchable rail
@@ -30,10 +31,16 @@ bit to STATUS and its clear to POWER_CLEAR (section 8.5), and its ID and
 IDCODE values tell the two apart (sections 8.5 and 9.1). Everything else is the
 same in both, and where the text gives no revision it holds for both.
 
+The hub is defined in two speed grades, which differ only in the period of
+``clk`` (specification, section 8). Grade G1125 holds both revisions, and
+grade G1250 holds revision 1 alone. The grades have the same logic, so their
+ID and IDCODE values do not tell them apart, and the product records each
+part's grade (its bin) outside the hub.
+
 This document gives everything that can be seen at the ports and registers.
-Times are given in ``clk`` edges unless stated. Edge *n* is the rising edge at
-which a value is sampled. A value "after edge *n*" is driven from a register
-loaded at edge *n*.
+Times are given in ``clk`` edges unless stated, and are the same in both
+grades. Edge *n* is the rising edge at which a value is sampled. A value "after
+edge *n*" is driven from a register loaded at edge *n*.
 
 2. Ports
 ========
@@ -48,6 +55,7 @@ named clock, and outputs change after it.
 Port                   Dir    Clock   Function
 =====================  =====  ======  ==================================================
 clk                    in             stream, spine, tiles and log clock, 889 ps
+                                      (G1125) or 800 ps (G1250)
 rst_n                  in     async   reset of the ``clk`` domain, active low
 tck                    in             TAP clock, 20 ns
 trst_n                 in     async   TAP reset, active low
@@ -368,17 +376,19 @@ first and the refill waits one cycle.
 Software reads the oldest record with two transfers: ``LOG_LO`` returns bits
 31:0, and ``LOG_HI`` returns bits 63:32 and removes the record. Neither has wait
 states. With the log holding records, back-to-back transfers remove one record
-every four ``pclk`` cycles (16 ns, 18 ``clk`` cycles).
+every four ``pclk`` cycles (16 ns), which is 18 ``clk`` cycles in grade G1125
+and 20 in grade G1250.
 
 8.4 Full log
 ------------
 
 When the log holds 512 records the drain stops. The FIFOs and queues then fill
 and the stream stalls, and no record is lost. APB4 at 250 MHz removes at most
-one record in 18 ``clk`` cycles, so a sustained fail rate above that fills the
-log and stalls the stream although fails stay below one a cycle. This is an open
-conflict with the stall rule of the requirements, kept because widening the
-read port or the log is outside the plan.
+one record every four ``pclk`` cycles (section 8.3), so a sustained fail rate
+above that fills the log and stalls the stream although fails stay below one a
+cycle, in both grades. This is an open conflict with the stall rule of the
+requirements, kept because widening the read port or the log is outside the
+plan.
 
 8.5 APB registers
 -----------------

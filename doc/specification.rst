@@ -10,7 +10,8 @@ Tomur-TAC specification
 =========
 
 Tomur-TAC is the scan test access hub of a 64-core server processor, built in
-ASAP7 for 1.125 GHz. It accepts one 64-bit test beat a cycle, drives the
+ASAP7 in two speed grades, G1125 with ``clk`` at 1.125 GHz and G1250 at
+1.25 GHz (section 8). It accepts one 64-bit test beat a cycle, drives the
 compressed scan-in channels of all 64 cores with its stimulus, and compares the
 scan-out channels of every core with the expected and mask bits of the same
 beat. What is seen at the ports and registers is given in the interface
@@ -125,20 +126,23 @@ so the depth is 16 at least, and the cell count may only raise it.
 ====================
 
 The three clocks are mutually asynchronous and are listed in the next table.
+The two periods of ``clk`` are those of grades G1125 and G1250 (section 8),
+and the other two clocks are the same in both grades.
 
-======  ==========  =========  ===========================================
-Clock   Period      Source     Reaches
-======  ==========  =========  ===========================================
-clk     889 ps      north      spine, drain, log, SRAMs, controller, tiles
-pclk    4 ns        west       APB slave, sequencer, read buffer read side
-tck     20 ns       west       TAP, SIBs, tile segments
-======  ==========  =========  ===========================================
+======  ==============  =========  ===========================================
+Clock   Period          Source     Reaches
+======  ==============  =========  ===========================================
+clk     889 or 800 ps   north      spine, drain, log, SRAMs, controller, tiles
+pclk    4 ns            west       APB slave, sequencer, read buffer read side
+tck     20 ns           west       TAP, SIBs, tile segments
+======  ==============  =========  ===========================================
 
 ``clk`` enters at the centre of the north edge. The top builds a trunk along
 the strip with one tap for each tile's ``clk`` pin and its spine registers, and
 the trunk allows for the tile's own insertion delay, which is read from the
-tile's timing view. The SRAM clock pins hang on the register tree, not on a
-macro tree. ``tck`` and ``pclk`` enter on the west edge with small trees.
+timing view of the tile of the same grade. The SRAM clock pins hang on the
+register tree, not on a macro tree. ``tck`` and ``pclk`` enter on the west edge
+with small trees.
 
 Every flop resets synchronously, because the kit's scan flops have no
 asynchronous reset. The exceptions are the reset synchronizers, the TAP
@@ -185,7 +189,8 @@ routed tile showed, which gives a core of 130.896 by 65.340 um (die 133.056
 by 67.500 um) in which the placed cells fill 55.9%, spare cells left out.
 At that outline the global route needs 65% of M2's tracks for wires, where
 the release 1.1 outline kept 55%, because the horizontal layers under the
-east half of the pin gap are the tile's densest place.
+east half of the pin gap are the tile's densest place. The tile of grade
+G1250 takes this core as it stands and is not sized again (section 8.3).
 
 4.2 Top
 -------
@@ -232,7 +237,8 @@ a strap.
 The static drop must stay within 3% at 1.25 times the workload's power, so
 within 2.4% at the workload's power. The drops of the two levels add on VDD_TST,
 so the tile is held to 0.5% and the top to 1.9%. One limit covers every net of
-a level, so VDD is held to 1.9% as well. Each SRAM counts 3 mW.
+a level, so VDD is held to 1.9% as well. Each SRAM counts 3 mW. The same
+limits hold in grade G1250, whose expected drops are given in section 8.5.
 
 6. Timing
 =========
@@ -246,24 +252,30 @@ SLVT held to 35% of cells at most.
 
 The top's budgets are fixed by the chip: 490 ps on the stream, 320 ps on the
 channels, 1.6 ns on APB and 8 ns on the TAP. The tile's budgets are derived from
-them in the next table. A channel pin of the tile reaches its top port through
-one clamp, one port buffer and about 50 um of M5, about 80 ps at SS, so the tile
-is given 400 ps outside. The stream and record pins face spine stage B, which is
-placed above the tile's pin gap, so the tile's share of those paths is set at
-450 ps outside. The segment runs at 20 ns and is given 5 ns either way.
+them. A channel pin of the tile reaches its top port through one clamp, one
+port buffer and about 50 um of M5, about 80 ps at SS, so the tile is given
+400 ps outside. The stream, record and control pins, and the scan ports of the
+``clk`` chains outside shift mode, face spine stage B, which is placed above
+the tile's pin gap. The ``clk`` period is split evenly between the spine's side
+of those paths and the tile's, rounded up to 50 ps, which gives 450 ps outside
+at the 889 ps of grade G1125. The segment runs at 20 ns and is given 5 ns
+either way. The budgets of grade G1125 are given in the next table, and those
+of grade G1250 in section 8.1.
 
-==================================================  ===========  ============
-Tile ports                                          Input        Output
-==================================================  ===========  ============
-ch_so, ch_si, ch_wrp                                400 ps       400 ps
-st_valid, st_data, rec_pop, rst_n, tile_id          450 ps
-st_room, rec_added, rec_valid, rec_data, rec_idle                450 ps
-seg_*, seg_rst_n                                    5 ns         5 ns
-scan ports, shift mode                              2.5 ns       2.5 ns
-==================================================  ===========  ============
+===================================================  ===========  ============
+Tile ports                                           Input        Output
+===================================================  ===========  ============
+ch_so, ch_si, ch_wrp                                 400 ps       400 ps
+st_valid, st_data, rec_pop, rst_n, tile_id           450 ps
+st_room, rec_added, rec_valid, rec_data, rec_idle                 450 ps
+scan ports of chains 0 to 18, outside shift mode     450 ps       450 ps
+seg_*, seg_rst_n                                     5 ns         5 ns
+scan ports, shift mode                               2.5 ns       2.5 ns
+===================================================  ===========  ============
 
-In shift mode every clock runs at 5 ns and the top's scan ports have 2 ns
-budgets.
+Chain 19 shifts on ``tck``, and outside shift mode its scan ports have the
+segment's 5 ns. In shift mode every clock runs at 5 ns, and the top's scan
+ports and the tile's segment ports have 2 ns budgets.
 
 7. Test structures
 ==================
@@ -372,11 +384,131 @@ and the router's own check has to find no violation. The stage then mends
 V0s, as the fill stage does, and ends with a census: every cell in its place
 and of its master, the used spares as logged, every other spare as built.
 
-8. Open conflict
+8. Speed grades
+===============
+
+The hub is built in two speed grades, which differ only in the period of
+``clk``. Grade G1125 is the base, with ``clk`` at 889 ps (1.125 GHz). It
+holds release 1.2's tile and top and release 1.3's revision 1 of the top.
+Grade G1250 runs ``clk`` at 800 ps (1.25 GHz). It implements the tile and
+revision 1 of the top again at that period, on the base's outlines, pins,
+bumps and grids. The two grades are compared in the next table.
+
+==========================  ==============================  ==============================
+Item                        G1125                           G1250
+==========================  ==============================  ==============================
+Levels                      ``tac_tile``, ``tomur_tac``,    ``tac_tile-g1250``,
+                            ``tomur_tac-r1``                ``tomur_tac-g1250``
+Top logic                   revision 0 or 1                 revision 1
+``clk`` period              889 ps                          800 ps
+Stream rate                 one beat a cycle                one beat a cycle
+Stream latency              at most 7 cycles                at most 7 cycles
+Tile core                   sized at 56% (section 4.1)      fixed (section 8.3)
+Status                      released in 1.2 and 1.3         in progress, not signed off
+==========================  ==============================  ==============================
+
+Everything else is common to both grades: ``tck``, ``pclk`` and the shift
+clock, the corners, on-chip variation and uncertainty of section 6, the top's
+port budgets, which are set by distances outside the hub, and the top's die,
+tile pitch, channels, pin order, bump plan, grids, strip and spare groups.
+Each level of grade G1250 has its own sign-off settings, whose locked limits
+are those of its base level with ``clk`` at 0.800 ns.
+
+Grade G1250 is in progress. Its tile has been routed and signed off in a
+trial, and its top has been taken through global routing. Closure, sign-off
+and release 1.4 follow, and until then the grade is not signed off.
+
+8.1 Tile port budgets
+---------------------
+
+The tile's budgets are derived at 800 ps as section 6 derives them at 889 ps.
+The channels keep 400 ps outside, because the path inside the top from a
+channel pin to its top port (one clamp, one port buffer and about 50 um of
+M5) does not depend on the period. The stream, record and control pins and
+the scan ports of the ``clk`` chains outside shift mode face spine stage B.
+Half the period, rounded up to 50 ps, gives them 450 ps outside at 889 ps and
+400 ps at 800 ps. The segment ports and the scan ports in shift mode run on
+``tck`` and the shift clock, which do not change. The budgets of both grades
+are given in the next table, each for inputs and outputs alike.
+
+===================================================  ===========  ===========
+Tile ports                                           G1125        G1250
+===================================================  ===========  ===========
+ch_so, ch_si, ch_wrp                                 400 ps       400 ps
+st_valid, st_data, rec_pop, rst_n, tile_id           450 ps       400 ps
+st_room, rec_added, rec_valid, rec_data, rec_idle    450 ps       400 ps
+scan ports of chains 0 to 18, outside shift mode     450 ps       400 ps
+seg_*, seg_rst_n                                     5 ns         5 ns
+scan ports, shift mode                               2.5 ns       2.5 ns
+===================================================  ===========  ===========
+
+8.2 Bounds that follow the period
+---------------------------------
+
+The paths of the crossings of section 3 are bounded by one ``clk`` period
+rather than timed against the other clock, so their bounds follow the grade.
+They are given in the next table. Shift mode keeps the functional period,
+although ``clk`` shifts at 5 ns.
+
+=====================================  ======================  ==========  ==========
+Bound                                  Modes                   G1125       G1250
+=====================================  ======================  ==========  ==========
+``clk`` to ``pclk``, ``pclk`` to       func, tiles_off, shift  889 ps      800 ps
+``clk`` (top)
+``clk`` to ``tck`` (top)               func, tiles_off, shift  889 ps      800 ps
+``tck`` to ``clk`` (top)               func, tiles_off         889 ps      800 ps
+``clk`` to ``tck``, ``tck`` to         func, shift             889 ps      800 ps
+``clk`` (tile)
+``seg_rst_n`` into ``clk`` (tile)      func                    5,889 ps    5,800 ps
+``seg_rst_n`` into ``clk`` (tile)      shift                   2,889 ps    2,800 ps
+=====================================  ======================  ==========  ==========
+
+The bound on ``seg_rst_n`` is the port's ``tck`` budget (5 ns in functional
+mode and 2 ns in shift mode) plus one ``clk`` period, since the reset enters
+the ``clk`` domain through the tile's own synchronizer.
+
+8.3 Tile outline
+----------------
+
+The tile of grade G1250 is not sized from its scan netlist. It takes the
+base's core of 130.896 by 65.340 um (die 133.056 by 67.500 um), so that its
+outline and pin places are those that the top's tile pitch and channels
+expect. The base grade keeps the sizing of section 4.1. The target of 56%
+utilization holds in both grades, and a G1250 tile that misses it by more
+than half a point is listed with its figure and its cause.
+
+8.4 Readout and identification
+------------------------------
+
+Software removes one record every four ``pclk`` cycles (16 ns) in both
+grades, which is 18 ``clk`` cycles in G1125 and 20 in G1250. The conflict of
+section 9 therefore stays open in both grades.
+
+The grades have the same logic, so ID and IDCODE do not tell them apart. The
+G1250 top reads revision 1's values (interface, sections 8.5 and 9.1). The
+product records each part's grade (its bin) outside the hub.
+
+8.5 Power
+---------
+
+Power rises about 11% with the clock. The static drops of release 1.2 (run
+R8), scaled by that factor, give the expected drops of grade G1250 in the
+next table. They are estimates until the grade's sign-off measures them.
+
+=================================  ======  ===============  ===============
+Rail and load                      Limit   G1125 (R8)       G1250, scaled
+=================================  ======  ===============  ===============
+Tile VDD_TST, workload             0.5%    0.316%           0.35%
+Top VDD, workload                  1.9%    1.295%           1.44%
+Hub VDD_TST, 1.25 x workload       3%      1.53%            1.70%
+Hub VSS, 1.25 x workload           3%      1.77%            1.97%
+=================================  ======  ===============  ===============
+
+9. Open conflict
 ================
 
-APB4 at 250 MHz removes at most one 64-bit record in 18 ``clk`` cycles. A
-sustained fail rate above that, but below one a cycle, fills the 512-entry log,
-and the stream then stalls although the requirements allow no stall there. No
-fix is possible within APB4 and 512 entries without losing records, so the
-stall stands and no record is lost.
+APB4 at 250 MHz removes at most one 64-bit record every four ``pclk`` cycles
+(section 8.4). A sustained fail rate above that, but below one a cycle, fills
+the 512-entry log, and the stream then stalls although the requirements allow
+no stall there. No fix is possible within APB4 and 512 entries without losing
+records, so the stall stands and no record is lost.
