@@ -532,6 +532,12 @@ $(GRADE_TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl
 grade-tile: tac_tile-$(GRADE)-layout
 signoff-grade-tile: signoff-tac_tile-$(GRADE)
 
+# The placed grade tile and top, drawn small for the runs folder.
+.PHONY: grade-pictures
+grade-pictures: $(GRADE_TILE)/tac_tile-$(GRADE).png $(GRADE_TOP)/tomur_tac-$(GRADE).png
+	convert $(GRADE_TILE)/tac_tile-$(GRADE).png -resize 480x -colors 64 runs/grade_g1250_tile.png
+	convert $(GRADE_TOP)/tomur_tac-$(GRADE).png -colors 64 runs/grade_g1250_top.png
+
 # Hold is repaired again on the global routes, in a session of each corner.
 $(GRADE_TOP)/7_hold_ss.sha: $(GRADE_TOP)/7_groute.odb flow/hold.tcl $(GRADE_TOP_COMMON) FORCE
 	$(stamp)
@@ -658,14 +664,18 @@ ci-function: $(REV_TREE)/design.json $(GRADE_TREE)/design.json
 	signoff run signoff/tomur_tac-$(GRADE).toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	    --out $(CHECKS)/tomur_tac-$(GRADE).function
 
+# The grade top's netlist has its own chains unstitched; its placement,
+# with them stitched, is checked too (signoff/pending).
 ci-early: $(TILE)/5_place.odb $(TOP)/5_place.odb $(GRADE_TILE)/5_place.odb tac_tile-$(GRADE)-layout \
-          $(GRADE_TOP)/synth/netlist.v
+          $(GRADE_TOP)/synth/netlist.v $(GRADE_TOP)/5_place.odb
 	signoff run signoff/tac_tile.toml --early $(TILE)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tac_tile.early
 	signoff run signoff/tomur_tac.toml --early $(TOP)/5_place.def -j $(SIGNOFF_CORES) --out $(CHECKS)/tomur_tac.early
 	signoff run signoff/tac_tile-$(GRADE).toml --early $(GRADE_TILE)/5_place.def -j $(SIGNOFF_CORES) \
 	    --out $(CHECKS)/tac_tile-$(GRADE).early
 	signoff run signoff/tomur_tac-$(GRADE).toml --early $(GRADE_TOP)/synth/netlist.v -j $(SIGNOFF_CORES) \
 	    --out $(CHECKS)/tomur_tac-$(GRADE).early
+	signoff run signoff/tomur_tac-$(GRADE).toml --early $(GRADE_TOP)/5_place.def -j $(SIGNOFF_CORES) \
+	    --out $(CHECKS)/tomur_tac-$(GRADE).early_placed
 
 # ---------------------------------------------------------------- sign-off
 # Both levels of release 1.2 to GDS, then revision 1 of the top, a whole
@@ -676,47 +686,58 @@ signoff: signoff-tac_tile signoff-tomur_tac signoff-tomur_tac-r1 own-checks own-
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TILE_NETLIST=$(TILE)/final.v \
               FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_TILE_SPEF=$(TILE)/final.spef
 
-# own_checks TOP_FOLDER NAME SIMULATION_OPTIONS XPROP_OPTIONS: the project's
-# own checks of one revision of the top with the tile, each run to its end.
+# own_checks TOP_FOLDER NAME SIMULATION_OPTIONS XPROP_OPTIONS TILE_FOLDER
+# TILE_NAME CHAINS_FOLDER PERIOD_OPTIONS: the project's own checks of one
+# top with its tile, each run to its end. The constraints, limits and
+# sign-off report are the top's NAME's, the tile's report TILE_NAME's.
 define own_checks
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	run clamps     $(PYTHON) scripts/clamp_count.py $(1)/final.v --tile-view $(TILE)/tac_tile.lef; \
-	run slvt_tile  $(PYTHON) scripts/slvt_share.py $(TILE)/final.v; \
+	run clamps     $(PYTHON) scripts/clamp_count.py $(1)/final.v --tile-view $(5)/tac_tile.lef; \
+	run slvt_tile  $(PYTHON) scripts/slvt_share.py $(5)/final.v; \
 	run slvt_top   $(PYTHON) scripts/slvt_share.py $(1)/final.v; \
-	run floorplan  $(PYTHON) scripts/utilization.py --tile-def $(TILE)/final.def --top-def $(1)/final.def --tile-lef $(TILE)/tac_tile.lef; \
-	run ir_total   $(PYTHON) scripts/ir_total.py --top-report build/signoff/$(2)/report.json --top-limits signoff/$(2).limits.toml; \
-	run v0_tile    $(PYTHON) scripts/v0_flush.py $(TILE)/final.gds tac_tile; \
+	run floorplan  $(PYTHON) scripts/utilization.py --tile-def $(5)/final.def --top-def $(1)/final.def --tile-lef $(5)/tac_tile.lef; \
+	run ir_total   $(PYTHON) scripts/ir_total.py --tile-report build/signoff/$(6)/report.json \
+	                   --top-report build/signoff/$(2)/report.json --top-limits signoff/$(2).limits.toml; \
+	run v0_tile    $(PYTHON) scripts/v0_flush.py $(5)/final.gds tac_tile; \
 	run v0_top     $(PYTHON) scripts/v0_flush.py $(1)/final.gds tomur_tac; \
 	for memory in kit write; do \
 	    run xprop_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/xprop_sim.py $(1)/final.v --memory $$memory $(3) $(4) \
-	        --work $(CHECKS)/$(2)/xprop_$$memory; \
+	        $(8) --work $(CHECKS)/$(2)/xprop_$$memory; \
 	    run known_$$memory env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/reset_known_sim.py $(1)/final.v \
-	        --tile-netlist $(TILE)/final.v --memory $$memory $(3) --work $(CHECKS)/$(2)/known_$$memory; \
+	        --tile-netlist $(5)/final.v --memory $$memory $(3) $(8) --work $(CHECKS)/$(2)/known_$$memory; \
 	done; \
-	run scan_tile  env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(TILE)/final.v \
-	                   --chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/scan_tile; \
-	run scan_top   env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(1)/final.v --tile-netlist $(TILE)/final.v \
-	                   --chains $(TOP)/scan_chains_cts.txt --tile-chains $(TILE)/scan_chains_cts.txt --work $(CHECKS)/$(2)/scan_top; \
+	run scan_tile  env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(5)/final.v \
+	                   --chains $(5)/scan_chains_cts.txt --work $(CHECKS)/$(2)/scan_tile; \
+	run scan_top   env SIMULATOR="$(SIMULATOR)" $(PYTHON) scripts/scan_shift_sim.py $(1)/final.v --tile-netlist $(5)/final.v \
+	                   --chains $(7)/scan_chains_cts.txt --tile-chains $(5)/scan_chains_cts.txt --work $(CHECKS)/$(2)/scan_top; \
 	for mode in func tiles_off shift; do \
-	    run flat_$$mode env FLAT_MODE=$$mode FLAT_WORK=$(CHECKS)/$(2)/flat_$$mode FLAT_TOP_NETLIST=$(1)/final.v \
-	        FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TOP_SPEF=$(1)/final.spef FLAT_TILE_SPEF=$(TILE)/final.spef \
-	        sta -no_init -exit scripts/flat_timing.tcl; \
+	    run flat_$$mode env FLAT_MODE=$$mode FLAT_WORK=$(CHECKS)/$(2)/flat_$$mode FLAT_SDC=constraints/$(subst -r1,,$(2)).$$mode.sdc \
+	        FLAT_TOP_NETLIST=$(1)/final.v FLAT_TILE_NETLIST=$(5)/final.v FLAT_TOP_SPEF=$(1)/final.spef \
+	        FLAT_TILE_SPEF=$(5)/final.spef sta -no_init -exit scripts/flat_timing.tcl; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of $(2) failed:$$failed"; exit 1; fi; \
 	echo "own checks of $(2) passed"
 endef
 
-# Revision 1's own checks read the changed RTL where they run it.
-REV_SIMULATION = --replace $(REV_TREE)/rtl/tac_apb.sv --replace $(REV_TREE)/rtl/tac_tap.sv
-REV_XPROP      = --bench $(REV_TREE)/tests/xprop_tb.sv
+# Revision 1's own checks read the changed RTL where they run it, and so do
+# the grade top's, with the benches at the grade's clk period.
+REV_SIMULATION   = --replace $(REV_TREE)/rtl/tac_apb.sv --replace $(REV_TREE)/rtl/tac_tap.sv
+REV_XPROP        = --bench $(REV_TREE)/tests/xprop_tb.sv
+GRADE_SIMULATION = --replace $(GRADE_TREE)/rtl/tac_apb.sv --replace $(GRADE_TREE)/rtl/tac_tap.sv
+GRADE_XPROP      = --bench $(GRADE_TREE)/tests/xprop_tb.sv
 
 own-checks:
-	$(call own_checks,$(TOP),tomur_tac,,)
+	$(call own_checks,$(TOP),tomur_tac,,,$(TILE),tac_tile,$(TOP),)
 
 own-checks-r1: $(REV_TREE)/design.json
-	$(call own_checks,$(REV),tomur_tac-r1,$(REV_SIMULATION),$(REV_XPROP))
+	$(call own_checks,$(REV),tomur_tac-r1,$(REV_SIMULATION),$(REV_XPROP),$(TILE),tac_tile,$(TOP),)
 	$(MAKE) --no-print-directory eco-timing
+
+# The grade top's own checks, on the grade tile's views and sign-off report.
+.PHONY: own-checks-g1250
+own-checks-g1250: $(GRADE_TREE)/design.json
+	$(call own_checks,$(GRADE_TOP),tomur_tac-$(GRADE),$(GRADE_SIMULATION),$(GRADE_XPROP),$(GRADE_TILE),tac_tile-$(GRADE),$(GRADE_TOP),--period-ns $(GRADE_PERIOD))
 
 # The flat timing check on its bad input: the top's parasitics less one net
 # that has a load must fail the func run on that driver.

@@ -1096,6 +1096,171 @@ the run did not give.
      - 1,896
      - \-
      - ``release_1_3.rst``
+   * - GT1
+     - grade G1250 tile, 800 ps, release 1.2's core and pins
+     - final
+     - +68.3
+     - 0
+     - +14.3
+     - 4
+     - 0
+     - 4,849
+     - 29,116
+     - ``grade_g1250_trial.rst``
+   * - GS0
+     - sign-off of GT1 with the bench as it was: FAIL on bench, power, ir and record alone
+     - sign-off
+     - +72.2
+     - \-
+     - +13.5
+     - \-
+     - 0
+     - 4,817
+     - 29,116
+     - ``grade_g1250_trial.rst``
+   * - GS1
+     - sign-off of GT1 with the bench at each grade, recorded: FAIL on gatesim alone (test=resets, a bench race at 800 ps)
+     - sign-off
+     - +72.2
+     - \-
+     - +13.5
+     - \-
+     - 0
+     - 4,817
+     - 29,116
+     - ``grade_g1250_trial.rst``
+   * - GS2
+     - sign-off of GT1 after the resets run's fix, SIGNOFF PASS, recorded
+     - sign-off
+     - +72.2
+     - \-
+     - +13.5
+     - \-
+     - 0
+     - 4,817
+     - 29,116
+     - ``grade_g1250_trial.rst``
+   * - GP1
+     - grade G1250 top on GT1's views, base settings
+     - global route
+     - -62.7
+     - -8,952
+     - -13.2
+     - 1
+     - \-
+     - 75,496
+     - 17,385
+     - ``grade_g1250_trial.rst``
+   * - GP2
+     - GP1, trunk on M6 and M7 from BUFx24, hold in a session of each corner (FF, SS)
+     - global route
+     - -51.3
+     - -175
+     - +6.3
+     - 2
+     - \-
+     - 75,460
+     - 17,647
+     - ``grade_g1250_trial.rst``
+   * - GP3
+     - GP2, corner sessions SS then FF, useful skew 40 ps (no effect, taken out)
+     - global route
+     - -51.8
+     - -155
+     - +6.4
+     - 2
+     - \-
+     - 75,475
+     - 17,738
+     - ``grade_g1250_trial.rst``
+   * - GP4
+     - GP3 without useful skew, tiles' clock pins off the local trees while built
+     - global route
+     - -48.7
+     - -60
+     - +5.4
+     - 1
+     - \-
+     - 75,414
+     - 16,196
+     - ``grade_g1250_trial.rst``
+   * - GP5
+     - GP4, BUFx8 and BUFx12 in the local trees
+     - global route
+     - -28.8
+     - -50
+     - -1.9
+     - 1
+     - \-
+     - 75,426
+     - 16,156
+     - ``grade_g1250_trial.rst``
+   * - GP6
+     - GP5 with the base's side pins
+     - global route
+     - -55.6
+     - -159
+     - +5.9
+     - 1
+     - \-
+     - 75,487
+     - 16,589
+     - ``grade_g1250_trial.rst``
+   * - GP7
+     - GP6, port budgets referenced to each corner's mean in the two-corner repairs
+     - global route
+     - -42.0
+     - -42
+     - +1.1
+     - 1
+     - \-
+     - 75,387
+     - 16,256
+     - ``grade_g1250_trial.rst``
+   * - GP8
+     - GP7, references picked again on the estimated wires; the trial's top (single-corner sessions: -43.5 func, -44.2 tiles_off, hold +6.0 FF)
+     - global route
+     - -43.6
+     - -44
+     - +6.1
+     - 1
+     - \-
+     - 75,401
+     - 16,009
+     - ``grade_g1250_trial.rst``
+   * - GP1r
+     - GP1's settings with GP8's scripts (single-corner: -80.2 func)
+     - global route
+     - -81.4
+     - -3,862
+     - +5.8
+     - 1
+     - \-
+     - 75,468
+     - 17,325
+     - ``grade_g1250_trial.rst``
+   * - EX1
+     - GP8 on a scratch RTL copy, ingress loaded by an enable in place of its clock gate (single-corner: -143.9 func)
+     - global route
+     - -28.7
+     - -710
+     - +5.6
+     - 5
+     - \-
+     - 75,400
+     - 16,020
+     - ``grade_g1250_trial.rst``
+   * - EX2
+     - GP8 on a scratch RTL copy, ingress clock gate enabled by st_valid alone (single-corner: -45.7 func)
+     - global route
+     - -45.7
+     - -1,573
+     - +5.1
+     - 3
+     - \-
+     - 75,375
+     - 16,169
+     - ``grade_g1250_trial.rst``
 
 2. Records
 ==========
@@ -1110,7 +1275,9 @@ and the attempts that followed, ``release_1_1.rst`` runs R4 and R5, the
 latter the clean run of release 1.1, ``release_1_2.rst`` runs R6 and R7 of
 the release 1.2 candidate, the runs that followed it and R8, the clean run of
 release 1.2, ``release_1_3.rst`` the layouts M1 and M2 of the top's revision
-1 and R9, the clean run of release 1.3, and
+1 and R9, the clean run of release 1.3, ``grade_g1250_trial.rst`` the bench at both
+speed grades, the grade tile GT1 with its sign-off and the grade top's trial
+through global routing (GP1 to GP8), and
 ``top_mutants.rst`` the top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
 tile's port rules were added. The pictures are the routed top of layout E15

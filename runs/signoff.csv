@@ -17,6 +17,24 @@ tac_tile,setup_slack_ns,0.083829
 tac_tile,synth_cells,25732
 tac_tile,timed_endpoints,29696
 tac_tile,wire_length_um,156251
+tac_tile-g1250,bench_log_readout_clk_cycles_per_record,20
+tac_tile-g1250,bench_stream_beats_per_kcycle,1000
+tac_tile-g1250,bench_stream_latency_cycles,5
+tac_tile-g1250,bench_workload_from_ns,477
+tac_tile-g1250,bench_workload_to_ns,2084
+tac_tile-g1250,cell_area_um2,4817.35
+tac_tile-g1250,core_area_um2,8552.74
+tac_tile-g1250,die_area_um2,8981.28
+tac_tile-g1250,excepted_endpoints,1136
+tac_tile-g1250,exceptions,14
+tac_tile-g1250,hold_slack_ns,0.013472
+tac_tile-g1250,max_delays_ns,9.4
+tac_tile-g1250,period_ns,0.8
+tac_tile-g1250,power_mw,12.9769
+tac_tile-g1250,setup_slack_ns,0.072195
+tac_tile-g1250,synth_cells,25608
+tac_tile-g1250,timed_endpoints,29696
+tac_tile-g1250,wire_length_um,160134
 tomur_tac,bench_log_readout_clk_cycles_per_record,18
 tomur_tac,bench_stream_beats_per_kcycle,1000
 tomur_tac,bench_stream_latency_cycles,5
