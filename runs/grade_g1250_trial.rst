@@ -425,7 +425,10 @@ are unstitched. The item stands open in ``signoff/pending`` with a reason
 that starts with ``tool:``, and the early check of the grade top's placement,
 whose chains are stitched, stands in: it passes its five checks.
 
-CI_TIME
+A clean clone of commit 9fb9019 ran ``.ci/run`` with an empty ``HOME``
+and exited 0 in 1,019 s (17 minutes), against 1,599 s for release 1.3's
+``make ci`` in R9: the two tops' mutant checks left it, and the grade's
+checks, the grade tile's layout and the grade top's placement joined it.
 
 6. Plan for closure
 ===================
