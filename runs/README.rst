@@ -1239,6 +1239,17 @@ the run did not give.
      - 75,468
      - 17,325
      - ``grade_g1250_trial.rst``
+   * - RX1
+     - GP8's settings on a scratch copy of the flow routing from the hold stage, routed and repaired; the stream ports gain nothing from routing
+     - routed repair
+     - -52.4
+     - -1,079
+     - +1.4
+     - \-
+     - \-
+     - 75,413
+     - 16,164
+     - ``grade_g1250_trial.rst``
    * - EX1
      - GP8 on a scratch RTL copy, ingress loaded by an enable in place of its clock gate (single-corner: -143.9 func)
      - global route

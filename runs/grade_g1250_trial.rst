@@ -51,6 +51,8 @@ GP7      GP6 with port budgets referenced to each corner's mean in   FF hold of 
 GP8      GP7 with the references picked on the estimated wires       func -43.5, tiles_off -44.2 ps,
                                                                      hold met at SS and FF
 GP1r     GP1's settings again with the scripts of GP8                func -80.2 ps
+RX1      GP8's settings on a scratch copy of the flow whose          routed: SS setup -52.4 ps, hold
+         routing reads the hold stage, routed and repaired           +1.4 ps (flow, two corners)
 EX1      GP8 with the ingress register loaded by an enable in        func -143.9 ps
          place of its clock gate
 EX2      GP8 with the ingress clock gate enabled by ``st_valid``     func -45.7 ps
@@ -433,9 +435,15 @@ checks, the grade tile's layout and the grade top's placement joined it.
 6. Plan for closure
 ===================
 
-- Route GP8's settings and repair on the routed wires with the split
-  references, then judge the top's sign-off. Release 1.2's routed top read
-  about 100 ps better than at global routing.
+- RX1 routed GP8's settings, on a scratch copy of the flow whose detailed
+  routing reads the hold stage (the committed flow routes from the
+  two-corner stage), and repaired on the extracted wires: its repeat of
+  GP8 was identical, and routed it read -52.4 ps on the ingress clock
+  gate's enable and -34.6 ps on ``st_data[17]`` to the ingress register,
+  hold +1.4 ps, 0 antenna violations. Release 1.2's routed top read about
+  100 ps better than at global routing, on the clamp enables to the
+  channel ports; the stream ports of the grade gain nothing from routing.
+  The grade's route stage is to read the hold stage, as in RX1.
 - The stream ports are the binding class, and their logic is one to two
   cells deep, so the change they need is in the RTL, as a patch on a copy
   of revision 1's tree. The ingress can keep its clock gate but take
