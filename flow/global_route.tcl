@@ -29,7 +29,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 boundary_hold $hold_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Setup repair takes buffers off the nets that case analysis holds, so
 # their limits are repaired once more, with room left for routed wires.

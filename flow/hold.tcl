@@ -25,7 +25,7 @@ source flow/report.tcl
 # ---------------------------------------------------------------- repair
 global_route -start_incremental
 boundary_hold $hold_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold -hold_margin $hold_margin {*}$hold_repair_options
 # The slow session comes first and repairs setup by sizing, since its
 # upsized cells would take hold away at FF after that session.
 if {$corner eq "ss"} {

@@ -65,6 +65,24 @@ proc bar_cells {} {
     }
 }
 
+# Hold repair. A level may name the only buffers that it takes as hold
+# cells (hold_cells), those that cost the least delay at SS for what they
+# give at FF; the others are barred while it runs.
+proc repair_hold {args} {
+    if {![info exists ::hold_cells]} {
+        repair_timing -hold {*}$args
+        return
+    }
+    set others [lsort -unique [lmap cell [get_lib_cells {*/BUF* */HB*}] {
+        set name [get_name $cell]
+        expr {$name in $::hold_cells ? [continue] : $name}
+    }]]
+    set_dont_use $others
+    repair_timing -hold {*}$args
+    unset_dont_use $others
+    bar_cells
+}
+
 proc wire_values {} {
     source $::kit_dir/setRC.tcl
 }

@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-open_stage 7_groute $timing_corners
+# A level that repairs hold again on the global routes routes that stage.
+open_stage [expr {[info exists route_from] ? $route_from : "7_groute"}] $timing_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share

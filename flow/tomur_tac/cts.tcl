@@ -4,6 +4,17 @@
 
 open_stage 5_place $timing_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# A grade may split clock gates that its port paths reach, a copy for each
+# group of nearby registers, and take faster cells on those paths, before
+# the trees are built.
+if {[info exists clock_gate_split]} {
+    source flow/gate_split.tcl
+    if {[info exists port_path_flavour]} {
+        swap_flavour {*}$port_path_flavour
+    }
+    set split_gates [split_clock_gates $clock_gate_split $clock_gate_group $clock_gate_cell]
+}
 detailed_placement
 
 # ---------------------------------------------------------------- SRAM clock pins off
@@ -143,6 +154,8 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set input [[$inst findITerm CLK] getNet]
         if {$input ne "NULL" && [$input getName] in $tap_nets} {
+            # A split gate drives its few nearby registers itself.
+            if {[info exists split_gates] && [$inst getName] in $split_gates} continue
             lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
         }
     }
@@ -238,6 +251,19 @@ foreach {tile tap} $taps {
     puts [format "cts: %s clock pin on %s, at most %.1f ps from its aims" $tile [$best getName] $best_gap]
 }
 
+# The split gates take their clock from the net near each that prices its
+# registers best, before a leaf left without a load goes.
+if {[info exists clock_gate_split]} {
+    foreach gate $split_gates {
+        set old [[[$block findInst $gate] findITerm CLK] getNet]
+        place_gate_clocks [list $gate] clk $timing_corners $clock_gate_reach $clock_gate_window $clock_gate_price
+        set new [[[$block findInst $gate] findITerm CLK] getNet]
+        if {$old ne $new && $old ni $left} {
+            lappend left $old
+        }
+    }
+}
+
 # A leaf that served only a tile's pin is left without a load, and goes.
 lassign [remove_unloaded $left] cells nets
 puts "cts: $cells clock buffers left without a load removed"
@@ -331,7 +357,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 # The database before hold repair, for the causes of hold misses
 write_db [stage_file 6_cts_prehold odb]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -160,8 +160,21 @@ foreach tile $tiles {
     region_box local_$t [um [$box xMin]] $strip_y0 [um [$box xMax]] [expr {$strip_y0 + $local_band}]
 }
 region_box west $edge_margin $strip_y0 [expr {$edge_margin + $west_width}] $strip_y1
-region_box centre [expr {$centre - $centre_width / 2}] $strip_y0 [expr {$centre + $centre_width / 2}] \
-    [expr {$sram_y - $sram_halo}]
+# A grade may hold the ingress registers between the banks, under the
+# stream ports, so that the ports' wires run to them and not past them, and
+# the centre's registers right below them, since st_ready's path comes from
+# the clk reset synchronizer.
+set centre_y0 $strip_y0
+set centre_y1 [expr {$sram_y - $sram_halo}]
+if {[info exists ingress_logic]} {
+    region_box ingress [expr {$centre - $sram_gap / 2 + $sram_halo}] [expr {$strip_y1 - $ingress_depth}] \
+        [expr {$centre + $sram_gap / 2 - $sram_halo}] $strip_y1
+    if {[info exists centre_depth]} {
+        set centre_y1 [expr {$strip_y1 - $ingress_depth}]
+        set centre_y0 [expr {$centre_y1 - $centre_depth}]
+    }
+}
+region_box centre [expr {$centre - $centre_width / 2}] $centre_y0 [expr {$centre + $centre_width / 2}] $centre_y1
 hold_registers
 
 # ---------------------------------------------------------------- taps

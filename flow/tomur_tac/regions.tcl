@@ -17,6 +17,9 @@ proc region_members {} {
     }
     dict set members west   $::west_logic
     dict set members centre $::centre_logic
+    if {[info exists ::ingress_logic]} {
+        dict set members ingress $::ingress_logic
+    }
     return $members
 }
 
