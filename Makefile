@@ -527,7 +527,7 @@ $(GRADE_TILE)/3_power.sha: flow/tac_tile/power.tcl
 $(GRADE_TOP)/2_floorplan.sha: flow/tomur_tac/floorplan.tcl flow/tomur_tac/regions.tcl $(TOP)/2_floorplan.def
 $(GRADE_TOP)/3_power.sha: flow/tomur_tac/power.tcl
 $(GRADE_TOP)/5_place.sha: flow/tomur_tac/place.tcl flow/tomur_tac/chain_ends.tcl
-$(GRADE_TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl
+$(GRADE_TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl flow/gate_split.tcl
 
 grade-tile: tac_tile-$(GRADE)-layout
 signoff-grade-tile: signoff-tac_tile-$(GRADE)
@@ -549,8 +549,40 @@ $(GRADE_TOP)/7_hold.sha: $(GRADE_TOP)/7_hold_ss.odb flow/hold.tcl $(GRADE_TOP_CO
 $(GRADE_TOP)/7_hold.odb: $(GRADE_TOP)/7_hold.sha
 	$(call run_stage,tomur_tac-$(GRADE),hold,ff)
 
-# The trial of the grade top stops at global routing.
+# The grade top's detailed routing starts from the hold sessions.
+$(GRADE_TOP)/8_route.sha: $(GRADE_TOP)/7_hold.odb
+
 grade-top-groute: $(GRADE_TOP)/7_hold.odb $(GRADE_TOP)/tomur_tac-$(GRADE).png
+
+# The grade top's routed netlist, with its split clock gates, against
+# revision 1's RTL in the grade's copy, proved from the resets with scan and
+# test mode held off.
+GRADE_EQUIVALENCE = $(GRADE_TOP)/equivalence
+
+.PHONY: equivalence-g1250
+equivalence-g1250: $(GRADE_EQUIVALENCE)/passed
+
+$(GRADE_EQUIVALENCE)/reference.sha: $(GRADE_TOP)/sources.f $(GRADE_TREE)/design.json FORCE
+	$(stamp)
+$(GRADE_EQUIVALENCE)/in/reference.v: $(GRADE_EQUIVALENCE)/reference.sha
+	@mkdir -p $(@D)
+	$(call SYNTHESIS_REFERENCE,tomur_tac,scan_out,$(KIT_LIBS),$@) --blackbox tac_tile $(addprefix $(GRADE_TREE)/,$(RTL)) \
+	    > $(GRADE_TOP)/logs/reference.log 2>&1 || { tail -20 $(GRADE_TOP)/logs/reference.log; exit 1; }
+
+$(GRADE_EQUIVALENCE)/netlist.sha: $(GRADE_TOP)/final.odb scripts/drop_port.py FORCE
+	$(stamp)
+$(GRADE_EQUIVALENCE)/in/netlist.v: $(GRADE_EQUIVALENCE)/netlist.sha
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/drop_port.py scan_out < $(GRADE_TOP)/final.v > $@
+	rm -rf $(@D)/stages && cp -r $(GRADE_TOP)/synth/stages $(@D)/stages
+
+$(GRADE_EQUIVALENCE)/job.sha: $(GRADE_EQUIVALENCE)/in/reference.v $(GRADE_EQUIVALENCE)/in/netlist.v tools/tools.mk FORCE
+	$(stamp)
+$(GRADE_EQUIVALENCE)/passed: $(GRADE_EQUIVALENCE)/job.sha
+	$(call reset_equivalence_job,$(GRADE_EQUIVALENCE)/job.yaml,tomur_tac,clk pclk tck,$(KIT_LIBS),presetn: 0$(comma) rst_n: 0$(comma) trst_n: 0)
+	cd $(realpath $(GRADE_EQUIVALENCE)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	@touch $@
 
 # Worst paths of a stage, setup and hold at SS and at FF in every mode, one
 # mode and corner a session, grouped by start, end and class.
@@ -570,6 +602,21 @@ stage-timing:
 	        $(LAYOUT) scripts/stage_timing.tcl > $$out.log 2>&1 || { tail -5 $$out.log; status=1; }; \
 	done; done; exit $$status
 	$(PYTHON) scripts/path_classes.py $(BUILD)/$(TIMING_LEVEL)/timing/$(TIMING_STAGE).*.txt
+
+# The worst path of each stream-port class in full, setup at SS and hold at
+# FF, in func and tiles_off; a routed stage reads its extracted wires
+# (TIMING_PARASITICS=SPEF file).
+.PHONY: stream-paths
+stream-paths:
+	@mkdir -p $(BUILD)/$(TIMING_LEVEL)/timing
+	@status=0; for mode in func tiles_off; do for corner in ss ff; do \
+	    out=$(BUILD)/$(TIMING_LEVEL)/timing/stream.$(TIMING_STAGE).$$mode.$$corner; \
+	    FLOW_LEVEL=$(TIMING_LEVEL) FLOW_OUT=$(BUILD)/$(TIMING_LEVEL) FLOW_TILE=$(call tile_for,$(TIMING_LEVEL)) \
+	    FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=$$mode \
+	    TIMING_CORNER=$$corner TIMING_PARASITICS=$(TIMING_PARASITICS) TIMING_OUT=$$out.txt \
+	        $(LAYOUT) scripts/stream_paths.tcl > $$out.log 2>&1 || { tail -5 $$out.log; status=1; }; \
+	    grep '^stream_paths:' $$out.log; \
+	done; done; exit $$status
 
 # Flat timing of the grade top's trial stage with the routed grade tile, on
 # the global routes' estimated wires, in every mode.
@@ -678,10 +725,22 @@ ci-early: $(TILE)/5_place.odb $(TOP)/5_place.odb $(GRADE_TILE)/5_place.odb tac_t
 	    --out $(CHECKS)/tomur_tac-$(GRADE).early_placed
 
 # ---------------------------------------------------------------- sign-off
-# Both levels of release 1.2 to GDS, then revision 1 of the top, a whole
-# sign-off run of each, tile first, then the project's own checks of both
-# tops. Every check runs, and any failure fails the target.
-signoff: signoff-tac_tile signoff-tomur_tac signoff-tomur_tac-r1 own-checks own-checks-r1
+# Both levels of release 1.2 to GDS, then revision 1 of the top, and both
+# levels of speed grade G1250, a whole sign-off run of each, then the
+# project's own checks of the three tops and the grade top's equivalence.
+# Every check runs, and any failure fails the target. Under make -j2 the
+# grade's layouts are built while the base's levels sign off, and two
+# sign-offs may run side by side.
+SIGNOFF_LEVELS := tac_tile tomur_tac tomur_tac-r1 tac_tile-$(GRADE) tomur_tac-$(GRADE)
+
+.PHONY: signoff-levels signoff-checks
+signoff:
+	$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff-checks: own-checks own-checks-r1 own-checks-$(GRADE) equivalence-$(GRADE)
 
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TILE_NETLIST=$(TILE)/final.v \
               FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_TILE_SPEF=$(TILE)/final.spef
@@ -791,16 +850,16 @@ ifeq ($(REVISION),r0)
 HANDOFF_TOP        := $(TOP)
 HANDOFF_TOP_NAME   := tomur_tac
 HANDOFF_TOP_LAYOUT := tomur_tac-layout
-IR_TOP_RUN         ?= TS12
+IR_TOP_RUN         ?= TS13
 else
 HANDOFF_TOP        := $(REV)
 HANDOFF_TOP_NAME   := tomur_tac-r1
 HANDOFF_TOP_LAYOUT := tomur_tac-r1-layout
-IR_TOP_RUN         ?= MS2
+IR_TOP_RUN         ?= MS3
 endif
 
 IR_MAPS     := $(BUILD)/ir_maps
-IR_TILE_RUN ?= S21
+IR_TILE_RUN ?= S22
 IR_TILE     := --tile-ir build/signoff/tac_tile/ir --tile-def $(TILE)/final.def --tile-run $(IR_TILE_RUN)
 IR_TOP      := --top-ir build/signoff/$(HANDOFF_TOP_NAME)/ir --top-def $(HANDOFF_TOP)/final.def --top-run $(IR_TOP_RUN) \
                --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --supply 0.7 --scale 1.25
@@ -814,6 +873,25 @@ ir-maps:
 	$(PYTHON) scripts/ir_map.py VDD_TST $(IR_MAPS)/ir_hub_VDD_TST.png $(IR_TOP) $(IR_TILE) --limit 2.4
 	$(PYTHON) scripts/ir_map.py VSS $(IR_MAPS)/ir_hub_VSS.png $(IR_TOP) $(IR_TILE) --limit 2.4 --ground
 	cp $(addprefix $(IR_MAPS)/,ir_tac_tile_VDD_TST.png ir_tomur_tac_VDD.png ir_hub_VDD_TST.png ir_hub_VSS.png) runs/
+
+# The grade's maps, from its last whole runs, in the same way.
+GRADE_IR_TILE_RUN ?= GS3
+GRADE_IR_TOP_RUN  ?= GTS1
+GRADE_IR_TILE := --tile-ir build/signoff/tac_tile-$(GRADE)/ir --tile-def $(GRADE_TILE)/final.def --tile-run $(GRADE_IR_TILE_RUN)
+GRADE_IR_TOP  := --top-ir build/signoff/tomur_tac-$(GRADE)/ir --top-def $(GRADE_TOP)/final.def --top-run $(GRADE_IR_TOP_RUN) \
+                 --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --supply 0.7 --scale 1.25
+GRADE_IR_MAPS := $(IR_MAPS)/$(GRADE)
+
+.PHONY: grade-ir-maps
+grade-ir-maps:
+	@mkdir -p $(GRADE_IR_MAPS)
+	$(PYTHON) scripts/ir_map.py VDD_TST $(GRADE_IR_MAPS)/ir_tac_tile_VDD_TST.png $(GRADE_IR_TILE) \
+	    --supply 0.7 --limit 0.5 --bins 160 --pixels 5
+	$(PYTHON) scripts/ir_map.py VDD $(GRADE_IR_MAPS)/ir_tomur_tac_VDD.png $(GRADE_IR_TOP) --tile-def $(GRADE_TILE)/final.def --limit 1.9
+	$(PYTHON) scripts/ir_map.py VDD_TST $(GRADE_IR_MAPS)/ir_hub_VDD_TST.png $(GRADE_IR_TOP) $(GRADE_IR_TILE) --limit 2.4
+	$(PYTHON) scripts/ir_map.py VSS $(GRADE_IR_MAPS)/ir_hub_VSS.png $(GRADE_IR_TOP) $(GRADE_IR_TILE) --limit 2.4 --ground
+	for map in ir_tac_tile_VDD_TST ir_tomur_tac_VDD ir_hub_VDD_TST ir_hub_VSS; do \
+	    cp $(GRADE_IR_MAPS)/$$map.png runs/$${map}_$(GRADE).png; done
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract, timing views, netlist, parasitics and constraints of both
@@ -857,6 +935,43 @@ handoff: tac_tile-layout $(HANDOFF_TOP_LAYOUT) ir-maps
 	done
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_VIEWS)
 	@echo "handoff: the top is $(HANDOFF_TOP_NAME) (REVISION=$(REVISION))"
+	$(MAKE) --no-print-directory handoff-$(GRADE)
+
+# The grade's views in a folder of their own, under the same names: both
+# levels of G1250 with revision 1's logic at 800 ps, their constraints,
+# the power intent and the grade's maps of both rails.
+GRADE_HANDOFF := $(HANDOFF)/$(GRADE)
+GRADE_HANDOFF_MAPS := $(addprefix $(GRADE_IR_MAPS)/,ir_tac_tile_VDD_TST.png ir_tomur_tac_VDD.png ir_hub_VDD_TST.png ir_hub_VSS.png)
+GRADE_HANDOFF_VIEWS := $(foreach level,tac_tile tomur_tac,$(level).gds $(level).lef $(level).v $(level).spef \
+                           $(foreach corner,ss tt ff,$(level)_$(corner).lib)) \
+                       $(addsuffix .sdc,$(HANDOFF_MODES)) tomur_tac.upf $(notdir $(GRADE_HANDOFF_MAPS))
+
+.PHONY: handoff-$(GRADE)
+handoff-$(GRADE): tac_tile-$(GRADE)-layout tomur_tac-$(GRADE)-layout grade-ir-maps
+	rm -rf $(GRADE_HANDOFF) $(HANDOFF_LOGS)/$(GRADE)
+	mkdir -p $(GRADE_HANDOFF) $(HANDOFF_LOGS)/$(GRADE)
+	set -e; for level in tac_tile tomur_tac; do \
+	    folder=$(BUILD)/$$level-$(GRADE); \
+	    cp $$folder/final.gds   $(GRADE_HANDOFF)/$$level.gds; \
+	    cp $$folder/final.v     $(GRADE_HANDOFF)/$$level.v; \
+	    cp $$folder/final.spef  $(GRADE_HANDOFF)/$$level.spef; \
+	    cp $$folder/$$level.lef $(GRADE_HANDOFF)/$$level.lef; \
+	    for corner in ss tt ff; do cp $$folder/$${level}_$$corner.lib $(GRADE_HANDOFF)/; done; \
+	done
+	cp upf/tomur_tac.upf $(GRADE_HANDOFF)/
+	@for map in $(GRADE_HANDOFF_MAPS); do \
+	    [ -s $$map ] || { echo "handoff: $$map missing or empty after grade-ir-maps"; exit 1; }; \
+	done
+	cp $(GRADE_HANDOFF_MAPS) $(GRADE_HANDOFF)/
+	set -e; for view in $(HANDOFF_MODES); do \
+	    level=$${view%%.*}-$(GRADE); \
+	    FLOW_LEVEL=$$level FLOW_MODE=$${view#*.} FLOW_SDC=$(GRADE_HANDOFF)/$$view.sdc FLOW_OUT=$(BUILD)/$$level \
+	    FLOW_TILE=$(GRADE_TILE) FLOW_THREADS=$(THREADS) $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(GRADE)/$$view.log 2>&1 \
+	        || { tail -20 $(HANDOFF_LOGS)/$(GRADE)/$$view.log; exit 1; }; \
+	    grep '^handoff_sdc:' $(HANDOFF_LOGS)/$(GRADE)/$$view.log; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py $(GRADE_HANDOFF) $(GRADE_HANDOFF_VIEWS)
+	@echo "handoff: the grade's views are in $(GRADE_HANDOFF)"
 
 clean:
 	rm -rf $(BUILD) $(CHECKS)

@@ -516,3 +516,80 @@ its changed lines. The grade keeps revision 1's ID and IDCODE, and the IR
 margins scaled to the faster clock are stated (Tomur-TAC specification,
 section 8.5). The grade top inherits revision 1's mutant survivors, so its
 sign-off can at best be open on them.
+
+7. Review of release 1.4's plan
+===============================
+
+The plan of release 1.4 (the grade top closed at 800 ps, both grade levels
+signed off and handed off) was read against the tile's room loop, the hold
+repair's margins, the time of five sign-offs and the locked checks. Four
+faults were found, and the plan answers each as the table shows. The figures
+named in the last column are those of the record of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 35 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - A register stage at the stream ports puts a ninth beat in flight in
+       the tile's room loop, whose ROOM_MARGIN of 8 and QUEUE_DEPTH of 18
+       are sized exactly: in a long stall from fails a tile then takes a
+       beat with its queue full, and raising the margin alone stalls the
+       stream at full rate.
+     - high
+     - No register stage in this release. The stream ports are closed by
+       the layout: the ingress clock gate split by its registers, the
+       ingress between the banks under the ports, SLVT cells on the ports'
+       paths, and hold cells chosen by what they cost at SS. Had the ports
+       stayed open, the record would write the register stage up with its
+       cost in both levels.
+     - The stream ports' attempts with their paths (release 1.4 record,
+       section 3), and the grade's bench and gate-level runs with revision
+       1's latency
+   * - C2
+     - The routed repair's hold margin on the stream inputs covers the gap
+       between the repair and sign-off (11.3 ps on release 1.2's layout
+       E14), not the gap between two-corner and one-corner sessions (0.8 ps
+       in GP8); cut to a few ps, FF hold fails at sign-off.
+     - high
+     - The routed repair keeps its 14 ps of hold margin. The saving comes
+       from the hold need itself: the ingress registers beside their ports
+       and hold cells chosen by their SS cost.
+     - Each routed grade layout's repair-to-sign-off gap on the input
+       ports (release 1.4 record)
+   * - C3
+     - Five sign-offs in a row take about four and a half hours, and with
+       the tile's recovery and three routed attempts the closure and the
+       release do not fit one session.
+     - medium
+     - The attempts are judged at global routing and on the routed
+       database with the flow's own readings, so that only the chosen
+       layout is signed off. ``make signoff`` names its five levels as one
+       target, so that ``make -j2 signoff`` builds the grade's layouts
+       while the base's levels sign off and runs two sign-offs side by
+       side. The grade tile lies within half a point of its target with
+       the spares left out, so it takes no area recovery.
+     - The release run's time and peak memory (release 1.4 record)
+   * - C4
+     - The bench reads ID and IDCODE from the model, and the four-state
+       check from revision 1's locked check patch, so a grade with IDs of
+       its own would fail every ID read unless its patches were written and
+       locked first.
+     - medium
+     - The grade keeps revision 1's logic and IDs. Its netlist changes
+       (the split gate, the cells' threshold flavours) are proved against
+       revision 1's RTL by the project's equivalence check.
+     - The lock check in CI, and ``make equivalence-g1250``
+
+The plan also took in lesser points. The window that sign-off allows
+registers on port paths around the mean is exactly 40 ps at 800 ps, so the
+split gates' registers are held within 30 ps of it at SS and FF. The trunk
+has little left to give: its stages are bound by the buffers' own delay,
+and its wires bind none (release 1.4 record). Hold delay that an enable
+needs goes on its gate's own branch, never on ``st_valid`` ahead of the
+gates and the ``valid`` register.
