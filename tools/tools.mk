@@ -81,11 +81,9 @@ define equivalence_job
 	    "log_file: eqcheck.log" > $(1)
 endef
 
-# reset_equivalence_job FILE TOP CLOCKS LIBERTY RESETS [KEY]: as
-# equivalence_job, for a level whose registers relate to the reference only
-# after its resets (RESETS as name: 0, joined by commas), with scan and test
-# mode held off. KEY adds one line to the job, such as 'cloned_gates: allow'
-# for a netlist whose registers take copies of the reference's clock gates.
+# reset_equivalence_job FILE TOP CLOCKS LIBERTY RESETS: as equivalence_job,
+# for a level whose registers relate to the reference only after its resets
+# (RESETS as name: 0, joined by commas), with scan and test mode held off.
 define reset_equivalence_job
 	@printf '%s\n' \
 	    "input_paths:" \
@@ -107,5 +105,5 @@ define reset_equivalence_job
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 3600" \
 	    "report_json: report.json" \
-	    "log_file: eqcheck.log" $(if $(6),"$(6)") > $(1)
+	    "log_file: eqcheck.log" > $(1)
 endef
