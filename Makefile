@@ -554,9 +554,11 @@ $(GRADE_TOP)/8_route.sha: $(GRADE_TOP)/7_hold.odb
 
 grade-top-groute: $(GRADE_TOP)/7_hold.odb $(GRADE_TOP)/tomur_tac-$(GRADE).png
 
-# The grade top's routed netlist, with its split clock gates, against
-# revision 1's RTL in the grade's copy, proved from the resets with scan and
-# test mode held off.
+# The grade top's routed netlist against revision 1's RTL in the grade's
+# copy, proved from the resets with scan and test mode held off. The proof
+# reads the netlist with the split clock gate's copies folded back into the
+# original, after a check that each copy takes the original's clock, enable
+# and test enable through buffers alone (scripts/merge_gate_copies.py).
 GRADE_EQUIVALENCE = $(GRADE_TOP)/equivalence
 
 .PHONY: equivalence-g1250
@@ -569,11 +571,11 @@ $(GRADE_EQUIVALENCE)/in/reference.v: $(GRADE_EQUIVALENCE)/reference.sha
 	$(call SYNTHESIS_REFERENCE,tomur_tac,scan_out,$(KIT_LIBS),$@) --blackbox tac_tile $(addprefix $(GRADE_TREE)/,$(RTL)) \
 	    > $(GRADE_TOP)/logs/reference.log 2>&1 || { tail -20 $(GRADE_TOP)/logs/reference.log; exit 1; }
 
-$(GRADE_EQUIVALENCE)/netlist.sha: $(GRADE_TOP)/final.odb scripts/drop_port.py FORCE
+$(GRADE_EQUIVALENCE)/netlist.sha: $(GRADE_TOP)/final.odb scripts/drop_port.py scripts/merge_gate_copies.py FORCE
 	$(stamp)
 $(GRADE_EQUIVALENCE)/in/netlist.v: $(GRADE_EQUIVALENCE)/netlist.sha
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/drop_port.py scan_out < $(GRADE_TOP)/final.v > $@
+	$(PYTHON) scripts/drop_port.py scan_out < $(GRADE_TOP)/final.v | $(PYTHON) scripts/merge_gate_copies.py > $@
 	rm -rf $(@D)/stages && cp -r $(GRADE_TOP)/synth/stages $(@D)/stages
 
 $(GRADE_EQUIVALENCE)/job.sha: $(GRADE_EQUIVALENCE)/in/reference.v $(GRADE_EQUIVALENCE)/in/netlist.v tools/tools.mk FORCE
@@ -698,7 +700,7 @@ CHECKS := build/checks
 
 .PHONY: ci ci-function ci-early signoff own-checks own-checks-r1 handoff
 ci: ci-function ci-flow equivalence-tile bypass-proof port-rules r1-bench-breaks bench-period-break ci-early \
-    check-floorplan v0-flush-cases
+    check-floorplan v0-flush-cases gate-copy-cases
 
 ci-function: $(REV_TREE)/design.json $(GRADE_TREE)/design.json
 	signoff lock
@@ -812,6 +814,20 @@ flat-bare-break:
 	if [ $$status -eq 1 ] && grep -q 'have loads and no parasitics' $(FLAT_BREAK)/run.log; then \
 	    echo "flat-bare-break: the check failed on the net left out, as it must"; \
 	else echo "flat-bare-break: the check did not fail on the net left out (status $$status)"; exit 1; fi
+
+# The fold of split clock gates on its two small cases: it must fold the
+# good copy and refuse the copy whose enable is inverted.
+GATE_COPY_CASES = $(CHECKS)/gate_copies
+
+.PHONY: gate-copy-cases
+gate-copy-cases:
+	@mkdir -p $(GATE_COPY_CASES)
+	$(PYTHON) scripts/merge_gate_copies.py < tests/cases/merge_gate_copies/good.v > $(GATE_COPY_CASES)/good.v
+	@grep -q 'q_reg\[1\] *(.CLK(gclk)' $(GATE_COPY_CASES)/good.v \
+	    || { echo "gate-copy-cases: the good copy's register was not moved"; exit 1; }
+	@$(PYTHON) scripts/merge_gate_copies.py < tests/cases/merge_gate_copies/bad.v > /dev/null; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "gate-copy-cases: the bad copy was refused, as it must"; \
+	else echo "gate-copy-cases: the bad copy gave status $$status, not 1"; exit 1; fi
 
 # The V0 check on its two small cases: it must pass the good layout and
 # fail the bad one, whose M1 patch passes a V0 on every side.
