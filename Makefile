@@ -620,6 +620,24 @@ stream-paths:
 	    grep '^stream_paths:' $$out.log; \
 	done; done; exit $$status
 
+# FF hold of the routed grade top's input-port paths: the flow's two-corner
+# reading beside the last whole sign-off's, in func and tiles_off, by class.
+HOLD_GAP_CLASSES = 'st_data[*]' st_valid 'ch_so[*]' 'apb_paddr[*]' 'apb_pwdata[*]' tdi tms
+HOLD_GAP_SIGNOFF ?= build/signoff/tomur_tac-$(GRADE)
+
+.PHONY: hold-gap
+hold-gap: $(GRADE_TOP)/final.odb
+	@mkdir -p $(GRADE_TOP)/hold_gap
+	@status=0; for mode in func tiles_off; do \
+	    FLOW_LEVEL=tomur_tac-$(GRADE) FLOW_OUT=$(GRADE_TOP) FLOW_TILE=$(GRADE_TILE) FLOW_THREADS=$(THREADS) \
+	    FLOW_HOOKS=$(LAYOUT_HOOKS) HOLD_MODE=$$mode HOLD_OUT=$(GRADE_TOP)/hold_gap/$$mode.tsv \
+	        $(LAYOUT) scripts/hold_views.tcl > $(GRADE_TOP)/hold_gap/$$mode.log 2>&1 \
+	        || { tail -5 $(GRADE_TOP)/hold_gap/$$mode.log; status=1; continue; }; \
+	    echo "== $$mode"; \
+	    $(PYTHON) scripts/hold_gap.py $(GRADE_TOP)/hold_gap/$$mode.tsv $(HOLD_GAP_SIGNOFF)/timing/$$mode/FF/sta.tsv \
+	        --classes $(HOLD_GAP_CLASSES) || status=1; \
+	done; exit $$status
+
 # Flat timing of the grade top's trial stage with the routed grade tile, on
 # the global routes' estimated wires, in every mode.
 GRADE_FLAT = $(GRADE_TOP)/flat_$(TIMING_STAGE)
