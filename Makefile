@@ -117,6 +117,11 @@ $(2)/final.sha: $(2)/9_eco.odb flow/fill.tcl flow/v0_mend.tcl $(2)/cell_v0.txt $
 $(2)/final.odb: $(2)/final.sha
 	$$(call run_stage,$(1),fill)
 
+# Files that a stage writes beside its database, which other levels read.
+$(2)/2_floorplan.def: $(2)/2_floorplan.odb ;
+$(2)/5_place.def $(2)/5_place.v: $(2)/5_place.odb ;
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb ;
+
 $(2)/gds.sha: $(2)/final.odb flow/merge_gds.py $(5) FORCE
 	$$(stamp)
 $(2)/final.gds: $(2)/gds.sha
