@@ -625,6 +625,16 @@ stream-paths:
 	    grep '^stream_paths:' $$out.log; \
 	done; done; exit $$status
 
+# Cell and wire delay of each clk trunk stage of the routed grade top, at SS.
+.PHONY: trunk-stages
+trunk-stages: $(GRADE_TOP)/final.odb
+	@mkdir -p $(GRADE_TOP)/timing
+	FLOW_LEVEL=tomur_tac-$(GRADE) FLOW_OUT=$(GRADE_TOP) FLOW_TILE=$(GRADE_TILE) FLOW_THREADS=$(THREADS) \
+	FLOW_HOOKS=$(LAYOUT_HOOKS) TIMING_CORNER=ss TIMING_OUT=$(GRADE_TOP)/timing/trunk_stages.ss.txt \
+	    $(LAYOUT) scripts/trunk_stages.tcl > $(GRADE_TOP)/timing/trunk_stages.ss.log 2>&1 \
+	    || { tail -5 $(GRADE_TOP)/timing/trunk_stages.ss.log; exit 1; }
+	@cat $(GRADE_TOP)/timing/trunk_stages.ss.txt
+
 # FF hold of the routed grade top's input-port paths: the flow's two-corner
 # reading beside the last whole sign-off's, in func and tiles_off, by class.
 HOLD_GAP_CLASSES = 'st_data[*]' st_valid 'ch_so[*]' 'apb_paddr[*]' 'apb_pwdata[*]' tdi tms
