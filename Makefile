@@ -537,11 +537,21 @@ $(GRADE_TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl flo
 grade-tile: tac_tile-$(GRADE)-layout
 signoff-grade-tile: signoff-tac_tile-$(GRADE)
 
-# The placed grade tile and top, drawn small for the runs folder.
+GRADE_PICTURE_LEFS = $(filter-out $(abspath $(TILE)/tac_tile.lef),$(PICTURE_LEFS)) $(abspath $(GRADE_TILE)/tac_tile.lef)
+
+# The placed grade tile and top, drawn small for the runs folder, and the
+# routed grade tile and the routed strip around the ingress, with the clk
+# trunk in blue and the stream ports' nets in red.
 .PHONY: grade-pictures
-grade-pictures: $(GRADE_TILE)/tac_tile-$(GRADE).png $(GRADE_TOP)/tomur_tac-$(GRADE).png
+grade-pictures: $(GRADE_TILE)/tac_tile-$(GRADE).png $(GRADE_TOP)/tomur_tac-$(GRADE).png \
+                $(GRADE_TILE)/tac_tile-$(GRADE)_final.png $(GRADE_TOP)/final.odb
 	convert $(GRADE_TILE)/tac_tile-$(GRADE).png -resize 480x -colors 64 runs/grade_g1250_tile.png
 	convert $(GRADE_TOP)/tomur_tac-$(GRADE).png -colors 64 runs/grade_g1250_top.png
+	convert $(GRADE_TILE)/tac_tile-$(GRADE)_final.png -resize 600x -colors 64 runs/grade_g1250_tile_routed.png
+	$(KLAYOUT) -zz -r flow/strip_picture.py -rd def_file=$(GRADE_TOP)/final.def -rd lefs="$(GRADE_PICTURE_LEFS)" \
+	    -rd area="500 60 640 130" -rd output=$(GRADE_TOP)/strip.png > $(GRADE_TOP)/logs/strip_picture.log 2>&1 \
+	    || { tail -20 $(GRADE_TOP)/logs/strip_picture.log; exit 1; }
+	convert $(GRADE_TOP)/strip.png -resize 900x -colors 64 runs/grade_g1250_strip.png
 
 # Hold is repaired again on the global routes, in a session of each corner.
 $(GRADE_TOP)/7_hold_ss.sha: $(GRADE_TOP)/7_groute.odb flow/hold.tcl $(GRADE_TOP_COMMON) FORCE
