@@ -773,15 +773,15 @@ ci-early: $(TILE)/5_place.odb $(TOP)/5_place.odb $(GRADE_TILE)/5_place.odb tac_t
 # Both levels of release 1.2 to GDS, then revision 1 of the top, and both
 # levels of speed grade G1250, a whole sign-off run of each, then the
 # project's own checks of the three tops and the grade top's equivalence.
-# Every check runs, and any failure fails the target. Under make -j2 the
-# grade's layouts are built while the base's levels sign off, and two
-# sign-offs may run side by side.
+# Every check runs, even after a failure, and any failure fails the
+# target. Under make -j2 the grade's layouts are built while the base's
+# levels sign off, and two sign-offs may run side by side.
 SIGNOFF_LEVELS := tac_tile tomur_tac tomur_tac-r1 tac_tile-$(GRADE) tomur_tac-$(GRADE)
 
 .PHONY: signoff-levels signoff-checks
 signoff:
-	$(MAKE) --no-print-directory signoff-levels
-	$(MAKE) --no-print-directory signoff-checks
+	@status=0; $(MAKE) --no-print-directory -k signoff-levels || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; exit $$status
 
 signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 

@@ -223,3 +223,78 @@ proc swap_flavour {patterns ports flavour} {
     }
     puts "swap_flavour: $swapped of [llength $cells] cells now in $flavour"
 }
+
+# ---------------------------------------------------------------- registers on port paths
+# Each register whose name matches PATTERNS takes its clock from the net of
+# the tree near it (within REACH um) that brings its own clock pin nearest
+# AIM ps from the mean arrival of the clock's registers, the larger of the
+# misses at the CORNERS counting, so that sign-off's window around the mean
+# holds it.
+proc place_register_clocks {patterns clock corners reach {aim 0.0}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set means {}
+    foreach corner $corners {
+        dict set means $corner [mean_clock_arrival $clock $corner]
+    }
+    set left {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+                break
+            }
+        }
+        if {!$matched} continue
+        incr count
+        set pin   [$inst findITerm CLK]
+        set start [$pin getNet]
+        lassign [gate_sink_centre $pin] x y
+        set root $start
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver [driver_of $root]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set root [[[$driver getInst] findITerm A] getNet]
+        }
+        set best ""
+        set best_gap inf
+        set best_gaps {}
+        foreach net [tree_nets $root] {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            lassign [gate_sink_centre $driver] dx dy
+            if {$net ne $start && abs($dx - $x) + abs($dy - $y) > $reach * $dbu} continue
+            $pin disconnect
+            $pin connect $net
+            estimate_parasitics -placement
+            set gaps {}
+            set worst 0.0
+            foreach corner $corners {
+                set gap [expr {[arrival_at [$inst getName]/CLK $corner] - [dict get $means $corner]}]
+                dict set gaps $corner $gap
+                set worst [expr {max($worst, abs($gap - $aim))}]
+            }
+            if {$worst < $best_gap} {
+                set best $net
+                set best_gap $worst
+                set best_gaps $gaps
+            }
+        }
+        $pin disconnect
+        $pin connect $best
+        estimate_parasitics -placement
+        if {$best ne $start && $start ni $left} {
+            lappend left $start
+        }
+        set text [join [lmap {corner gap} $best_gaps { format "%s %+.1f" $corner $gap }] ", "]
+        puts "gate_split: [$inst getName] clocked from [$best getName], $text ps from the mean"
+    }
+    if {$count == 0} {
+        error "gate_split: no register matches $patterns"
+    }
+    return $left
+}

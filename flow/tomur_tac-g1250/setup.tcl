@@ -12,7 +12,7 @@ set side_pins_level    tomur_tac
 
 # ---------------------------------------------------------------- ingress
 # The ingress registers stand between the banks, in the 14 um under the
-# stream ports. In GP8 and A1 the placer pulled them up to 90 um from their
+# stream ports. In GP8 and GA1 the placer pulled them up to 90 um from their
 # ports toward their loads, and st_data's port buffer drove that wire,
 # 57 ps at SS, with the hold cells behind it at 70 ps of slew.
 set ingress_logic      {u_ingress.}
@@ -20,8 +20,13 @@ set ingress_depth      14.0
 # The centre's synchronizers stand right below them: st_ready's path starts
 # at the clk reset synchronizer, and from the strip's south edge its wire
 # and gates missed setup by 34.9 ps at SS with the reference register that
-# shares the least of its clock path (A2).
+# shares the least of its clock path (GA2).
 set centre_depth       10.0
+# So do the controller's tile reset and stream-on registers, which the
+# other terms of st_ready come from: placed with the controller, the tile
+# reset's path missed by 25.7 ps at SS with a reference register that
+# shares 9.7 ps of its clock path (GA5).
+lappend centre_logic   u_power_ctrl.tile_reset u_power_ctrl.stream_on
 
 # ---------------------------------------------------------------- clock tree
 # At 800 ps the trunk's latency costs every path between tile columns its
@@ -59,8 +64,24 @@ set clock_gate_cell    ICGx2_ASAP7_75t_SL
 # synchronizer's second stage, from which st_ready's path starts, are SLVT
 # cells: SDFHx1's setup at SS is 21/15 ps (rise/fall) against 36/25 in RVT,
 # for 1 ps more hold at FF, and the RVT port buffer took 44.5 ps at SS for
-# 17.9 at FF (A3), a worse share than any hold cell.
-set port_path_flavour  {{u_ingress.* u_clk_reset.u_stage2.*} {st_valid st_data*} SL}
+# 17.9 at FF (GA3), a worse share than any hold cell.
+set port_path_flavour  {{u_ingress.* u_clk_reset.u_stage2.* u_power_ctrl.tile_reset* u_power_ctrl.stream_on*}
+                        {st_valid st_data*} SL}
+# The tiles' clamp enables drive the channel outputs' clamps, so they are
+# registers on port paths too, which sign-off holds within 40 ps of the
+# mean. On the shallow local trees they came 122 ps before it to 54 ps after
+# it at SS (run GTS1); each takes the tree net that brings it nearest the
+# mean at SS and FF. The registers that st_ready's path starts from aim 20
+# ps before the mean, on the early side of the window, since the output's
+# budget counts from the mean: in GA6 the clk reset's second stage came 25
+# ps after it and st_ready missed by 22.2 ps on the flow's reading.
+set clock_port_registers {
+    {u_spine.clamp_off_local*} 0.0
+    {u_clk_reset.u_stage2.* u_power_ctrl.tile_reset* u_power_ctrl.stream_on* u_ingress.ready_q*} -20.0
+}
+# Within 40 um the end columns' registers found no net later than 109 ps
+# before the mean at SS, so they look up to 120 um away.
+set clock_register_reach 120.0
 set clock_gate_reach   40.0
 set clock_gate_window  30.0
 set clock_gate_price   2.0

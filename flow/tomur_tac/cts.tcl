@@ -264,6 +264,18 @@ if {[info exists clock_gate_split]} {
     }
 }
 
+# So do the registers on port paths that a grade names, from the net near
+# each that brings it nearest the mean.
+if {[info exists clock_port_registers]} {
+    foreach {patterns aim} $clock_port_registers {
+        foreach net [place_register_clocks $patterns clk $timing_corners $clock_register_reach $aim] {
+            if {$net ni $left} {
+                lappend left $net
+            }
+        }
+    }
+}
+
 # A leaf that served only a tile's pin is left without a load, and goes.
 lassign [remove_unloaded $left] cells nets
 puts "cts: $cells clock buffers left without a load removed"
