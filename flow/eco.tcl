@@ -18,8 +18,10 @@ source flow/report.tcl
 # counts, as it does at sign-off.
 unset_case_analysis [get_ports $held_ports]
 boundary_hold $eco_hold_margin
-repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rules $route_bottom_layer $route_top_layer \
-    $route_via_in_pin $hold_repair_options
+# A level that names hold cells takes no other buffer here, where hold is
+# repaired on routed wires too.
+with_hold_cells [list repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rules $route_bottom_layer \
+    $route_top_layer $route_via_in_pin $hold_repair_options]
 read_sdc $sdc_file
 
 # ---------------------------------------------------------------- after

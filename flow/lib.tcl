@@ -69,8 +69,14 @@ proc bar_cells {} {
 # cells (hold_cells), those that cost the least delay at SS for what they
 # give at FF; the others are barred while it runs.
 proc repair_hold {args} {
+    with_hold_cells [list repair_timing -hold {*}$args]
+}
+
+# Runs SCRIPT with the buffers other than the hold cells barred, if the
+# level names hold cells.
+proc with_hold_cells {script} {
     if {![info exists ::hold_cells]} {
-        repair_timing -hold {*}$args
+        uplevel 1 $script
         return
     }
     set others [lsort -unique [lmap cell [get_lib_cells {*/BUF* */HB*}] {
@@ -78,9 +84,12 @@ proc repair_hold {args} {
         expr {$name in $::hold_cells ? [continue] : $name}
     }]]
     set_dont_use $others
-    repair_timing -hold {*}$args
+    set failed [catch {uplevel 1 $script} message options]
     unset_dont_use $others
     bar_cells
+    if {$failed} {
+        return -options $options $message
+    }
 }
 
 proc wire_values {} {

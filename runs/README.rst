@@ -1272,6 +1272,72 @@ the run did not give.
      - 75,375
      - 16,169
      - ``grade_g1250_trial.rst``
+   * - GA1
+     - GP8, ingress clock gate split in six copies by place, each clocked from the tree net that prices its registers best; SLVT BUFx2/x3/x4f as hold cells; routing from the hold stage (single-corner: -28.4 func, -30.4 tiles_off)
+     - global route
+     - -27.5
+     - -115
+     - +5.7
+     - 0
+     - \-
+     - 75,387
+     - 16,035
+     - ``release_1_4.rst``
+   * - GA2
+     - GA1, ingress held between the banks under its ports, the copies SLVT ICGx2 without trees (single-corner: -34.9 func on st_ready, +15.3 tiles_off)
+     - global route
+     - +14.6
+     - 0
+     - +5.5
+     - 0
+     - \-
+     - 75,412
+     - 16,974
+     - ``release_1_4.rst``
+   * - GA3
+     - GA2, the centre's synchronizers right below the ingress (single-corner: +0.4 func, -0.1 tiles_off)
+     - global route
+     - +0.4
+     - 0
+     - +5.4
+     - 0
+     - \-
+     - 75,361
+     - 16,199
+     - ``release_1_4.rst``
+   * - GA4
+     - GA3, the ports' registers and buffers and the clk reset's second stage in SLVT (single-corner: +5.5 func and tiles_off)
+     - global route
+     - +12.1
+     - 0
+     - +6.0
+     - 0
+     - \-
+     - 75,423
+     - 16,842
+     - ``release_1_4.rst``
+   * - GA4r
+     - GA4 routed from its hold stage, repaired on extracted wires and filled (stream classes +21.4 to +29.8 on the flow's parasitics)
+     - routed repair
+     - +8.3
+     - 0
+     - +14.0
+     - \-
+     - 0
+     - 75,424
+     - 16,854
+     - ``release_1_4.rst``
+   * - GAS1
+     - partial sign-off of GA4 (slack, electrical): both pass
+     - sign-off
+     - +21.8
+     - 0
+     - +0.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_4.rst``
 
 2. Records
 ==========

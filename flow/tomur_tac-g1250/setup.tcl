@@ -22,11 +22,6 @@ set ingress_depth      14.0
 # and gates missed setup by 34.9 ps at SS with the reference register that
 # shares the least of its clock path (GA2).
 set centre_depth       10.0
-# So do the controller's tile reset and stream-on registers, which the
-# other terms of st_ready come from: placed with the controller, the tile
-# reset's path missed by 25.7 ps at SS with a reference register that
-# shares 9.7 ps of its clock path (GA5).
-lappend centre_logic   u_power_ctrl.tile_reset u_power_ctrl.stream_on
 
 # ---------------------------------------------------------------- clock tree
 # At 800 ps the trunk's latency costs every path between tile columns its
