@@ -404,7 +404,7 @@ Top logic                   revision 0 or 1                 revision 1
 Stream rate                 one beat a cycle                one beat a cycle
 Stream latency              at most 7 cycles                at most 7 cycles
 Tile core                   sized at 56% (section 4.1)      fixed (section 8.3)
-Status                      released in 1.2 and 1.3         in progress, not signed off
+Status                      released in 1.2 and 1.3         tile signed off, top not yet
 ==========================  ==============================  ==============================
 
 Everything else is common to both grades: ``tck``, ``pclk`` and the shift
@@ -414,9 +414,10 @@ tile pitch, channels, pin order, bump plan, grids, strip and spare groups.
 Each level of grade G1250 has its own sign-off settings, whose locked limits
 are those of its base level with ``clk`` at 0.800 ns.
 
-Grade G1250 is in progress. Its tile has been routed and signed off in a
-trial, and its top has been taken through global routing. Closure, sign-off
-and release 1.4 follow, and until then the grade is not signed off.
+Grade G1250 is in progress. Its tile is signed off (release run R10). Its
+top is closed at the stream ports, but failed sign-off's window for
+registers on port paths in R10; the grade is delivered with release 1.4,
+once its top is signed off.
 
 8.1 Tile port budgets
 ---------------------

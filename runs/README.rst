@@ -1338,6 +1338,116 @@ the run did not give.
      - \-
      - \-
      - ``release_1_4.rst``
+   * - S22
+     - release run R10: the tile rebuilt byte for byte, SIGNOFF PASS (27 passed)
+     - sign-off
+     - +83.8
+     - 0
+     - +12.5
+     - \-
+     - 0
+     - 4,781
+     - \-
+     - ``release_1_4.rst``
+   * - GS3
+     - release run R10: the grade tile rebuilt as GT1, SIGNOFF PASS (27 passed)
+     - sign-off
+     - +72.2
+     - 0
+     - +13.5
+     - \-
+     - 0
+     - 4,817
+     - \-
+     - ``release_1_4.rst``
+   * - TS13
+     - release run R10: release 1.2's top rebuilt byte for byte, SIGNOFF OPEN on the mutants
+     - sign-off
+     - +60.0
+     - 0
+     - +3.2
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
+   * - MS3
+     - release run R10: revision 1 rebuilt byte for byte, SIGNOFF OPEN on the mutants
+     - sign-off
+     - +60.0
+     - 0
+     - +3.2
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
+   * - GTS1
+     - release run R10: the grade top (layout GA4), SIGNOFF FAIL on clocks (port skew of the clamp enables, 118.2 ps at SS against 40), mutants open
+     - sign-off
+     - +21.8
+     - 0
+     - +0.9
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
+   * - GA5
+     - GA4, each clamp enable on the tree net nearest the mean within 120 um (one corner: st_ready -25.7 func)
+     - routed repair
+     - -9.3
+     - -11
+     - +3.6
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
+   * - GA6
+     - GA5, the controller's tile reset and stream-on registers in the centre region and SLVT
+     - routed repair
+     - -22.2
+     - -22
+     - +4.8
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
+   * - GA7
+     - GA6, st_ready's launching registers aim 20 ps before the mean (one corner: st_data -24.8)
+     - routed repair
+     - 0.0
+     - 0
+     - +5.4
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
+   * - GA8
+     - GA7, the routed repair held to the SLVT hold cells (one corner: st_data -24.7)
+     - routed repair
+     - +3.2
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
+   * - GA9
+     - GA8 without the controller's registers in the centre region (one corner: every stream class passes, st_data +7.5)
+     - routed repair
+     - +5.0
+     - 0
+     - +13.3
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
 
 2. Records
 ==========
@@ -1352,16 +1462,21 @@ and the attempts that followed, ``release_1_1.rst`` runs R4 and R5, the
 latter the clean run of release 1.1, ``release_1_2.rst`` runs R6 and R7 of
 the release 1.2 candidate, the runs that followed it and R8, the clean run of
 release 1.2, ``release_1_3.rst`` the layouts M1 and M2 of the top's revision
-1 and R9, the clean run of release 1.3, ``grade_g1250_trial.rst`` the bench at both
+1 and R9, the clean run of release 1.3, ``release_1_4.rst`` the grade top's
+attempts GA1 to GA9 at the stream ports and the port registers and run R10,
+the release run of 1.4 that the grade top failed, ``grade_g1250_trial.rst`` the bench at both
 speed grades, the grade tile GT1 with its sign-off and the grade top's trial
 through global routing (GP1 to GP8), and
 ``top_mutants.rst`` the top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
 tile's port rules were added. The pictures are the routed top of layout E15
 (``tomur_tac.png``), the region of revision 1's change on layout M2
-(``eco_region.png``), the IR drop map of the tile's VDD_TST from run S21 at
+(``eco_region.png``), the IR drop map of the tile's VDD_TST from run S22 at
 the workload, and the maps of VDD, VDD_TST and VSS over the whole hub at
-1.25 times the workload from runs S21 and MS2 (``make ir-maps``, run R9). Release
+1.25 times the workload from runs S22 and MS3 (``make ir-maps``, run R10),
+the same maps of grade G1250 from runs GS3 and GTS1 (``*_g1250.png``, ``make
+grade-ir-maps``, run R10), and the grade's placed tile and top, routed tile
+and routed strip around the ingress (``grade_g1250_*.png``). Release
 1.0.1's layouts are those of E8 and T6. ``signoff.csv`` holds the figures that
 runs S21, TS12 and MS2 recorded (S21 and TS12 gave those of S20 and TS11); those of releases 1.0, 1.0.1 and 1.1 (runs S10,
 TS3, S12, TS4, S13, TS5, S16 and TS8), of R3 (S14, TS6) and of the release

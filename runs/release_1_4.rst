@@ -516,8 +516,8 @@ GA7    GA6; st_ready's four launching registers    -27.6    -18.6    -24.8    +2
        aim 20 ps before the mean                                                        +5.4       +2.9 (est.)
 GA8    GA7; the routed repair takes the hold       -0.4     -6.1     -24.7    +24.5     +3.2,      as GA7
        cells alone                                                                      +6.9
-GA9    GA8 without the controller's registers in   GA9_ROW
-       the centre region
+GA9    GA8 without the controller's registers in   +21.9    +21.2    +7.5     +55.0     +5.0,      -7.5 to
+       the centre region                                                                +13.3      +7.9 (est.)
 =====  ==========================================  =======  =======  =======  ========  =========  ===========
 
 - GA5: with the clamp enables in the window, the stream's input classes
@@ -536,4 +536,47 @@ GA9    GA8 without the controller's registers in   GA9_ROW
 - GA8: with the routed repair held to the SLVT hold cells the enable came
   back to +4.8 ps in func, but ``st_data`` stayed near -20 ps.
 
-GA9_TEXT
+- GA9: with the controller's registers back where the placer puts them
+  (the region had moved the mean), and ``st_ready``'s four launching
+  registers 21.5 to 27.9 ps before the mean at SS and 11.2 to 15.8 ps at FF
+  (the flow's estimate at the tree), every class passes in one corner:
+  ``st_data`` +7.5 ps at SS in tiles_off is the worst. Its DEF and GDS
+  hashes are ``39b3f387...`` and ``65fcaaff...``.
+
+GA9_SIGNOFF
+
+5. Pictures and IR maps
+=======================
+
+The strip around the ingress on the routed GA9, x 500 to 640 um (``make
+grade-pictures``): the clk trunk in blue along the strip's south edge and
+up to its taps, the stream ports' own nets in red from the north edge down
+into the 16 um between the banks (the two dark blocks), where the ingress
+registers, its six clock gates and the hold cells stand. Other wires and
+cells are drawn pale.
+
+.. image:: grade_g1250_strip.png
+   :width: 100%
+
+The routed grade tile (GT1, rebuilt in R10 as GS3's layout):
+
+.. image:: grade_g1250_tile_routed.png
+   :width: 60%
+
+The grade's IR maps come from R10's sign-off of the grade tile (GS3) and of
+the grade top on layout GA4 (GTS1), drawn by ``make grade-ir-maps`` at 1.25
+times the workload's power for the hub: the worst VDD drop 12.29 mV, 1.76%
+of 0.7 V; VDD_TST over the hub 1.70%; VSS over the hub 1.58%; red at 3%.
+The tile alone reads 0.347% at the workload against its 0.5%.
+
+.. image:: ir_tomur_tac_VDD_g1250.png
+   :width: 100%
+
+.. image:: ir_hub_VDD_TST_g1250.png
+   :width: 100%
+
+.. image:: ir_hub_VSS_g1250.png
+   :width: 100%
+
+The base's maps in ``runs/`` were drawn again by R10's ``make handoff``
+from S22 and MS3, whose layouts and figures equal S21's and MS2's.
