@@ -1448,6 +1448,28 @@ the run did not give.
      - \-
      - \-
      - ``release_1_4.rst``
+   * - GTS2
+     - whole sign-off of GA9 outside a release run: port skew passes; FAIL on clocks (one clock pin's slew at TT, 60.7 ps against 60) and record (no row), mutants open
+     - sign-off
+     - +6.6
+     - 0
+     - +8.2
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_1_4.rst``
+   * - BC3
+     - the base's three levels rebuilt in an empty folder at commit fbdfbbf's flow: every DEF and GDS hash equal
+     - GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_1_4.rst``
 
 2. Records
 ==========

@@ -113,6 +113,11 @@ tile equals GT1's, with its views (LEF ``5943a9b9...``, SS Liberty
 ``b4c73a3e...``) those that the grade top read. The grade top equals the
 layout GA4 of the attempts below.
 
+After R10 the shared flow files changed again (``flow/lib.tcl``,
+``flow/eco.tcl``, ``flow/tomur_tac/cts.tcl``). The base's three levels were
+rebuilt in an empty folder with the flow of commit fbdfbbf (BC3, 776 s at
+8 threads), and all six hashes above came out equal.
+
 1.4 What R10 decides
 --------------------
 
@@ -543,7 +548,66 @@ GA9    GA8 without the controller's registers in   +21.9    +21.2    +7.5     +5
   ``st_data`` +7.5 ps at SS in tiles_off is the worst. Its DEF and GDS
   hashes are ``39b3f387...`` and ``65fcaaff...``.
 
-GA9_SIGNOFF
+4.3 Sign-off of GA9
+-------------------
+
+A whole sign-off of GA9 outside a release run (GTS2, on commit fbdfbbf's
+flow, ``signoff run signoff/tomur_tac-g1250.toml -j 8``) held every port
+register in the window: no ``port_skew`` item failed. It failed ``clocks``
+on one other item, the clock pin slew at TT of one register:
+
+.. code-block:: text
+
+   FAIL  clocks       30 of 33 items passed, 3267 s
+         fail slew/func/TT: 60.723 ps (at most 60), u_spine.clamp_off_local[7]$_SDFF_PP0_/CLK; 1 of 2014 pins over
+         fail slew/tiles_off/TT: 60.723 ps (at most 60), u_spine.clamp_off_local[7]$_SDFF_PP0_/CLK; 1 of 1502 pins over
+         fail slew/shift/TT: 60.723 ps (at most 60), u_spine.clamp_off_local[7]$_SDFF_PP0_/CLK; 1 of 2014 pins over
+
+The step that moves each clamp enable to the net nearest the mean looks up
+to 120 um away, and tile 7's enable took a leaf in the next column with the
+long wire that the reach allows; the choice weighs arrival alone, not the
+slew at the pin. Every other check passed but ``record``, which has no row
+of the grade top in ``runs/signoff.csv`` outside a release run (R10's rows
+were not kept), and ``mutants``, open at 23 of 30. Its figures: setup +6.6
+ps, hold +8.2 ps, power 135.1 mW at the workload (TT), drop VDD 1.26%,
+VDD_TST 1.02%, VSS 1.08% (limits 1.9%), routing 0 violations, drc and lvs
+clean, gate-level simulation 24 of 24. The last line of its report:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tomur_tac-g1250 (not signed off): 27 passed; failed: clocks, record; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The next step is to weigh the pin's slew in that choice (or give the far
+enables a buffer of their own), route again, and sign off again; then the
+release run, whole, at that commit.
+
+4.4 Hold of the input ports, flow against sign-off
+--------------------------------------------------
+
+The flow's two-corner FF hold of the routed input-port paths beside
+sign-off's one-corner reading, by class (``make hold-gap``), in ps: the
+worst sign-off slack, the flow's reading of the same port, and the widest
+gap over the class's ports.
+
+=============  ==========================  ==========================  ==========================
+Class          GA4 against GAS1, func      GA9 against GTS2, func      GA9 against GTS2,
+                                                                       tiles_off
+=============  ==========================  ==========================  ==========================
+``st_data``    11.6, 12.5, 1.5             15.6, 15.9, 1.1             17.6, 17.7, 0.8
+``st_valid``   19.6, 21.0, 1.4             16.8, 18.1, 1.3             18.9, 19.9, 1.0
+``ch_so``      0.9, 5.3, 8.0               10.3, 16.6, 6.8             12.4, 18.3, 6.5
+``apb_paddr``  18.0, 21.8, 3.8             21.7, 22.3, 0.6             21.7, 22.3, 0.6
+``tdi``        12.8, 18.7, 5.9             32.5, 37.4, 4.9             32.5, 37.4, 4.9
+``tms``        11.7, 15.8, 4.1             34.8, 40.1, 5.3             34.8, 40.1, 5.3
+=============  ==========================  ==========================  ==========================
+
+On the stream inputs the two readings lie within 2 ps on both routed
+layouts, so H3 is closed there. On the channel inputs ``ch_so`` the flow
+reads up to 8.0 ps more than sign-off, and on ``tdi``, ``tms`` and
+``apb_pwdata`` 4 to 6 ps more: the flow's early reference register at FF is
+not the one that sign-off picks. These gaps stay listed; the routed
+repair's 14 ps of hold margin covers them on both layouts (worst sign-off
+hold +0.9 ps on GA4, +10.3 on GA9's ``ch_so``).
 
 5. Pictures and IR maps
 =======================
@@ -580,3 +644,26 @@ The tile alone reads 0.347% at the workload against its 0.5%.
 
 The base's maps in ``runs/`` were drawn again by R10's ``make handoff``
 from S22 and MS3, whose layouts and figures equal S21's and MS2's.
+
+6. Failed, open or unchecked
+============================
+
+- Release 1.4 is not declared: R10 failed the grade top on ``clocks``
+  (port skew), and the layout that mends it, GA9, failed ``clocks`` on one
+  pin's slew at TT (60.7 ps against 60) in GTS2.
+- R10's own checks and the grade top's equivalence did not run inside the
+  run, since ``make signoff`` then stopped at the failed level; they ran on
+  GA4 outside it (section 1.2), and not on GA9.
+- The grade's hand-off in R10 holds GA4's views, which are not signed off.
+- The grade top's mutants: 23 of 30 in GTS1 and GTS2 (pending row).
+- The flow's two-corner readings of the port paths differ from sign-off's:
+  up to 8 ps of FF hold on ``ch_so`` and, on GA7, 20 ps of setup on the
+  stream inputs. The repair's reference registers are not sign-off's.
+- The sign-off figure ``clock_latency_ns`` (``tck``'s mean arrival near
+  1 ns at SS) is not near the aim of 650 ps; ``clk``'s mean arrival is
+  578.8 ps at SS on GA4.
+- The ``tool:`` row of the early check on the grade top's synthesized
+  netlist stays: in R10's ``make ci`` the check still failed the same item
+  on the netlist, and its run on the placed layout passed.
+- The strip picture draws the stream ports' own nets, not the nets behind
+  their port buffers, and draws the ingress cells no colour of their own.
