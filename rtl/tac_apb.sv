@@ -75,9 +75,13 @@ module tac_apb (
   // ======================================================================
 
   // The answer is registered at the end of the setup phase, so the access
-  // phase drives prdata and pslverr straight from flops.
+  // phase drives prdata and pslverr straight from flops. The pclk reset
+  // asserts at once with presetn, while the flops loaded at the setup edge
+  // keep their values until the next edge: an access phase takes effect only
+  // outside reset, since the read pointer and POWER_LOST that it reaches do
+  // not reset with presetn.
   assign setup  = psel & ~penable;
-  assign access = psel & penable;
+  assign access = psel & penable & rst_n;
 
   assign is_id          = paddr == ADDRESS_ID;
   assign is_status      = paddr == ADDRESS_STATUS;
@@ -155,7 +159,8 @@ module tac_apb (
   assign prdata  = read_data_q;
   assign pready  = 1'b1;
   // A transfer whose setup phase met the tail of the reset synchronizer was
-  // never decoded, and ends in error.
-  assign pslverr = error_q | (access & ~decoded_q);
+  // never decoded, and one whose access phase ends in reset has no effect:
+  // both end in error.
+  assign pslverr = error_q | (psel & penable & ~(decoded_q & rst_n));
 
 endmodule

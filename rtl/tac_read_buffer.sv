@@ -103,14 +103,19 @@ module tac_read_buffer (
     .q     (write_gray_seen)
   );
 
+  // The read side keeps its pointer in Gray code alone. A take that the
+  // asynchronous assertion of presetn cuts at an edge can then step one
+  // flop or none, never part of a binary count.
+  assign read_pointer[2] = read_gray[2];
+  assign read_pointer[1] = read_gray[2] ^ read_gray[1];
+  assign read_pointer[0] = read_gray[2] ^ read_gray[1] ^ read_gray[0];
+
   // rst_n empties the buffer
   always_ff @(posedge pclk) begin
     if (clk_busy) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
+      read_gray <= '0;
     end else if (take & ready) begin
-      read_pointer <= read_pointer + 3'd1;
-      read_gray    <= (read_pointer + 3'd1) ^ ((read_pointer + 3'd1) >> 1);
+      read_gray <= (read_pointer + 3'd1) ^ ((read_pointer + 3'd1) >> 1);
     end
   end
 

@@ -20,7 +20,7 @@
  
    // ======================================================================
    // Decode in the setup phase
-@@ -93,8 +95,10 @@
+@@ -97,8 +99,10 @@
                 | (pwrite & is_read_only)
                 | (~pwrite & is_log & ~record_ready);
  
@@ -33,7 +33,7 @@
  
    always_comb begin
      read_value = '0;
-@@ -141,6 +145,23 @@
+@@ -145,6 +149,23 @@
    end
  
    // ======================================================================
@@ -57,7 +57,7 @@
    // Effects at the end of the access phase
    // ======================================================================
  
-@@ -150,7 +171,7 @@
+@@ -154,7 +175,7 @@
    assign power_clear    = access & clear_write_q & pstrb[0] & pwdata[0];
  
    // only byte 0 holds writable bits
