@@ -186,12 +186,15 @@ set_max_delay 800  -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # Held data has no hold requirement.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
-# The clamp enable is a clk register that the sequencer changes only while
-# the tiles are idle, and where it passes a clamp to a tck scan output it
-# has to settle within that port's tck budget.
+# The clamp enable is a clk register, asynchronous to tck, and where it
+# passes a clamp to a tck scan output it has to settle within that port's
+# tck budget.
 set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports $tck_scan_out]
 
-# The same holds where a clamp passes a tile's segment output into the SIB
-# network, since the TAP inserts no segment while a clamp moves. Hold buffers
-# for the segment path share that net with the clamp enable.
+# The same bound holds where a clamp passes a tile's segment output into the
+# SIB network. A power-down, a power loss or rst_n moves the clamp at any
+# point of a scan, also under an inserted segment, whose later bits then
+# read 0 and whose scan the tester repeats. The path is asynchronous to tck
+# whatever its bound, which only keeps it settled within a tck period. Hold
+# buffers for the segment path share that net with the clamp enable.
 set_max_delay 20000 -ignore_clock_latency -from [get_cells {u_spine.clamp_off_local*}] -to [get_clocks tck]
