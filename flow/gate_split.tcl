@@ -225,14 +225,64 @@ proc swap_flavour {patterns ports flavour} {
 }
 
 # ---------------------------------------------------------------- registers on port paths
+# The worst slew on a clock net's sinks, at the slowest corner loaded.
+proc net_clock_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+    }
+    return $worst
+}
+
 # Each register whose name matches PATTERNS takes its clock from the net of
 # the tree near it (within REACH um) that brings its own clock pin nearest
 # AIM ps from the mean arrival of the clock's registers, the larger of the
 # misses at the CORNERS counting, so that sign-off's window around the mean
-# holds it.
-proc place_register_clocks {patterns clock corners reach {aim 0.0}} {
+# holds it. A net whose sinks would then see more than SLEW ps is passed by,
+# since a far register's wire slows the whole leaf. A register that no net
+# brings within LIMIT ps of its aim takes its clock through a chain of up to
+# COUNT buffers of MASTER of its own, beside it, from the net that brings it
+# nearest, since a buffer's delay scales between the corners as the early
+# leaves' misses do.
+proc register_miss {inst corners means aim} {
+    set gaps {}
+    set worst 0.0
+    foreach corner $corners {
+        set gap [expr {[arrival_at [$inst getName]/CLK $corner] - [dict get $means $corner]}]
+        dict set gaps $corner $gap
+        set worst [expr {max($worst, abs($gap - $aim))}]
+    }
+    return [list $worst $gaps]
+}
+
+# Clock pin PIN from NET through the first LENGTH buffers of CHAIN.
+proc connect_chain {pin net chain outputs length} {
+    foreach buffer $chain {
+        [$buffer findITerm A] disconnect
+    }
+    set feed $net
+    for {set k 0} {$k < $length} {incr k} {
+        [[lindex $chain $k] findITerm A] connect $feed
+        set feed [lindex $outputs $k]
+    }
+    $pin disconnect
+    $pin connect $feed
+    estimate_parasitics -placement
+    return $feed
+}
+
+set ::register_buffer_count 0
+
+proc place_register_clocks {patterns clock corners reach {aim 0.0} {slew inf} {buffers {}}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
+    set limit inf
+    set length_limit 0
+    if {[llength $buffers] == 3} {
+        lassign $buffers limit master length_limit
+    }
     set means {}
     foreach corner $corners {
         dict set means $corner [mean_clock_arrival $clock $corner]
@@ -260,38 +310,76 @@ proc place_register_clocks {patterns clock corners reach {aim 0.0}} {
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
             set root [[[$driver getInst] findITerm A] getNet]
         }
-        set best ""
-        set best_gap inf
-        set best_gaps {}
+        set candidates {}
         foreach net [tree_nets $root] {
             set driver [driver_of $net]
             if {$driver eq "NULL"} continue
             lassign [gate_sink_centre $driver] dx dy
             if {$net ne $start && abs($dx - $x) + abs($dy - $y) > $reach * $dbu} continue
+            lappend candidates $net
+        }
+
+        # straight from a net of the tree
+        set best ""
+        set best_gap inf
+        set best_gaps {}
+        set best_length 0
+        foreach net $candidates {
             $pin disconnect
             $pin connect $net
             estimate_parasitics -placement
-            set gaps {}
-            set worst 0.0
-            foreach corner $corners {
-                set gap [expr {[arrival_at [$inst getName]/CLK $corner] - [dict get $means $corner]}]
-                dict set gaps $corner $gap
-                set worst [expr {max($worst, abs($gap - $aim))}]
-            }
+            if {$net ne $start && [net_clock_slew $net] > $slew} continue
+            lassign [register_miss $inst $corners $means $aim] worst gaps
             if {$worst < $best_gap} {
                 set best $net
                 set best_gap $worst
                 set best_gaps $gaps
             }
         }
-        $pin disconnect
-        $pin connect $best
+
+        # through buffers of its own
+        set chain {}
+        set outputs {}
+        if {$best_gap > $limit} {
+            set buffer_master [[ord::get_db] findMaster $master]
+            for {set k 0} {$k < $length_limit} {incr k} {
+                set name clock_register_buffer_[incr ::register_buffer_count]
+                set buffer [odb::dbInst_create $block $buffer_master $name]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set output [odb::dbNet_create $block ${name}_out]
+                $output setSigType CLOCK
+                [$buffer findITerm Y] connect $output
+                lappend chain $buffer
+                lappend outputs $output
+            }
+            foreach net $candidates {
+                for {set length 1} {$length <= $length_limit} {incr length} {
+                    set feed [connect_chain $pin $net $chain $outputs $length]
+                    if {[net_clock_slew $net] > $slew || [net_clock_slew $feed] > $slew} continue
+                    lassign [register_miss $inst $corners $means $aim] worst gaps
+                    if {$worst < $best_gap} {
+                        set best $net
+                        set best_gap $worst
+                        set best_gaps $gaps
+                        set best_length $length
+                    }
+                }
+            }
+        }
+        set feed [connect_chain $pin $best $chain $outputs $best_length]
+        foreach buffer [lrange $chain $best_length end] output [lrange $outputs $best_length end] {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
         estimate_parasitics -placement
         if {$best ne $start && $start ni $left} {
             lappend left $start
         }
         set text [join [lmap {corner gap} $best_gaps { format "%s %+.1f" $corner $gap }] ", "]
-        puts "gate_split: [$inst getName] clocked from [$best getName], $text ps from the mean"
+        set pin_slew [format %.1f [net_clock_slew $feed]]
+        puts "gate_split: [$inst getName] clocked from [$best getName] through $best_length buffers,\
+            $text ps from the mean, slew $pin_slew ps"
     }
     if {$count == 0} {
         error "gate_split: no register matches $patterns"

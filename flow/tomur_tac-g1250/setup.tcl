@@ -77,6 +77,15 @@ set clock_port_registers {
 # Within 40 um the end columns' registers found no net later than 109 ps
 # before the mean at SS, so they look up to 120 um away.
 set clock_register_reach 120.0
+# A far leaf's wire slows every pin on it: tile 7's clamp enable, moved to
+# the next column's leaf, read 60.7 ps at TT against sign-off's 60 (GTS2).
+# A net whose sinks would see more than 50 ps at SS in the placement's
+# estimate is passed by, which leaves room for the routed wire.
+set clock_register_slew  50.0
+# The end columns' clamp enables then find no net within 40 ps of the mean
+# (tile 7's nearest leaf came 93 ps early at SS and 52 at FF), so a
+# register more than 25 ps from its aim takes up to four BUFx4 of its own.
+set clock_register_chain {25.0 BUFx4_ASAP7_75t_R 4}
 set clock_gate_reach   40.0
 set clock_gate_window  30.0
 set clock_gate_price   2.0

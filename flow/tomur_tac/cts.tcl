@@ -268,7 +268,8 @@ if {[info exists clock_gate_split]} {
 # each that brings it nearest the mean.
 if {[info exists clock_port_registers]} {
     foreach {patterns aim} $clock_port_registers {
-        foreach net [place_register_clocks $patterns clk $timing_corners $clock_register_reach $aim] {
+        foreach net [place_register_clocks $patterns clk $timing_corners $clock_register_reach $aim \
+                         $clock_register_slew $clock_register_chain] {
             if {$net ni $left} {
                 lappend left $net
             }
