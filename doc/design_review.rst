@@ -80,8 +80,9 @@ and the runs table gives their results.
      - high
      - Clamp enable and tile reset are ``clk`` registers of the controller. The
        ``pclk`` side sends one synchronized request level. Clamps change only
-       while the tile reset holds. ``presetn`` reloads POWER_CTRL.ON from the
-       controller state. An RTL assertion checks that tile outputs are 0 when
+       while the tile reset holds. ``presetn`` reloads POWER_CTRL.ON from
+       the synchronized POWER_STATE (Tomur-TAC interface, section 11). An RTL
+       assertion checks that tile outputs are 0 when
        the clamp enable changes.
      - ``power``, ``resets``: ``presetn`` alone in mid-traffic
    * - R7
@@ -108,7 +109,13 @@ and the runs table gives their results.
        and the SIB on an edge unrelated to ``tck``.
      - medium
      - One tiles-usable bit reaches ``tck`` through a two-stage synchronizer,
-       and the SIBs sample it only at Capture-DR and Update-DR.
+       and the SIBs sample it only at Capture-DR and Update-DR. This covers
+       scans that begin after a power-down. A power-down, a power loss or
+       ``rst_n`` during a scan through an inserted segment still closes the
+       clamp under ``seg_tdo``. The segment's bits then read 0 at ``tdo``,
+       the SIB closes at Update-DR if the tiles are not usable then, and the
+       tester repeats the scan once POWER_STATE reads ON (Tomur-TAC
+       interface, section 12).
      - ``tap``: tiles powered down with a SIB open, and with tiles off
    * - R10
      - With synchronous resets, a board that stops ``tck`` and pulses

@@ -195,7 +195,8 @@ boundary.
 ==============
 
 A beat is accepted at a ``clk`` edge at which ``st_valid`` and ``st_ready`` are
-both 1. The fields of ``st_data`` are given in the next table.
+both 1. A beat that has not been accepted may be changed or withdrawn. The
+fields of ``st_data`` are given in the next table.
 
 ==========  =====================================================================
 Bits        Field
@@ -230,7 +231,8 @@ B, the tile input register and the channel output registers.
 After a valid beat, ``ch_si`` of each enabled core carries the stimulus field.
 In a cycle with no beat, ``ch_si`` and lanes 0 and 1 of ``ch_wrp`` hold their
 values and the wrapper code is idle (00). A disabled core (section 9) sees 0 on
-all its ``ch_si`` and ``ch_wrp`` pins.
+all its ``ch_si`` and ``ch_wrp`` pins. A core that becomes enabled shows 0 on
+these pins until the next beat.
 
 4.2 Wrapper lanes
 -----------------
@@ -417,7 +419,9 @@ Offset   Name            Type  Contents
 RECORD_READY is 1 when the read buffer holds a record. LOG_FULL is the
 synchronized full flag of the log. POWER_STATE is 0 OFF, 1 POWERING_UP, 3 ON and
 2 POWERING_DOWN, in Gray code. POWER_GOOD is ``tst_pwr_good`` through a
-two-stage synchronizer.
+two-stage synchronizer. POWER_LOST reaches STATUS through a two-stage ``pclk``
+synchronizer. The STATUS bit is 1 from the second ``pclk`` edge after the flag
+is set, and 0 as soon as the flag clears.
 
 LOG_FULL falls as soon as one record is removed, so a reader that polls now and
 then can miss a full log. Revision 1 adds LOG_FILLED (STATUS bit 2), which
@@ -428,7 +432,7 @@ records that the log filled:
   the bit is the sticky flag ORed with the synchronized full flag, and the
   first read that shows LOG_FULL shows LOG_FILLED too.
 - The sticky flag is set at every ``pclk`` edge at which the synchronized full
-  flag is 1.
+  flag is 1. A full spell shorter than one ``pclk`` cycle may leave it at 0.
 - A write to POWER_CLEAR with ``apb_pstrb[0]`` = 1 and ``apb_pwdata[1]`` = 1
   clears it at the end of the access phase, in any power state and whatever
   bit 0 holds. A clear in a cycle in which the synchronized full flag is 1
@@ -458,15 +462,18 @@ Code      Name      DR length   Data register
 ========  ========  ==========  ======================================================
 0001      IDCODE    32          0x0A7C_0001 in revision 0, 0x1A7C_0001 in revision 1
                                 (version field, bits 31:28, 1); the default after reset
-0010      SELECT    4           bits 2:0 cluster ID, bit 3 deselect-all (reset 1)
+0010      SELECT    4           bits 2:0 cluster ID, bit 3 deselect-all (reset 1),
+                                captures its current value
 0011      NETWORK   8 + S       the SIB chain, S = segment bits inserted
 1111      BYPASS    1           captures 0
 ========  ========  ==========  ======================================================
 
 The manufacturer field of IDCODE is left at 0, to be set at chip integration.
-``trst_n`` resets the controller to Test-Logic-Reset, the instruction register
-to IDCODE, SELECT to deselect-all and every SIB to closed at once, without
-``tck``. ``tms`` must be 1 around the rising edge of ``trst_n``, as IEEE 1149.1
+``trst_n`` resets the controller to Test-Logic-Reset at once, without ``tck``.
+Test-Logic-Reset, whether reached through ``trst_n`` or ``tms``, resets the
+instruction register to IDCODE, SELECT to deselect-all and every SIB to closed,
+at once with ``trst_n`` and at the first ``tck`` edge in that state through
+``tms``. ``tms`` must be 1 around the rising edge of ``trst_n``, as IEEE 1149.1
 requires.
 
 9.2 Select then bypass
@@ -483,8 +490,9 @@ the selected one and the tiles are usable (the sequencer is ON, through a
 two-stage ``tck`` synchronizer). At Capture-DR each SIB samples whether it is
 open, its cluster is still selected and the tiles are still usable. If not,
 its segment is left out of the path for that whole scan, receives no capture,
-shift or update, and the SIB closes at Update-DR. So the path length is always 8
-plus the length of the one segment that was inserted at Capture-DR.
+shift or update, and the SIB closes at Update-DR. A SIB captures 1 when its
+segment joins the path for that scan, and 0 otherwise. So the path length is
+always 8 plus the length of the one segment that was inserted at Capture-DR.
 
 9.3 Tile segment
 ----------------
@@ -505,14 +513,26 @@ Bits       Field            Type  Meaning
 244:53     COUNTERS         RO    counter of channel k at 53+12k
 =========  ===============  ====  ====================================================
 
-At Update-DR the segment hands its RW bits and CLEAR to the ``clk`` domain
-through a synchronized toggle. The ``clk`` side applies them, clears the status
-if asked, takes a snapshot of the selected core's sticky bits and counters, and
-acknowledges. The tester must spend at least three ``tck`` cycles (for example
-in Run-Test/Idle) between Update-DR and the next Capture-DR, so that the capture
-holds the new snapshot with SNAPSHOT_VALID = 1. An Update-DR that arrives while
-the previous update is still unacknowledged is ignored. A new snapshot without
-a change is taken by updating the same configuration again.
+The segment hands its RW bits and CLEAR to the ``clk`` domain through a
+synchronized toggle at the rising ``tck`` edge that leaves Update-DR. The
+``clk`` side applies them, clears the status if asked, takes a snapshot of the
+selected core's sticky bits and counters, and acknowledges within seven ``clk``
+cycles of that edge. The acknowledge passes a two-stage ``tck`` synchronizer,
+so the TAP must pass through at least three states between Update-DR and the
+next Capture-DR (for example Run-Test/Idle twice and Select-DR-Scan) for the
+capture to hold the new snapshot with SNAPSHOT_VALID = 1. SNAPSHOT_VALID is 0 until the first
+accepted update after ``rst_n`` or a tile reset, and ``trst_n`` alone keeps it
+and the snapshot. An Update-DR that arrives while the previous update is still
+unacknowledged is ignored. A new snapshot without a change is taken by updating
+the same configuration again.
+
+A ``trst_n`` that falls after the falling ``tck`` edge in Update-DR and before
+the rising edge that leaves it, or before the first ``clk`` edge after that
+rising edge, discards the update, because the segment reset reaches the ``clk``
+side through two stages and the request through three. The configuration then
+stays as it was. A ``trst_n`` that falls after the third ``clk`` edge keeps the
+new configuration. Between the first and the third edge either can happen, and
+the configuration is never a mix of the two.
 
 Configuration should be changed while the tile is idle. Beats in flight when
 the core enables or balance settings change are compared with the new
@@ -542,9 +562,11 @@ POWERING_DOWN (2)  ``st_ready`` 0, wait until the spine is empty, every tile is 
 
 A request that falls during POWERING_UP goes straight to OFF, since the tile
 reset still holds. A request that rises during POWERING_DOWN before the tile
-reset is asserted returns to ON. POWERING_DOWN waits while the log is full, so
-software must read the log for a planned power-down to finish, and no record
-is lost.
+reset is asserted returns to ON. POWERING_DOWN waits while records that have no
+room in the log remain in the tiles, so software must read a full log for a
+planned power-down to finish, and no record is lost. With exactly 512 records
+in the log and every FIFO empty, the controller goes on to OFF, and the log
+keeps its records.
 
 10.2 Clamps
 -----------
@@ -559,15 +581,17 @@ reset.
 ---------------
 
 ``tst_pwr_good`` at 0 sets POWER_LOST at once, without a clock. POWER_LOST
-forces the clamps on and the tiles into reset at once, clears POWER_CTRL.ON, and
-holds until software clears it. The controller then goes to OFF and clears the
-drain's occupancy copies, pops in flight and their reserved log entries, and
-records that return after the loss are discarded. The records still in the
-tile FIFOs, and the beats in flight in the tiles, are lost with the tile. To
-restart, software waits for POWER_GOOD and for POWER_STATE to read OFF, clears
-POWER_LOST and sets POWER_CTRL.ON. POWER_LOST survives ``rst_n`` or ``presetn``
-alone, and is cleared when both are asserted together while ``tst_pwr_good`` is
-1.
+forces the clamps on and the tiles into reset at once, and holds until software
+clears it. POWER_CTRL.ON is cleared at the first ``pclk`` edge at which the
+STATUS bit of POWER_LOST is 1 and held at 0 until the flag clears, and a write
+to ON in that time has no effect. Clearing POWER_LOST leaves ON at 0. After a
+loss the controller goes to OFF and clears the drain's occupancy copies, pops in
+flight and their reserved log entries, and records that return after the loss
+are discarded. The records still in the tile FIFOs, and the beats in flight in
+the tiles, are lost with the tile. To restart, software waits for POWER_GOOD and
+for POWER_STATE to read OFF, clears POWER_LOST and sets POWER_CTRL.ON.
+POWER_LOST survives ``rst_n`` or ``presetn`` alone, and is cleared when both are
+asserted together while ``tst_pwr_good`` is 1.
 
 11. Resets
 ==========
@@ -589,10 +613,18 @@ rst_n       The ``clk`` domain of the top and the tiles returns to reset: beats 
             RECORD_READY is 0. In revision 1, LOG_FILLED is kept.
 presetn     The APB registers and the ``pclk`` side of the read buffer are reset.
             Neither read-buffer pointer moves, so records in the read buffer
-            stay in the log and are read again.
-            POWER_CTRL.ON reloads from the controller's state, so the tiles are
-            not disturbed. POWER_LOST is kept. In revision 1, LOG_FILLED is
-            cleared, and a log that is still full sets it again.
+            stay in the log and are read again. POWER_CTRL.ON reloads from bit
+            0 of the synchronized POWER_STATE, which is 1 in POWERING_UP and ON
+            and 0 in OFF and POWERING_DOWN. That bit shows a write to ON from
+            the third ``pclk`` edge after the write's access phase ends. The
+            request is registered at the first edge and moves the controller
+            within four ``clk`` cycles (3.6 ns in grade G1125), before the
+            second edge, and the two-stage state synchronizer passes the new
+            state at the second and third edges. A ``presetn`` asserted within
+            3 ``pclk`` cycles (12 ns) after a write to ON can therefore undo
+            it, and software writes ON again after ``presetn``. POWER_LOST is
+            kept. In revision 1, LOG_FILLED is cleared, and a log that is still
+            full sets it again.
 trst_n      The TAP, SELECT and the SIBs reset as in section 9.1, and the tile
             segments reset their shift registers. The tile configuration, which
             lives in the ``clk`` domain, is kept.
@@ -606,9 +638,12 @@ No port accepts a transfer while the logic behind it is in reset. The first
 transfer after a reset ends may come in the first cycle after the release. A
 beat is accepted when ``st_ready`` is 1. The ``pclk`` domain leaves reset at the
 second ``pclk`` edge after ``presetn`` rises, and an APB transfer whose setup
-phase begins from that edge on is served. One that begins earlier ends with
-``apb_pslverr`` and has no effect. A TAP operation may start on the first
-``tck`` edge with ``trst_n`` high.
+phase begins from that edge on is served. A transfer that begins earlier, or
+whose access phase is sampled while the ``pclk`` domain is in reset (``presetn``
+asserted between its setup and access edges), ends with ``apb_pslverr`` 1 and
+has no effect. Such a LOG_HI read keeps its record at the head of the log, and
+such a POWER_CLEAR write leaves POWER_LOST as it was. A TAP operation may start
+on the first ``tck`` edge with ``trst_n`` high.
 
 12. Requests that meet
 ======================
@@ -616,22 +651,31 @@ phase begins from that edge on is served. One that begins earlier ends with
 The outcome wherever two requests can meet on one address or resource is given
 in the table below.
 
-=============================================  =====================================================
-Case                                           Outcome
-=============================================  =====================================================
-Drain write and refill read on one bank        the write goes first, the refill waits one cycle
-Pop against a full log                         no pop is issued, records wait in the FIFOs
-Stall against a record in flight               a popped record always lands in its reserved entry
-Stall against a beat in flight                 an accepted beat always reaches its cores
-Records of one beat against a FIFO short of    the compare holds, nothing is written in part
-room
-Two tiles with records                         round-robin from the tile after the last popped
-LOG_HI read and a record arriving              independent, the read buffer is a dual-clock FIFO
-Update-DR while an update is pending           ignored, SNAPSHOT_VALID is 0 at the next capture
-POWER_CTRL.ON changed during a step            section 10.1
-POWER_CLEAR while ``tst_pwr_good`` is 0        no effect
-Reset against a transfer                       section 11
-=============================================  =====================================================
+=========================================================  =====================================================
+Case                                                       Outcome
+=========================================================  =====================================================
+Drain write and refill read on one bank                    the write goes first, the refill waits one cycle
+Pop against a full log                                     no pop is issued, records wait in the FIFOs
+Stall against a record in flight                           a popped record always lands in its reserved entry
+Stall against a beat in flight                             an accepted beat always reaches its cores
+Records of one beat against a FIFO short of room           the compare holds, nothing is written in part
+Two tiles with records                                     round-robin from the tile after the last popped
+LOG_HI read and a record arriving                          independent, the read buffer is a dual-clock FIFO
+Update-DR while an update is pending                       ignored, SNAPSHOT_VALID is 0 at the next capture
+POWER_CTRL.ON changed during a step                        section 10.1
+POWER_CLEAR while ``tst_pwr_good`` is 0                    no effect
+Power-down, power loss or ``rst_n`` during a NETWORK scan  a segment inserted at Capture-DR stays in the path
+                                                           until Update-DR, and its bits read 0 at ``tdo`` while
+                                                           its clamp is on. The clamps close 15 ``clk`` cycles
+                                                           after the controller enters POWERING_DOWN with the
+                                                           hub drained (about one ``tck`` cycle after ON is
+                                                           written 0), at once on a power loss, and at the
+                                                           first ``clk`` edge after ``rst_n`` falls, in any
+                                                           state. The SIB closes at Update-DR if the tiles are
+                                                           not usable then, and the tester repeats the scan
+                                                           once POWER_STATE reads ON
+Reset against a transfer                                   section 11
+=========================================================  =====================================================
 
 13. Scan
 ========

@@ -209,7 +209,7 @@ reason = "the tile passes the segment reset to its clk side through a two-stage 
 [[crossing]]
 scheme = "other"
 from   = ["u_spine.clamp_off_local"]
-reason = "the clamp enable is asynchronous to tck and moves at any point of a scan: a planned power-down closes the clamps about 15 clk cycles after ON is written 0, a power loss closes them at once and rst_n clears the enable at its first edge, also while a segment is inserted. The clamped segment output is then 0, so the segment's later bits read 0 at tdo, the SIB closes at Update-DR when the tiles are not usable, and the tester repeats the scan once POWER_STATE reads ON (interface, section 12)"
+reason = "the clamp enable is asynchronous to tck and moves at any point of a scan: a planned power-down closes the clamps 15 clk cycles after POWERING_DOWN begins with the hub drained, a power loss closes them at once and rst_n clears the enable at its first edge, also while a segment is inserted. The clamped segment output is then 0, so the segment's later bits read 0 at tdo, the SIB closes at Update-DR when the tiles are not usable, and the tester repeats the scan once POWER_STATE reads ON (interface, section 12)"
 
 [[crossing]]
 scheme = "other"
