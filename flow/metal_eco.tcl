@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 read_kit_views $timing_corners
 read_db $::env(ECO_BASE)
 read_sdc $sdc_file
+if {[info exists port_references_by_corner] && [llength $timing_corners] > 1} {
+    split_port_references $timing_corners
+}
 wire_values
 source $::env(ECO_PLAN)
 

@@ -142,6 +142,12 @@ set hold_margin        5
 # of uncertainty, and at the top's 2,000 port ends that padding took 1,600
 # to 4,000 buffers from one placement to the next.
 set hold_repair_options {-hold_missed_only}
+# The repairs that load both corners read the late port budgets from the
+# slow corner's mean and the early ones from the fast corner's, as sign-off
+# does, so that hold buffers at the ports are priced against slow setup. On
+# one reference for both, tdi's paths met the routed repair's margin in the
+# flow and missed FF hold by 8.3 ps at sign-off (layout E18, run TS14).
+set port_references_by_corner 1
 set slew_margin        20
 
 # ---------------------------------------------------------------- global route
