@@ -66,13 +66,16 @@ set port_path_flavour  {{u_ingress.* u_clk_reset.u_stage2.* u_power_ctrl.tile_re
 # registers on port paths too, which sign-off holds within 40 ps of the
 # mean. On the shallow local trees they came 122 ps before it to 54 ps after
 # it at SS (run GTS1); each takes the tree net that brings it nearest the
-# mean at SS and FF. The registers that st_ready's path starts from aim 20
+# mean at SS and FF. The registers that st_ready's path starts from aim 10
 # ps before the mean, on the early side of the window, since the output's
 # budget counts from the mean: in GA6 the clk reset's second stage came 25
-# ps after it and st_ready missed by 22.2 ps on the flow's reading.
+# ps after it and st_ready missed by 22.2 ps on the flow's reading. At 20 ps
+# early, the FF hold session on the global routes read st_ready 3.4 ps of
+# hold and gave it four hold buffers, and the routed output then missed
+# setup by 9.6 ps at SS in one corner (layout GA13).
 set clock_port_registers {
     {u_spine.clamp_off_local*} 0.0
-    {u_clk_reset.u_stage2.* u_power_ctrl.tile_reset* u_power_ctrl.stream_on* u_ingress.ready_q*} -20.0
+    {u_clk_reset.u_stage2.* u_power_ctrl.tile_reset* u_power_ctrl.stream_on* u_ingress.ready_q*} -10.0
 }
 # Within 40 um the end columns' registers found no net later than 109 ps
 # before the mean at SS, so they look up to 120 um away.
@@ -91,11 +94,6 @@ set clock_gate_window  30.0
 set clock_gate_price   2.0
 
 # ---------------------------------------------------------------- repair
-# The repairs that load both corners read the late port budgets from the
-# slow corner's mean and the early ones from the fast corner's, as sign-off
-# does, so that hold buffers at the ports are priced against slow setup.
-set port_references_by_corner 1
-
 # Hold cells are the buffers that cost the least delay at SS for what they
 # give at FF: in the kit's tables, at 10 ps of slew and 0.8 fF, the SLVT
 # BUFx2, BUFx3 and BUFx4f take 1.57 to 1.61 times their FF delay at SS,
