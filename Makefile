@@ -307,7 +307,7 @@ place-top: $(TOP)/5_place.odb $(TOP)/tomur_tac.png
 # clk trunk.
 $(TOP)/2_floorplan.sha: flow/tomur_tac/regions.tcl
 $(TOP)/5_place.sha: flow/tomur_tac/place.tcl flow/tomur_tac/chain_ends.tcl
-$(TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl
+$(TOP)/6_cts.sha: flow/tomur_tac/cts.tcl flow/tomur_tac/chain_ends.tcl flow/gate_split.tcl
 
 # The sign-off feed points lie on the M9 straps under each bump: after a
 # change of the power grid, this writes them into the top's configuration.

@@ -155,8 +155,8 @@ set_false_path -from [get_cells {u_power_seq.u_lost.g_set.u_cell}] -to [all_outp
 # The flop reaches tck registers only through those clamps, under the tiles'
 # segment outputs, and its clocked edge clears it only with the controller in
 # OFF, where the controller's own clamp enables already hold the clamps on.
-# No tck register sees that edge as data, so its paths into tck are not timed.
-set_false_path -from [get_cells {u_power_seq.u_lost.g_set.u_cell}] -to [get_clocks tck]
+# No tck register sees that edge as data, so it has no hold requirement there.
+set_false_path -hold -from [get_cells {u_power_seq.u_lost.g_set.u_cell}] -to [get_clocks tck]
 
 # ---------------------------------------------------------------- crossings
 # Log reads and sequencer commands cross from pclk to clk as toggles through

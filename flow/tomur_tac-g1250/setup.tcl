@@ -62,11 +62,9 @@ set clock_gate_cell    ICGx2_ASAP7_75t_SL
 # 17.9 at FF (GA3), a worse share than any hold cell.
 set port_path_flavour  {{u_ingress.* u_clk_reset.u_stage2.* u_power_ctrl.tile_reset* u_power_ctrl.stream_on*}
                         {st_valid st_data*} SL}
-# The tiles' clamp enables drive the channel outputs' clamps, so they are
-# registers on port paths too, which sign-off holds within 40 ps of the
-# mean. On the shallow local trees they came 122 ps before it to 54 ps after
-# it at SS (run GTS1); each takes the tree net that brings it nearest the
-# mean at SS and FF. The registers that st_ready's path starts from aim 10
+# The tiles' clamp enables take the tree net nearest the mean, as in the
+# base (on the shallow local trees they came 122 ps before it to 54 ps after
+# it at SS, run GTS1). The registers that st_ready's path starts from aim 10
 # ps before the mean, on the early side of the window, since the output's
 # budget counts from the mean: in GA6 the clk reset's second stage came 25
 # ps after it and st_ready missed by 22.2 ps on the flow's reading. At 20 ps
@@ -77,18 +75,6 @@ set clock_port_registers {
     {u_spine.clamp_off_local*} 0.0
     {u_clk_reset.u_stage2.* u_power_ctrl.tile_reset* u_power_ctrl.stream_on* u_ingress.ready_q*} -10.0
 }
-# Within 40 um the end columns' registers found no net later than 109 ps
-# before the mean at SS, so they look up to 120 um away.
-set clock_register_reach 120.0
-# A far leaf's wire slows every pin on it: tile 7's clamp enable, moved to
-# the next column's leaf, read 60.7 ps at TT against sign-off's 60 (GTS2).
-# A net whose sinks would see more than 50 ps at SS in the placement's
-# estimate is passed by, which leaves room for the routed wire.
-set clock_register_slew  50.0
-# The end columns' clamp enables then find no net within 40 ps of the mean
-# (tile 7's nearest leaf came 93 ps early at SS and 52 at FF), so a
-# register more than 25 ps from its aim takes up to four BUFx4 of its own.
-set clock_register_chain {25.0 BUFx4_ASAP7_75t_R 4}
 set clock_gate_reach   40.0
 set clock_gate_window  30.0
 set clock_gate_price   2.0

@@ -8,8 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # A grade may split clock gates that its port paths reach, a copy for each
 # group of nearby registers, and take faster cells on those paths, before
 # the trees are built.
-if {[info exists clock_gate_split]} {
+if {[info exists clock_gate_split] || [info exists clock_port_registers]} {
     source flow/gate_split.tcl
+}
+if {[info exists clock_gate_split]} {
     if {[info exists port_path_flavour]} {
         swap_flavour {*}$port_path_flavour
     }

@@ -129,6 +129,25 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_R
 set clock_trunk_reach  140.0
 set clock_trunk_height 1.08
 set clock_tile_reach   40.0
+# The tiles' clamp enables drive the channel outputs' clamps, so they are
+# registers on port paths, which sign-off holds within 5% of the period of
+# the mean. Left on their local leaves, tile 5's came 62.0 ps after it at SS
+# (layout E19, run TS15), so each takes the tree net that brings it nearest
+# the mean at SS and FF. Within 40 um the end columns' registers found no
+# net later than 109 ps before the mean at SS (grade layout GA4), so they
+# look up to 120 um away.
+set clock_port_registers {{u_spine.clamp_off_local*} 0.0}
+set clock_register_reach 120.0
+# A far leaf's wire slows every pin on it: tile 7's clamp enable, moved to
+# the next column's leaf, read 60.7 ps at TT against sign-off's 60 (grade
+# run GTS2). A net whose sinks would see more than 50 ps at SS in the
+# placement's estimate is passed by, which leaves room for the routed wire.
+set clock_register_slew  50.0
+# The end columns' clamp enables then find no net within 40 ps of the mean
+# (tile 7's nearest leaf came 93 ps early at SS and 52 at FF in the grade),
+# so a register more than 25 ps from its aim takes up to four BUFx4 of its
+# own.
+set clock_register_chain {25.0 BUFx4_ASAP7_75t_R 4}
 
 # ---------------------------------------------------------------- repair after the tree
 # The ports and tile pins put thousands of ends within 15 ps of hold, so the
