@@ -118,11 +118,43 @@
       }
     },
     {
+      "name": "full_repeat1",
+      "group": "c7r0",
+      "kind": "buf",
+      "pins": {
+        "A": "full_n"
+      }
+    },
+    {
+      "name": "full_repeat2",
+      "group": "c5r0",
+      "kind": "buf",
+      "pins": {
+        "A": "full_repeat1"
+      }
+    },
+    {
+      "name": "full_repeat3",
+      "group": "c3r0",
+      "kind": "buf",
+      "pins": {
+        "A": "full_repeat2"
+      }
+    },
+    {
+      "name": "full_repeat4",
+      "group": "c1r0",
+      "kind": "buf",
+      "pins": {
+        "A": "full_repeat3"
+      }
+    },
+    {
       "name": "filled_next",
       "group": "c0r0",
       "kind": "aoi21",
       "pins": {
-        "A1": "full_n",
+        "A1": "full_repeat4",
         "A2": "filled_kept_n",
         "B": "reset"
       }
