@@ -28,6 +28,16 @@ channel pin lies directly above its tile pin, since the tile's pins keep
 their order and spacing rule along its north edge and the macro's pins follow
 them.
 
+The views that ``make handoff`` writes at commit f87d1d8 and later carry the
+APB slave's reset mend (interface, section 11) in both revisions: revision 0
+is laid out again (layout E20) with the same die, tile, tile pitch, strip,
+bump array, grids, clock trunk and channel pins, and revision 1 (layout M5)
+is its change in metal. Parts built from release 1.3's views do not have the
+mend, and read the same ID and IDCODE. The pin placer sets the pins along
+the macro's west edge from the netlist, so they may lie elsewhere on E20
+than on E15, and their positions are taken from the hand-off LEF. The figures of sections
+4.2 and 8 are release 1.3's.
+
 Both levels carry groups of spare cells for changes in metal alone
 (section 5.3).
 

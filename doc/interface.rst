@@ -25,11 +25,14 @@ VDD_TST. The top ``tomur_tac`` is on VDD and holds the stream ingress, the
 spine, the record drain and log, the APB slave, the power sequencer, the
 isolation clamps and the TAP with its 1687 network.
 
-The hub exists in two revisions. Revision 0 is the layout of release 1.2.
-Revision 1 changes it in metal and vias alone: it adds the sticky LOG_FILLED
-bit to STATUS and its clear to POWER_CLEAR (section 8.5), and its ID and
-IDCODE values tell the two apart (sections 8.5 and 9.1). Everything else is the
-same in both, and where the text gives no revision it holds for both.
+The hub exists in two revisions. Revision 1 changes the layout of revision 0
+in metal and vias alone: it adds the sticky LOG_FILLED bit to STATUS and its
+clear to POWER_CLEAR (section 8.5), and its ID and IDCODE values tell the two
+apart (sections 8.5 and 9.1). Everything else is the same in both, and where
+the text gives no revision it holds for both. Parts
+built from the layouts of releases 1.2 and 1.3 end an APB access phase that
+``presetn`` cuts without ``apb_pslverr`` and with its effect (section 11), and
+their ID and IDCODE values are those of the same revisions.
 
 The hub is defined in two speed grades, which differ only in the period of
 ``clk`` (specification, section 8). Grade G1125 holds both revisions, and

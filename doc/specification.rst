@@ -335,13 +335,13 @@ counted without the spare cells.
 
 Revision 1 adds LOG_FILLED to STATUS, its clear to POWER_CLEAR and the new ID
 and IDCODE values (interface, sections 8.5 and 9.1) in metal and vias alone, on
-release 1.2's routed top. The tile does not change. The RTL, constraints and
-flow of release 1.2 stay as they are, so that its layout is rebuilt byte for
-byte, and the revision's patches in ``eco/r1`` apply to a copy of the design.
+the routed top of revision 0. The tile does not change. The revision's patches
+in ``eco/r1`` apply to a copy of the design, so that revision 0 is built from
+the RTL as it stands.
 
 The change is mapped by hand onto the spare kinds in ``eco/r1/plan.json``.
 Its stage reads that plan, finds the registers whose next state differs
-between release 1.2's routed netlist and the synthesized revision, and stops
+between revision 0's routed netlist and the synthesized revision, and stops
 unless they are the five that the plan changes: the new LOG_FILLED flop,
 ``u_apb.read_data_q[0]`` to ``[2]`` and ``u_tap.idcode_shift[28]``. Each net to
 tap is found by its function on random patterns, with the APB inputs biased
@@ -357,6 +357,9 @@ Gate                   Cell        Group    Function
 ``clear_select``       NOR2x1      apb      access, ``apb_pstrb[0]`` and POWER_CLEAR
 ``filled_kept``        AOI21x1     apb      ``f`` and not the clear
 ``filled_kept_n``      INVx1       apb      its complement
+``full_repeat1`` to 4  BUFx2       c7r0 to  the synchronized full flag (inverted), from
+                                   c1r0     beside its synchronizer to c0r0, in every
+                                            second group
 ``filled_next``        AOI21x1     c0r0     (full or kept) and not in reset
 ``filled``             SDFHx1      apb      the LOG_FILLED flop, on the pclk chain
 ``filled_q``           INVx1       apb      ``f`` from the flop's QN
@@ -378,7 +381,7 @@ the read buffer lies, and the gates sit at the flops' end.
 The stage lifts the keep from the used spares alone, reconnects their pins
 and the four data pins, and routes the touched nets again with the router's
 incremental global and detailed routing. The router also patches and moves
-wires outside the change. Those are written back as release 1.2 had them,
+wires outside the change. Those are written back as revision 0 had them,
 except where the old wire would then break a rule against the change's,
 and the router's own check has to find no violation. The stage then mends
 V0s, as the fill stage does, and ends with a census: every cell in its place
@@ -389,7 +392,7 @@ and of its master, the used spares as logged, every other spare as built.
 
 The hub is built in two speed grades, which differ only in the period of
 ``clk``. Grade G1125 is the base, with ``clk`` at 889 ps (1.125 GHz). It
-holds release 1.2's tile and top and release 1.3's revision 1 of the top.
+holds the tile and both revisions of the top.
 Grade G1250 runs ``clk`` at 800 ps (1.25 GHz). It implements the tile and
 revision 1 of the top again at that period, on the base's outlines, pins,
 bumps and grids. The two grades are compared in the next table.
