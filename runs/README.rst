@@ -1470,6 +1470,292 @@ the run did not give.
      - \-
      - \-
      - ``release_1_4.rst``
+   * - E17
+     - revision 0 with the APB access term in reset (flow WNS on st_data[52])
+     - GDS
+     - -71.4
+     - -3,519.1
+     - +14.5
+     - \-
+     - \-
+     - 75,398
+     - 16,285
+     - ``apb_reset.rst``
+   * - ES1
+     - slack check alone on E17: setup -68.5 ps at st_data[52] (tiles_off SS), -67.7 func
+     - sign-off
+     - -68.5
+     - \-
+     - +12.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - E18
+     - E17 and the Gray read pointer
+     - GDS
+     - +23.4
+     - 0
+     - +14.1
+     - \-
+     - \-
+     - 75,395
+     - 16,345
+     - ``apb_reset.rst``
+   * - TS14
+     - whole sign-off of E18, stopped after its timing checks: hold -8.3 ps at FF (tdi) and -2.9 ps at TT (POWER_LOST into tck)
+     - sign-off
+     - \-
+     - \-
+     - -8.3
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - E19
+     - E18, port budgets per corner, POWER_LOST into tck a false path
+     - GDS
+     - +20.0
+     - 0
+     - +14.2
+     - \-
+     - \-
+     - 75,445
+     - 16,966
+     - ``apb_reset.rst``
+   * - TS15
+     - whole sign-off of E19: FAIL clocks (clamp enable 62.0 ps from the mean) and constrained (pclk to tck unbounded), slack passes
+     - sign-off
+     - +23.3
+     - 0
+     - +1.9
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - E20
+     - E19 with only the crossing's hold untimed, clamp enables' clocks placed
+     - GDS
+     - +39.1
+     - 0
+     - +13.9
+     - \-
+     - \-
+     - 75,380
+     - 16,346
+     - ``apb_reset.rst``
+   * - M4
+     - revision 1's metal change on E19
+     - GDS
+     - 0
+     - 0
+     - +14.2
+     - \-
+     - 0
+     - 75,445
+     - 16,966
+     - ``apb_reset.rst``
+   * - M5
+     - revision 1's metal change on E20
+     - GDS
+     - 0
+     - 0
+     - +13.9
+     - \-
+     - 0
+     - 75,380
+     - 16,346
+     - ``apb_reset.rst``
+   * - GA10
+     - grade top: clock slew bound on port registers (first RTL mend)
+     - GDS
+     - +16.1
+     - 0
+     - +10.9
+     - \-
+     - \-
+     - 75,473
+     - 17,709
+     - ``apb_reset.rst``
+   * - GA11
+     - GA10 and buffers of their own for the far clamp enables
+     - GDS
+     - -12.6
+     - -46.9
+     - +13.3
+     - \-
+     - \-
+     - 75,494
+     - 17,581
+     - ``apb_reset.rst``
+   * - GA12
+     - GA11 with E18's RTL and pins
+     - GDS
+     - +13.1
+     - 0
+     - +11.4
+     - \-
+     - \-
+     - 75,510
+     - 17,817
+     - ``apb_reset.rst``
+   * - GTS3
+     - whole sign-off of GA12, stopped after sdc: slack, drc, lvs, power, crossings pass
+     - sign-off
+     - +7.8
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - GA13
+     - GA12 on E19's pins (st_ready -9.6 ps in one corner)
+     - GDS
+     - -15.9
+     - -15.9
+     - +14.0
+     - \-
+     - \-
+     - 75,455
+     - 17,252
+     - ``apb_reset.rst``
+   * - GA14
+     - GA13 with st_ready's registers 10 ps before the mean
+     - GDS
+     - +16.6
+     - 0
+     - +14.0
+     - \-
+     - \-
+     - 75,402
+     - 16,562
+     - ``apb_reset.rst``
+   * - GA15
+     - GA14 on E20's pins
+     - GDS
+     - +30.4
+     - 0
+     - +14.1
+     - \-
+     - \-
+     - 75,461
+     - 17,614
+     - ``apb_reset.rst``
+   * - S23
+     - tile sign-off, tile rebuilt byte for byte
+     - sign-off
+     - +83.8
+     - 0
+     - +12.5
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - GS4
+     - grade tile sign-off, rebuilt byte for byte as GT1
+     - sign-off
+     - +72.2
+     - 0
+     - +13.5
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - S24
+     - tile sign-off with the bench as committed
+     - sign-off
+     - +83.8
+     - 0
+     - +12.5
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - TS16
+     - whole sign-off of E20: FAIL levels alone, since S24 emptied the tile's report folder while it ran
+     - sign-off
+     - +31.4
+     - 0
+     - +2.0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - TS17
+     - whole sign-off of E20 again: SIGNOFF OPEN on the mutants alone (23 of 30)
+     - sign-off
+     - +31.4
+     - 0
+     - +2.0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - MS5
+     - whole sign-off of M5, stopped after grid: FAIL electrical (the full flag's 498.7 um wire from its synchronizer's QN, slew 1.012 ns)
+     - sign-off
+     - \-
+     - 0
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - M6
+     - M5 with the full flag repeated by four spare BUFx2 to group c0r0
+     - GDS
+     - 0
+     - 0
+     - +13.9
+     - \-
+     - 0
+     - 75,380
+     - 16,346
+     - ``apb_reset.rst``
+   * - MS6
+     - whole sign-off of M6, ended after gatesim when the machine ran out of memory with three sign-offs side by side
+     - sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - MS7
+     - whole sign-off of M6 again
+     - sign-off
+     - +31.4
+     - 0
+     - +2.0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
+   * - GTS4
+     - whole sign-off of GA15: FAIL electrical alone (apb_pwrite meets logic with no port buffer), clocks, slack, ir and power pass, mutants open
+     - sign-off
+     - +26.4
+     - 0
+     - +6.1
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``apb_reset.rst``
 
 2. Records
 ==========
@@ -1486,12 +1772,14 @@ the release 1.2 candidate, the runs that followed it and R8, the clean run of
 release 1.2, ``release_1_3.rst`` the layouts M1 and M2 of the top's revision
 1 and R9, the clean run of release 1.3, ``release_1_4.rst`` the grade top's
 attempts GA1 to GA9 at the stream ports and the port registers and run R10,
-the release run of 1.4 that the grade top failed, ``grade_g1250_trial.rst`` the bench at both
+the release run of 1.4 that the grade top failed, ``apb_reset.rst`` the
+mend of APB access phases in the ``pclk`` reset with the layouts E17 to E20,
+M4 to M6 and GA10 to GA15 and their sign-offs, ``grade_g1250_trial.rst`` the bench at both
 speed grades, the grade tile GT1 with its sign-off and the grade top's trial
 through global routing (GP1 to GP8), and
 ``top_mutants.rst`` the top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
 (commit 099e74b), which ran the mutant check of both levels again after the
-tile's port rules were added. The pictures are the routed top of layout E15
+tile's port rules were added. The pictures are the routed top of layout E20
 (``tomur_tac.png``), the region of revision 1's change on layout M2
 (``eco_region.png``), the IR drop map of the tile's VDD_TST from run S22 at
 the workload, and the maps of VDD, VDD_TST and VSS over the whole hub at
@@ -1500,7 +1788,7 @@ the same maps of grade G1250 from runs GS3 and GTS1 (``*_g1250.png``, ``make
 grade-ir-maps``, run R10), and the grade's placed tile and top, routed tile
 and routed strip around the ingress (``grade_g1250_*.png``). Release
 1.0.1's layouts are those of E8 and T6. ``signoff.csv`` holds the figures that
-runs S21, TS12 and MS2 recorded (S21 and TS12 gave those of S20 and TS11); those of releases 1.0, 1.0.1 and 1.1 (runs S10,
+runs S24, TS17, MS6, GS4 and GTS4 recorded; those of releases 1.2 and 1.3 (runs S20, TS11, S21, TS12 and MS2) are in their records, and those of releases 1.0, 1.0.1 and 1.1 (runs S10,
 TS3, S12, TS4, S13, TS5, S16 and TS8), of R3 (S14, TS6) and of the release
 1.2 candidate (S18, TS10) are in their records. DRC figures of every run come from the
 command's sample of 10 um windows (36 of the tile's 98, 297 of the top's
