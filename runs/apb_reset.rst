@@ -227,8 +227,9 @@ Flat hold at FF, func                   +10.6 ps    +10.6 ps    +11.2 ps
 RTL, and ``make equivalence-g1250`` proves GA15's, with the split gate's
 five copies folded into the original, EQUIVALENT to it.
 
-The clean clone of commit 35e1717, with an empty HOME and the build folder
-linked to an empty one, ran ``.ci/run`` (``make ci``) to exit 0 in 923 s.
+Clean clones of commits 35e1717 and dfcc1a9, each with an empty HOME and
+the build folder linked to an empty one, ran ``.ci/run`` (``make ci``) to
+exit 0 in 923 s and 902 s.
 
 5. Open and unchecked
 =====================
