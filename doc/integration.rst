@@ -28,15 +28,15 @@ channel pin lies directly above its tile pin, since the tile's pins keep
 their order and spacing rule along its north edge and the macro's pins follow
 them.
 
-The views that ``make handoff`` writes at commit f87d1d8 and later carry the
-APB slave's reset mend (interface, section 11) in both revisions: revision 0
-is laid out again (layout E20) with the same die, tile, tile pitch, strip,
-bump array, grids, clock trunk and channel pins, and revision 1 (layout M5)
-is its change in metal. Parts built from release 1.3's views do not have the
-mend, and read the same ID and IDCODE. The pin placer sets the pins along
-the macro's west edge from the netlist, so they may lie elsewhere on E20
-than on E15, and their positions are taken from the hand-off LEF. The figures of sections
-4.2 and 8 are release 1.3's.
+The views that ``make handoff`` writes hold revision 1 as layout M6, a
+change in metal of revision 0's layout E20, and both revisions carry the APB
+slave's reset mend (interface, section 11). E20 keeps release 1.3's die,
+tile, tile pitch, strip, bump array, grids, clock trunk and channel pins.
+Parts built from release 1.3's views do not have the mend, and read the same
+ID and IDCODE. The pin placer sets the pins along the macro's west edge from
+the netlist, so they may lie elsewhere on E20 and M6 than on E15 and M2, and
+their positions are taken from the hand-off LEF. The figures of sections 4.2
+and 8 are release 1.3's.
 
 Both levels carry groups of spare cells for changes in metal alone
 (section 5.3).
@@ -66,7 +66,7 @@ needs those 13 masks, and the base layers, M8, M9, V7 and V8 stay.
 
 ``make handoff`` writes the views of both levels, the top at revision 1,
 into ``build/handoff`` together with ``MANIFEST.txt``, and ``make handoff
-REVISION=r0`` writes them with release 1.2's top. ``MANIFEST.txt`` gives the
+REVISION=r0`` writes them with revision 0's top (layout E20). ``MANIFEST.txt`` gives the
 size in bytes and the SHA-256 of every file. The rule fails if any view is missing or empty, if an IR map is
 missing, or if a hand-off SDC still sources a file or calls the sign-off
 helper. The files are listed in the next table.

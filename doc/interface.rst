@@ -623,11 +623,18 @@ presetn     The APB registers and the ``pclk`` side of the read buffer are reset
             request is registered at the first edge and moves the controller
             within four ``clk`` cycles (3.6 ns in grade G1125), before the
             second edge, and the two-stage state synchronizer passes the new
-            state at the second and third edges. A ``presetn`` asserted within
-            3 ``pclk`` cycles (12 ns) after a write to ON can therefore undo
-            it, and software writes ON again after ``presetn``. POWER_LOST is
-            kept. In revision 1, LOG_FILLED is cleared, and a log that is still
-            full sets it again.
+            state at the second and third edges. A write of 1 that meets
+            POWERING_DOWN after the tile reset is asserted shows from the
+            fifth edge at the latest: the controller first completes its eight
+            steps to OFF, so the request moves it within eleven ``clk`` cycles
+            of the first edge (9.8 ns in grade G1125), before the fourth. A
+            write of 1 in the transfer right after a write of 0, with the hub
+            drained, shows from the fourth edge. A ``presetn`` asserted before
+            the edge from which the bit shows, that is within 3 ``pclk`` cycles
+            (12 ns) after a write to ON, or within 5 (20 ns) when the write
+            meets the tile reset, can therefore undo it, and software writes ON
+            again after ``presetn``. POWER_LOST is kept. In revision 1,
+            LOG_FILLED is cleared, and a log that is still full sets it again.
 trst_n      The TAP, SELECT and the SIBs reset as in section 9.1, and the tile
             segments reset their shift registers. The tile configuration, which
             lives in the ``clk`` domain, is kept.
