@@ -103,7 +103,7 @@ $(2)/8_route.sha: $(2)/7_groute.odb flow/route.tcl $(3) FORCE
 $(2)/8_route.odb: $(2)/8_route.sha
 	$$(call run_stage,$(1),route)
 
-$(2)/9_eco.sha: $(2)/8_route.odb flow/eco.tcl $(3) FORCE
+$(2)/9_eco.sha: $(2)/8_route.odb flow/eco.tcl flow/port_buffers.tcl $(3) FORCE
 	$$(stamp)
 $(2)/9_eco.odb: $(2)/9_eco.sha
 	$$(call run_stage,$(1),eco)

@@ -13,6 +13,14 @@ extract_for_timing $rules
 set report_stage 9_eco_before
 source flow/report.tcl
 
+# ---------------------------------------------------------------- port buffers
+# A level may name input ports whose buffer an earlier repair took out. Each
+# gets one again here, before the repair rounds time it on extracted wires.
+if {[info exists eco_port_buffers]} {
+    source flow/port_buffers.tcl
+    restore_port_buffers $eco_port_buffers
+}
+
 # ---------------------------------------------------------------- repair rounds
 # The held ports are left free meanwhile, so that the slew of their trees
 # counts, as it does at sign-off.

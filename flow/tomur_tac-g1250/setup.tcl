@@ -87,6 +87,12 @@ set clock_gate_price   2.0
 # trial's hold buffers on st_data took about 2.4 times (GP8).
 set hold_cells         {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
+# ---------------------------------------------------------------- port buffers
+# The place stage's setup repair takes apb_pwrite's port buffer out, and
+# the port then meets its two gates directly. The routed repair stage puts
+# one back, of the cell that the other APB inputs have.
+set eco_port_buffers   {{apb_pwrite BUFx2_ASAP7_75t_R}}
+
 # ---------------------------------------------------------------- detailed route
 # Detailed routing starts from the hold sessions on the global routes.
 set route_from         7_hold
