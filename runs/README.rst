@@ -1756,6 +1756,83 @@ the run did not give.
      - \-
      - \-
      - ``apb_reset.rst``
+   * - GA16
+     - GA15 with apb_pwrite's port buffer put back in the routed repair stage
+     - GDS
+     - +30.5
+     - 0
+     - +14.0
+     - \-
+     - 0
+     - 75,461
+     - 17,616
+     - ``port_buffer.rst``
+   * - ga16.electrical
+     - electrical check alone on GA16: PASS, 19 of 19 items
+     - sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``port_buffer.rst``
+   * - S25
+     - tile sign-off in run R11 (every level from synthesis in an empty build folder)
+     - sign-off
+     - +83.8
+     - 0
+     - +12.5
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``port_buffer.rst``
+   * - TS18
+     - whole sign-off of E20 in R11: SIGNOFF OPEN on the mutants alone
+     - sign-off
+     - +31.4
+     - 0
+     - +2.0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``port_buffer.rst``
+   * - MS8
+     - whole sign-off of M6 in R11: SIGNOFF OPEN on the mutants alone
+     - sign-off
+     - +31.4
+     - 0
+     - +2.0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``port_buffer.rst``
+   * - GS5
+     - grade tile sign-off in R11
+     - sign-off
+     - +72.2
+     - 0
+     - +13.5
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``port_buffer.rst``
+   * - GTS5
+     - whole sign-off of GA16 in R11: SIGNOFF OPEN on the mutants alone, electrical and clocks pass
+     - sign-off
+     - +26.3
+     - 0
+     - +6.0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``port_buffer.rst``
 
 2. Records
 ==========
@@ -1774,7 +1851,9 @@ release 1.2, ``release_1_3.rst`` the layouts M1 and M2 of the top's revision
 attempts GA1 to GA9 at the stream ports and the port registers and run R10,
 the release run of 1.4 that the grade top failed, ``apb_reset.rst`` the
 mend of APB access phases in the ``pclk`` reset with the layouts E17 to E20,
-M4 to M6 and GA10 to GA15 and their sign-offs, ``grade_g1250_trial.rst`` the bench at both
+M4 to M6 and GA10 to GA15 and their sign-offs, ``port_buffer.rst`` the grade
+top's ``apb_pwrite`` port buffer with layout GA16 and run R11, which signed
+off every level again, ``grade_g1250_trial.rst`` the bench at both
 speed grades, the grade tile GT1 with its sign-off and the grade top's trial
 through global routing (GP1 to GP8), and
 ``top_mutants.rst`` the top's surviving mutants with the partial runs mut_top_rules and mut_tile_rules
@@ -1788,7 +1867,7 @@ the same maps of grade G1250 from runs GS3 and GTS1 (``*_g1250.png``, ``make
 grade-ir-maps``, run R10), and the grade's placed tile and top, routed tile
 and routed strip around the ingress (``grade_g1250_*.png``). Release
 1.0.1's layouts are those of E8 and T6. ``signoff.csv`` holds the figures that
-runs S24, TS17, MS6, GS4 and GTS4 recorded; those of releases 1.2 and 1.3 (runs S20, TS11, S21, TS12 and MS2) are in their records, and those of releases 1.0, 1.0.1 and 1.1 (runs S10,
+runs S24, TS17, MS6 and GS4 recorded, which S25, TS18, MS8 and GS5 gave again, and those of GTS5; those of releases 1.2 and 1.3 (runs S20, TS11, S21, TS12 and MS2) are in their records, and those of releases 1.0, 1.0.1 and 1.1 (runs S10,
 TS3, S12, TS4, S13, TS5, S16 and TS8), of R3 (S14, TS6) and of the release
 1.2 candidate (S18, TS10) are in their records. DRC figures of every run come from the
 command's sample of 10 um windows (36 of the tile's 98, 297 of the top's

@@ -188,9 +188,8 @@ and the clock slew that failed in GTS2 are closed on GA15. Its one failure
 is a port without a buffer: ``apb_pwrite`` meets its two gates directly in
 the placed netlist and in every later stage. The place stage inserts the
 port buffers and then repairs setup, which removed 1,633 buffers there. No
-layout of this record mends it. The next step is to keep the port buffers
-through that repair, or to insert that one on the routed database in a
-scripted stage.
+layout of this record mends it; layout GA16, with the buffer put back in the
+routed repair stage, does (``port_buffer.rst``).
 
 Earlier runs of this record did not judge the final layouts: TS16 (E20)
 failed only ``levels``, because the tile's run S24 emptied its report folder

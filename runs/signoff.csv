@@ -58,19 +58,19 @@ tomur_tac-g1250,bench_stream_beats_per_kcycle,1000
 tomur_tac-g1250,bench_stream_latency_cycles,5
 tomur_tac-g1250,bench_workload_from_ns,477
 tomur_tac-g1250,bench_workload_to_ns,2084
-tomur_tac-g1250,cell_area_um2,2035.78
+tomur_tac-g1250,cell_area_um2,2035.94
 tomur_tac-g1250,core_area_um2,63930.4
 tomur_tac-g1250,die_area_um2,147694
 tomur_tac-g1250,excepted_endpoints,6591
 tomur_tac-g1250,exceptions,61
-tomur_tac-g1250,hold_slack_ns,0.00608
+tomur_tac-g1250,hold_slack_ns,0.006031
 tomur_tac-g1250,max_delays_ns,31.8
 tomur_tac-g1250,period_ns,0.8
-tomur_tac-g1250,power_mw,134.954
-tomur_tac-g1250,setup_slack_ns,0.026371
+tomur_tac-g1250,power_mw,134.953
+tomur_tac-g1250,setup_slack_ns,0.026312
 tomur_tac-g1250,synth_cells,6742
 tomur_tac-g1250,timed_endpoints,18973
-tomur_tac-g1250,wire_length_um,669253
+tomur_tac-g1250,wire_length_um,669276
 tomur_tac-r1,bench_log_readout_clk_cycles_per_record,18
 tomur_tac-r1,bench_stream_beats_per_kcycle,1000
 tomur_tac-r1,bench_stream_latency_cycles,5
