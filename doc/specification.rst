@@ -417,10 +417,8 @@ tile pitch, channels, pin order, bump plan, grids, strip and spare groups.
 Each level of grade G1250 has its own sign-off settings, whose locked limits
 are those of its base level with ``clk`` at 0.800 ns.
 
-Grade G1250 is in progress. Its tile is signed off. Its top is closed at
-the stream ports and at the registers on port paths, and misses one port
-buffer (``apb_pwrite``). The grade is delivered with release 1.4, once its
-top is signed off.
+Grade G1250 is in progress. Its tile is signed off and its top is not yet.
+The grade is delivered with release 1.4, once its top is signed off.
 
 8.1 Tile port budgets
 ---------------------
